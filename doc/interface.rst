@@ -267,7 +267,8 @@ match). A key's update, in the order keys were accepted:
    replaced by {tag, min + 1, min, key epoch}, where min is that way's count
    (0 if stale). The count saturates at 16,777,215 and the error at 16,383.
 3. A stale way that a key replaces is emitted as a candidate of its window if
-   its count is at or above ``THRESHOLD[l]``.
+   its count is at or above ``THRESHOLD[l]``. An entry of count 0 is never a
+   candidate, whatever the threshold.
 
 Empty entries are current entries of tag 0 and count 0, so a key of tag 0 can
 hit one. Hit and miss give the same entry there.
@@ -328,7 +329,8 @@ the slice. A row holds {valid, prefix, baseline B}. All rows are empty after a
 core reset.
 
 * If the row is valid and holds the same prefix, the heavy hitter is attacked
-  when ``D > B + (B >> GROWTH_SHIFT) + ATTACK_MARGIN``. The row then becomes
+  when ``D > B + (B >> GROWTH_SHIFT) + ATTACK_MARGIN``, the sum taken without
+  overflow. The row then becomes
   ``B + ((D - B) >>> ALPHA_SHIFT)``, an arithmetic shift that rounds toward
   minus infinity.
 * Otherwise it is attacked when ``D > NEW_LIMIT``, and the row becomes
@@ -432,7 +434,8 @@ returns every register to its reset value.
      - ``WINDOW_LEN``
      - RW
      - 32,768
-     - Window length in cycles, 24 bits. A write below 32,768 stores 32,768
+     - Window length in cycles. A write stores the low 24 bits of the data,
+       or 32,768 where those are below 32,768
    * - 0x03
      - ``KEYS``
      - RW
@@ -466,7 +469,8 @@ returns every register to its reset value.
      - ``PREFIX_LEN``
      - RW
      - 8 * (n + 1)
-     - Prefix length, 6 bits. A write above 32 stores 32
+     - Prefix length, 6 bits. A write of a value above 32 (all 32 data bits
+       compared) stores 32
    * - 0x01
      - ``THRESHOLD``
      - RW
@@ -564,6 +568,9 @@ Where requests meet
        use the new value. Which of the keys before that use it is free.
        Candidates and heavy hitters of a window in which the value changed are
        free
+   * - Ring write of a roll-up setting, or of ``THRESHOLD`` or
+       ``PREFIX_LEN``, while the roll-up processes a window
+     - The results of that window are free too
    * - Ring write of ``WINDOW_LEN``
      - Takes effect at the next window's start
    * - Window end during a core reset
@@ -575,8 +582,10 @@ Where requests meet
        flagged. Which arrive first is free
    * - Report stream stalled over two window ends
      - The sweep of the stalled window waits, then force-clears as above.
-       Both windows' end words carry the forced flag, and every later window
-       whose end word has no loss flag is exact
+       Both windows' end words carry the forced flag. A later window whose
+       end word has no loss flag holds exactly its own candidates, but its
+       attack decisions can differ from a loss-free run wherever a lost heavy
+       hitter's baseline row would have been updated
    * - Two heavy hitters of one level on one baseline row
      - Which keeps the row is free
    * - Own request while the node holds one

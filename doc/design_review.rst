@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had no part
+in it and worked from the requirements and the plan alone. Each finding below
+names the case that broke the plan, its severity, the fix that the plan or the
+specification now carries, and the test or run that shows the fix. A row whose
+last column says "open" has no test or run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The macros are never cleared, so after power-up about half of the ways
+       carry the current epoch with random counts, and a core reset carries
+       the interrupted window's counts into the next
+     - serious
+     - A core reset ends with a clear of all 128 sets of every slice and all
+       rows of BL0 and BL1. Keys before edge 300 are dropped and counted
+     - Bench run ``core_reset``
+   * - R2
+     - A /32 entering at a minimum of 3,000 (count 13,000) below a /24 of
+       count 10,500 makes the discounted /24 wrap to 16,774,716 and report a
+       false attack
+     - serious
+     - Subtract the lower bounds of the closest heavy-hitter descendants
+       through telescoping signed terms and clamp at zero
+     - Bench run ``negative_discount``, model unit test
+   * - R3
+     - The last key of a window and the first sweep read meet on set 0 one
+       cycle apart, the key's entry is never emitted and comes back two
+       windows later with its old count
+     - serious
+     - The window end travels down the key pipeline and the first sweep read
+       comes at least two cycles after the last old-window read
+     - Bench run ``last_key``, sweep assertion in the slice
+   * - R4
+     - Two sweeps admitted under a rule that counts operations bring the
+       16-entry queue to 17 and a key's emission is refused
+     - serious
+     - A sweep read starts only with free entries for ``WAYS`` times the
+       sweeps in flight plus one, and one for each key in flight
+     - Bench run ``stale_flood``, queue assertion in the slice
+   * - R5
+     - With 32,768-cycle windows and ``rpt_ready`` low for 60,000 cycles, a
+       waiting sweep lets the 1-bit epoch repeat and old entries join a later
+       window
+     - serious
+     - A sweep never waits across the next window's end. It force-clears
+       without emission, counts the entries and flags both end words
+     - Bench run ``long_stall``
+   * - R6
+     - A ring reset alone returns the request toggle to 0, and the core side
+       replays the last write
+     - serious
+     - Both halves of the crossing are reset while either domain is, each
+       through its own synchronizer, with error answers until both are out
+     - Bench run ``ring_reset``
+   * - R7
+     - A configuration register behind a clock gate keeps a written value
+       through a core reset
+     - serious
+     - Every clock gate's enable includes the synchronous reset
+     - Bench run ``core_reset`` reads every register back
+   * - R8
+     - The distance-2 forward in series with the compares and the minimum
+       select needs 795 ps where 651 ps are left
+     - serious
+     - The forward match is registered at edge 4, only the data mux stays in
+       front of the compares, and the 8:1 select moves to edge 6
+     - Placed timing of the slice, see the run records
+   * - R9
+     - A two-entry report buffer loses words across two registered
+       boundaries
+     - serious
+     - Credits across both boundaries, four entries for each sender, and a
+       six-entry report stage
+     - Bench run ``stalls``
+   * - R10
+     - Hold buffers at about 2,900 macro inputs are missing from the cell and
+       area budgets
+     - moderate
+     - The estimates count two to five buffers an input, and the macros'
+       clock pins hang on the register tree
+     - First placement with hold repair, see the run records
+   * - R11
+     - The slice to roll-up hold path has 7 ps left for the mismatch of two
+       separately built trees
+     - moderate
+     - Every partition input takes a -40 ps ``-min`` input delay, and the
+       insertion target is stated at both corners
+     - Flat timing at the fast corner (open)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A ninth source in a set of eight heavy ones gets count 40,001 and an
+       error saturated at 16,383, and its false lower bound of 23,617 hides
+       the attacked /24 above it
+     - serious
+     - An error of 16,383 is stored as unknown (code 255) and gives a lower
+       bound of zero
+     - Bench run ``negative_discount``, model unit test
+   * - S2
+     - A registered ``rpt_ready`` lets a standard receiver take a word twice,
+       or loses one when ready falls
+     - serious
+     - The output register's load and ``rpt_valid`` follow the unregistered
+       ``rpt_ready``. Only the buffer behind it uses a registered copy
+     - Bench run ``stalls``
+   * - S3
+     - A slice learns of a window's end only with the epoch flip, too late to
+       finish a forced clear of 128 sets before old entries become current
+     - serious
+     - The top sends ``win_warn`` 512 cycles before each window end, and a
+       new window length applies only at a window's start
+     - Bench run ``long_stall``
+   * - S4
+     - A full queue has no room for an end-of-window marker, and the roll-up
+       then pairs one slice's window with another's next window for good
+     - serious
+     - Markers wait in a counter outside the queue and are sent first, and
+       new candidates are dropped and flagged while one waits
+     - Bench run ``long_stall``
+   * - S5
+     - A core reset drops a ring access in flight without an answer, and the
+       ring master waits forever
+     - serious
+     - The record of an owed answer lives on the ring side, and a cancelled
+       access is answered with status error
+     - Bench run ``ring_reset``

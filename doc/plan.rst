@@ -1,0 +1,258 @@
+porthcawl-hhd design plan
+=========================
+
+porthcawl-hhd finds the IPv4 source prefixes that carry an attack on one
+400GbE port. Each accepted key updates four hash tables, one for each prefix
+length (/8, /16, /24 and /32 out of reset, set over the ring). At the end of
+each window the roll-up turns the heavy entries into hierarchical heavy
+hitters, discounts each parent by its heavy descendants, compares the result
+with an EWMA baseline and sends the attacked aggregates on a 64-bit report
+stream. The chip carries two copies, one per port.
+
+The block is built in ASAP7 at 840 ps (1,190.5 MHz) at the slow corner (SS,
+0.63 V, 100 C) as a top level with two hardened partitions. Ports, registers
+and the exact function are in :doc:`interface`. This page gives the structure,
+the sizes and margins behind it, and the floorplan and clocking.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - Top
+     - ``hhd_top``
+     - one
+     - 10,000 of its own
+     - none
+   * - Level slice
+     - ``hhd_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 22,000 each
+     - ``WAYS`` x ``fakeregfile_128x64``
+   * - Roll-up
+     - ``hhd_rollup``
+     - ``u_rollup``
+     - 19,000
+     - 4 x ``fakeram_256x64``
+
+The hardened blocks take no parameter override. Every size comes from the
+package ``hhd_pkg``, so all four slices are the same block. ``WAYS`` is 8 and
+may be set from 6 to 8 after synthesis. A slice then holds 768 to 1,024
+counters, and the throughput does not change.
+
+Rates
+-----
+
+The parser delivers at most one key every two cycles (595 Mpps of minimum
+frames at 1,190.5 MHz). Every key updates all four levels, so each slice
+performs one read-modify-write of one set every two cycles. The cycles between
+keys serve the sweep after a window's end and the clear after a reset.
+
+Level slice
+-----------
+
+The slice is an 8-stage pipeline around ``WAYS`` 1R1W macros, one per way,
+each 128 rows of one 64-bit entry {tag 25, count 24, error 14, epoch 1}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - Port register: key, epoch, window end
+   * - 1
+     - Mask to ``PREFIX_LEN``, first three hash rounds
+   * - 2
+     - Last three hash rounds, arbitration with the sweep and the clear, read
+       address register
+   * - 3
+     - Macros read
+   * - 4
+     - Way registers beside each macro capture the read data. The forward
+       match (set and way mask of the three youngest writes) is registered
+   * - 5
+     - Forward data mux, tag compare, all-pairs minimum select (28 compares
+       for 8 ways)
+   * - 6
+     - 8:1 entry select, new entry, candidate, write register
+   * - 7
+     - Macro written
+
+A key reaches the slice port in the cycle before edge 0, so it is written
+within 8 cycles. An operation reads at edge 3 and writes at edge 7. An
+operation ``d`` cycles behind misses that write in the macro for ``d`` = 1 to
+4, since a read and a write of one row in one cycle return the old row. Keys
+are at least two cycles apart, so ``d`` = 1 occurs only between a key and a
+sweep read, and two rules settle it: a key behind a sweep emits no stale entry
+(the sweep emits them), and a sweep behind a key leaves the key's way alone.
+Distances 2, 3 and 4 are forwarded from the write register and two history
+registers, youngest first. A write record is {set, way mask, entry}, which
+also covers a sweep that clears several ways.
+
+Critical stage
+^^^^^^^^^^^^^^
+
+Stage 5 sets the clock. The first review (finding R8) priced the version with
+the set match in series at 795 ps. With the match registered at edge 4 the
+stage holds the forward data mux, the wire back along the macro row, a 24-bit
+compare and the minimum merge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock to Q and launch skew
+     - 55
+   * - Forward mux (4:1, select from a register)
+     - 75
+   * - Wire back along the macro row and fan-out to the compares
+     - 110
+   * - 24-bit magnitude compare
+     - 221
+   * - Minimum merge and one-hot select
+     - 76
+   * - Setup
+     - 33
+   * - Sum
+     - 570
+
+Against 840 ps less 25 ps of uncertainty and 5% of derate (about 40 ps), that
+leaves about 200 ps for the wire and for cells slower than these estimates.
+
+Candidate queue
+^^^^^^^^^^^^^^^
+
+A key emits at most one stale entry and a sweep read up to ``WAYS``. The queue
+holds 16 words. A sweep read starts only while the queue has free entries for
+``WAYS`` times the sweep reads in flight plus one, and one for each key in
+flight (finding R4). While the roll-up collects, it drains each slice at one
+word every two cycles or faster, so a key's emission is never refused then.
+
+Roll-up
+-------
+
+The roll-up collects each level's candidates into a region of 128 rows (CB0
+holds levels 0 and 1, CB1 levels 2 and 3), each macro alternating between its
+two slices. Once all four markers are in, it runs the discount from level 3 up
+to level 0 on a linear array of 16 cells, then the baseline compare in BL0
+and BL1, and sends the report words.
+
+The discount at a level streams every heavy hitter of the finer levels past
+the cells, 16 ancestors at a time. With full regions the streams are 128, 256
+and 384 words long for levels 2, 1 and 0, each eight times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles, worst case
+   * - Sweep and collection
+     - 2,100
+   * - Discount, 16 cells
+     - 7,500
+   * - Baseline compare and update
+     - 1,500
+   * - Report drain, ``rpt_ready`` high
+     - 600
+   * - Total, against 20,000
+     - 11,700
+
+The shortest window (32,768 cycles) is longer than the total, so the roll-up
+is idle again well before the next window ends while reports flow.
+
+Credits
+^^^^^^^
+
+Every partition port is registered on both sides, so a round trip across two
+boundaries takes four cycles. The candidate and report paths therefore use
+credits. The roll-up holds four words for each slice, and the top's report
+stage holds six words for the roll-up. Four credits cover the four-cycle loop
+at one word a cycle.
+
+Top
+---
+
+The key is registered at the west edge, checked for overrun and readiness,
+tagged with the epoch and sent to the four slices through two broadcast
+stages. The window timer flips the epoch at each window's end and sends
+``win_warn`` 512 cycles earlier, so that a slice whose sweep still waits can
+force-clear its 128 sets in time (256 cycles at one free slot every two).
+The pass-through bus has exactly two register stages, the first in the west
+channel and the second in the east channel. The report stage at the north
+edge holds six words, and its output register answers ``rpt_ready`` in the
+same cycle. The ring node forwards foreign frames and turns its own into
+register accesses through a toggle handshake with two-flop synchronizers.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function
+     - Shift
+     - Domain
+   * - ``clk``
+     - 0.84 ns
+     - 10 ns
+     - everything but the ring side of the ring node
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - the ring side of the ring node, asynchronous to ``clk``
+
+In ``func`` both ``scan_en`` and ``scan_mode`` are 0, and in ``shift`` both
+are 1. Uncertainty is 25 ps for setup and 8 ps for hold. Timing uses 5% of
+on-chip variation on cells and nets and 10% on the macros, whose Liberty is
+typical only. Every figure that rests on the macros' timing is an estimate.
+
+Only the two reset synchronizers have asynchronous flops. Every other
+register has a synchronous reset. The top registers the synchronized core
+reset once more for each partition.
+
+Port budgets
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Budget outside
+   * - ``key_valid``, ``key_data``
+     - west
+     - 340 ps in
+   * - ``bus_in_*``
+     - west
+     - 420 ps in
+   * - ``bus_out_*``
+     - east
+     - 420 ps out
+   * - ``rpt_*``
+     - north
+     - 460 ps in and out
+   * - ``ring_*``
+     - south
+     - 4 ns of 10 ns in and out
+   * - Partition ports
+     -
+     - 504 ps (60% of the period), -40 ps hold on inputs
+
+``rpt_ready`` drives the output register's load directly, so 840 - 460 - 25 =
+355 ps are left inside for its buffer tree and the enable mux.
+
+Power
+-----
+
+Static IR drop is limited to 3% per rail in all, shared as 2.0% inside a
+partition and 1.0% in the top. Each way macro counts 4 mW and each roll-up
+macro 3 mW.

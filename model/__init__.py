@@ -1,0 +1,1 @@
+"""Heavy-hitter detector reference model package"""
