@@ -290,7 +290,10 @@ markers of windows ``k`` and ``k + 1``. A stale entry can therefore never
 become current again when the 1-bit epoch repeats. A candidate that finds the
 queue full, or finds a marker waiting, is dropped, counted in ``EMIT_DROPS``
 and flagged in its window's marker. Markers are never dropped or merged out of
-order: a marker that finds the queue full waits in a counter and is sent first.
+order: a marker that finds the queue full waits and is sent first. Four
+waiting markers are held apart. Beyond four, the newest ones share the last
+place, and each of them carries the union of their flags and the sum of their
+lost counts.
 
 Candidate word (slice to roll-up)
    ``{prefix 32, count 24, error 14, marker 1, spare 1}``, bits 71:40, 39:16,
@@ -629,8 +632,8 @@ the top drives from a register.
    * - ``win_end``
      - in
      - 1
-     - One-cycle pulse in the first cycle of a window. Keys in that cycle carry
-       the new epoch
+     - One-cycle pulse in the first cycle of every window after window 0.
+       Keys in that cycle carry the new epoch
    * - ``win_warn``
      - in
      - 1
