@@ -124,9 +124,10 @@ Top-level ports
      -
      - Chain outputs
 
-``SCAN_CHAINS`` is 48: chains 0 to 31 belong to the slices (eight each, slice 0
-first), 32 to 41 to the roll-up and 42 to 47 to the top, of which chain 47 is
-clocked by ``ring_clk``. Until the chains are stitched, ``scan_out`` is 0.
+``SCAN_CHAINS`` is 68: chains 0 to 39 belong to the slices (ten each, slice 0
+first), 40 to 59 to the roll-up and 60 to 67 to the top, of which chain 67 is
+clocked by ``ring_clk``. No chain holds more than 400 flops. Until the chains
+are stitched, ``scan_out`` is 0.
 
 Resets
 ------

@@ -72,9 +72,9 @@ package hhd_pkg;
   localparam logic [1:0] RANGE_SLICE = 2'b10;
 
   // Scan chains
-  localparam int SLICE_CHAINS = 8;
-  localparam int ROLLUP_CHAINS = 10;
-  localparam int TOP_CHAINS = 6;
+  localparam int SLICE_CHAINS = 10;
+  localparam int ROLLUP_CHAINS = 20;
+  localparam int TOP_CHAINS = 8;
   localparam int SCAN_CHAINS = LEVELS * SLICE_CHAINS + ROLLUP_CHAINS + TOP_CHAINS;
 
   // Invertible hash of a masked prefix
