@@ -1,0 +1,370 @@
+Verification
+============
+
+The top-level testbench ``hhd_tb`` (``tb/hhd_tb.sv`` with its package
+``tb/hhd_tb_pkg.sv``) drives one ``hhd_top``, instance ``dut``, through its
+ports alone. It was written from the interface specification, the plan and the
+design review, without reference to the RTL. Every report word is compared with
+the reference model (``model/hhd_model.py``). The model runs ahead of time in
+``tests/cases/gen_cases.py``, which writes the keys, settings and expected
+results of each run as hex files in ``tests/cases/``. The bench itself needs no
+DPI, writes no file and reaches nothing inside ``dut``.
+
+Running the bench
+-----------------
+
+Build the bench from the project's root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module hhd_tb -Mdir build/bench/obj \
+       rtl/hhd_pkg.sv $(ls rtl/*.sv | grep -v hhd_pkg) rtl/macros/*.sv tb/cells/*.sv \
+       tb/hhd_tb_pkg.sv tb/hhd_tb.sv
+   build/bench/obj/Vhhd_tb +test=workload +period_ns=0.84
+
+Each run is selected with ``+test=NAME``. ``+seed=N`` changes everything the
+bench chooses at random (stall pattern, ring timing and gaps, forwarded frames,
+bus data, the ring clock's phase) and none of the expected results, which come
+from the case files alone. ``+period_ns`` sets the core clock (0.84 ns by
+default). A run prints a line for each phase, ``MISMATCH`` for each failed
+check, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+After a change to the model or to a run's traffic, write the case files again:
+
+.. code-block:: sh
+
+   python3 tests/cases/gen_cases.py
+
+The generator checks that each run still has the property it is meant to test
+(for example that X of design review R2 enters at count 13,000 with error
+3,000) and exits with an error otherwise.
+
+How the bench drives and checks
+-------------------------------
+
+Clocks and resets
+   ``clk`` toggles every ``period_ns / 2``. ``ring_clk`` has a 10 ns period and
+   starts an odd number of picoseconds after time 0, so its edges never meet
+   those of ``clk``. Both resets are low at the start. The ring reset is
+   released first and the core reset three ring cycles later. Inputs change at
+   the falling edge of their clock and outputs are sampled at the rising edge.
+   The bench counts core edges from the release of ``rst_n`` exactly as the
+   specification does (edge 1 is the first rising edge at which ``rst_n`` is
+   sampled high), so it knows every window boundary ``S_k``.
+
+Keys
+   A key is driven so that it is sampled at edge ``300 + cycle``, where
+   ``cycle`` is the model's cycle number. Keys come from two sources that never
+   share a cycle: an explicit list (``NAME.keys.hex``) and a traffic program
+   (``NAME.traffic.hex``). The program holds tables of sources (a base address,
+   a mask of random host bits and a weight) and segments that draw from one
+   table at a fixed period, either by weight or in turn. The bench expands it
+   with the same xorshift32 stream as the generator and checks the sum of every
+   segment's keys against the file, so a disagreement between the two
+   expansions is reported at once. The bench applies the key input rule itself
+   to count the keys that must be accepted in each window, and compares the
+   counts with the model's.
+
+Report stream
+   Every transfer is taken when ``rpt_valid`` and ``rpt_ready`` are high at a
+   rising edge. The bench checks that ``rpt_data`` holds and ``rpt_valid``
+   stays high while stalled, that reserved bits are 0, that windows arrive in
+   order with the expected window number, and that ``rpt_valid`` is low in
+   reset. For a window that the model calls exact, the attack words are sorted
+   and compared with the model's, and the end word must match except for the
+   late flag. For a window whose result the specification leaves free, only
+   the loss flags, the attack count and the format are checked. The late flag
+   must be clear when the end word leaves before the following window ends, and
+   set when it leaves later with ``rpt_ready`` high since that window's end.
+
+Ring master
+   The master sends two-word frames with at least two idle cycles after each.
+   Own requests (hop count 0) carry tags 0 to 127 and go one at a time, except
+   in the busy check. Forwarded requests (hop count 1 to 3) and forwarded
+   responses carry tags 128 to 255 and are sent at random between them. Every
+   frame that leaves the node must be two words on consecutive cycles. A
+   forwarded frame must equal the next expected one (hop count less one for a
+   request, unchanged for a response). An own answer must carry the request's
+   write bit, tag and address, and its status must follow the rules below.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Request header sampled
+        - Answer expected
+      * - While ``rst_n`` is low
+        - Error
+      * - At ring edge 1 or 2 after the core reset, or a core reset before the
+          answer
+        - Done or error
+      * - While another own access is held, its answer at least two ring cycles
+          after this header
+        - Busy
+      * - While the ring reset is low or at ring edge 1 or 2 after it
+        - None (the frame is lost)
+      * - Otherwise, address 0x100 to 0x1FF
+        - Error
+      * - Otherwise
+        - Done, with data 0 for a write
+
+   The bench never starts a frame whose header would be sampled at ring edge 2
+   after a ring reset, because its data word would then be the first word the
+   node takes.
+
+Pass-through bus
+   Where the bus is driven, ``bus_in_side[0]`` is random and the data change in
+   every cycle, valid or not. The output sampled at edge ``n + 2`` must equal a
+   valid input of edge ``n``. After an invalid input ``bus_out_side[0]`` must be
+   0 and the other bits must keep their last value. Inputs sampled before edge 3
+   after a core reset must never appear.
+
+Resets
+   The bench allows two rising edges after a reset is asserted for the
+   synchronizer and the synchronous reset to act. From the third, and until
+   edge 3 after the release, ``rpt_valid``, ``bus_out_side[0]`` and (for the
+   ring reset) ``ring_out_valid`` must be 0.
+
+A watchdog ends a run that takes much longer than its case files need, and a
+run stops after 200 mismatches.
+
+Runs
+----
+
+Every run except ``bus_and_registers`` writes its settings (if any) over the
+ring in window 0, which has no keys and reports an empty end word, and starts
+its traffic in window 1. All but ``long_stall`` end by reading back the
+registers that the model gives exactly. Every run also makes a register access
+in the first ring cycle after the power-on reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Review finding
+   * - ``workload``
+     - Three windows of 32,768 cycles at one key every two cycles: 16 heavy
+       hosts, 14 /24 and 8 /16 aggregates of many small hosts, 4 /8 aggregates
+       and random background. Baselines build up in windows 1 and 2. In window 3
+       one host and one /16 grow and a new /24 appears. The bus carries random
+       transfers
+     - Every report word, the key counts per window and ``KEYS``, the figures
+       below. Its activity serves the power analysis
+     - Throughput target
+   * - ``core_reset``
+     - Traffic in windows 0 and 1, every writable register written away from
+       its reset value, then ``rst_n`` low for 1,500 cycles with keys, ring
+       reads and bus transfers running. Keys at edges 1, 2, 3, 299 and 300
+       after the release. Window 1 after the reset repeats the heavy sources of
+       before
+     - Error answers during the reset and forwarded frames throughout, an
+       access in the first ring cycle after the release, ``STATUS`` 0 before
+       edge 300, every register at its reset value, ``KEY_DROPS`` 2 and
+       ``KEYS`` 1, the windows after the reset against a fresh model
+     - R1, R7, R6 (core side)
+   * - ``ring_reset``
+     - A stream of ring writes and reads beside the keys. ``KEYS`` is written
+       in a gap of the traffic, then the ring is reset with no access crossing.
+       A second ring reset hits while a write crosses. Last, a core reset
+       cancels an access in flight
+     - No lost or replayed write (every register keeps the last write's value,
+       and ``KEYS`` equals the written value plus the keys after the gap), an
+       access in the first ring cycle after each reset, the core's reports
+       unchanged, an error answer to the cancelled access
+     - R6
+   * - ``stalls``
+     - Three windows of 42 attacked heavy hitters each, ``rpt_ready`` low in
+       random stalls of 1 to 16 cycles and now and then of 200 to 3,000
+     - Every word against the model, no word lost or repeated, data stable and
+       valid held while stalled
+     - R9
+   * - ``long_stall``
+     - Window 1 gives 22 attack words, then ``rpt_ready`` is held low from
+       cycle 48,768 until a slice reports a forced clear
+     - Two consecutive end words with the forced flag and no other loss, the
+       windows after them exact, and in every slice ``EMITTED`` plus
+       ``EMIT_DROPS`` plus ``FORCED_CLEARS`` equal to the model's candidates
+     - R5
+   * - ``stale_flood``
+     - Prefix lengths 16, 20, 24 and 32 and threshold 4, random keys at full
+       rate so that every way of every set is stale and above threshold at the
+       end of window 1, and full rate into window 2
+     - No candidate dropped by a slice (``EMIT_DROPS`` 0, end word bit 61
+       clear), the region overflow flagged and counted, window 2 exact
+     - R4
+   * - ``negative_discount``
+     - A 350,000-cycle window 1 with the numbers of R2 (X at 13,000 with error
+       3,000, its /24 at 10,500 with error 500) and a ninth source entering a
+       set of eight sources at 16,383
+     - The /24 of X reported with 572, the /24 of the ninth source still
+       reported, all words against the model
+     - R2
+   * - ``last_key``
+     - A host whose four prefixes all fall in set 0, with its 2,500th key in
+       the last cycle of window 1 and keys on set 0 right after the window end
+     - Its count of 2,500 in window 1, and window 3 (same epoch) free of its
+       old count
+     - R3
+   * - ``overrun_regions``
+     - Keys at edges 1 to 3, 150, 299 and 300, keys in every cycle, 200 hosts
+       over threshold at /32
+     - ``KEY_DROPS``, ``KEY_OVERRUNS``, ``REGION_DROPS`` and end word bit 59,
+       window 2 exact
+     - None (key input and region rules)
+   * - ``bus_and_registers``
+     - No keys. Every register, unlisted offsets, the unmapped range, counter
+       limits, busy answers, forwarded frames and the bus at loads of 5 to
+       100%
+     - Reset values, read-back with the clamps of ``PREFIX_LEN`` and
+       ``WINDOW_LEN``, error for unmapped addresses, counters stopping at
+       0xFFFFFFFF, two-cycle bus latency
+     - R7 (reset values)
+
+Findings R8, R10 and R11 concern timing, area and hold, and are covered by the
+layout runs, not by the bench.
+
+Figures
+-------
+
+The workload run prints two figures.
+
+``FIGURE cycles_per_key``
+   The cycles between the first and the last key of the sustained traffic
+   that the key input rule accepts, divided by ``KEYS - 1``, where ``KEYS`` is
+   read over the ring after the traffic. The bench also checks ``KEYS`` against
+   the number of keys the rule accepts and the model's count for each window.
+   The limit is 2.0.
+
+``FIGURE report_cycles``
+   For each window whose end word leaves while ``rpt_ready`` has been high since
+   the window's end, the cycles from the end edge ``S_{k+1}`` to the edge at
+   which the end word is taken. The figure is the largest over the run, and
+   the limit is 20,000. Every other run checks the same limit on its windows.
+
+Reading of the specification
+----------------------------
+
+Where the interface specification leaves a detail open, the bench takes the
+reading below and checks nothing stricter.
+
+* The pass-through bus is checked with the same two-edge latency for valid and
+  invalid inputs, as the plan's two register stages give.
+* Outputs may take two rising edges after a reset is asserted to reach their
+  reset values.
+* An own answer's hop count is not checked.
+* A write to a read-only register is answered done and changes nothing.
+* ``STATUS`` registers read 1 in bit 0 once the clears are done, so the reset
+  value check expects 1 there, and bit 1 of the top's ``STATUS`` is 0 in
+  window 0.
+* Keys sampled at edges 1 and 2 after a core reset count nowhere.
+* ``PREFIX_LEN`` is written only with values below 64 and ``WINDOW_LEN`` only
+  below 16,777,216, because the order of clamp and truncation above those is
+  not stated. Writes with bits 31:24 set to the 24-bit and 3-bit settings must
+  read back truncated.
+* A forced clear may find no entry to count when the next window's keys have
+  already replaced the stale ones (those are counted as ``EMIT_DROPS``), so
+  ``long_stall`` keeps its background traffic light.
+* In ``negative_discount`` eight heavy hitters share one baseline row, more
+  than the model enumerates. Because no earlier window has a heavy hitter and
+  ``NEW_LIMIT`` is below every threshold, each of them is attacked in any
+  order, and the generator marks the window exact on that ground.
+
+Results
+-------
+
+All runs were made on the RTL with Verilator 5.046, one thread each, one after
+the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Seconds
+     - Result
+   * - ``workload``
+     - 136,692
+     - 1.8
+     - pass
+   * - ``core_reset``
+     - 133,656
+     - 1.2
+     - pass
+   * - ``ring_reset``
+     - 104,644
+     - 1.7
+     - pass
+   * - ``stalls``
+     - 137,275
+     - 1.7
+     - pass
+   * - ``long_stall``
+     - 167,537
+     - 1.5
+     - pass
+   * - ``stale_flood``
+     - 103,537
+     - 1.7
+     - pass
+   * - ``negative_discount``
+     - 388,358
+     - 4.7
+     - pass
+   * - ``last_key``
+     - 136,370
+     - 1.1
+     - pass
+   * - ``overrun_regions``
+     - 103,811
+     - 1.7
+     - pass
+   * - ``bus_and_registers``
+     - 44,486
+     - 0.4
+     - pass
+
+The ten runs take 17.5 s together. They also pass with ``+seed=2`` and
+``+seed=3``. The workload gives ``cycles_per_key`` 2.0000 and
+``report_cycles`` 1,562. In ``long_stall`` windows 2 and 3 carry the forced
+flag, 11 entries are force-cleared, and window 4 matches the model.
+
+Each check of the bench was seen to fail once. A behavioural stand-in of
+``hhd_top``, kept outside the repository, was built with one fault at a time:
+a bus that changes its data or keeps ``bus_out_side[0]`` after an invalid
+input, keys accepted only every third cycle, no end words, a wrong window
+number, ``rpt_valid`` falling without a transfer, end words 25,000 cycles
+late, a forwarded request without its hop count lowered, no busy answer, done
+answers during a core reset, write answers with data, and ``ring_out_valid``
+high in a ring reset. Each made its run fail with the expected message. A
+missing case file and a changed traffic sum also fail a run.
+
+The gate-level runs, coverage and mutants of the sign-off command were not run
+with this bench yet.
+
+Case files
+----------
+
+Each file starts with a comment naming its generator and a header word
+(``0x4848``, the file kind, the word count). The bench fails a run whose file
+is missing or has no header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Words
+   * - ``NAME.cfg.hex``
+     - ``{group 8, 0, address 10, data 32}``. Group 0 is written in window 0,
+       group 1 holds the values written before the core reset, group 2 the
+       settings after it
+   * - ``NAME.keys.hex``
+     - ``{cycle 32, key 32}``, cycle signed from edge 300. ``0x80000000`` as the
+       cycle marks the core reset
+   * - ``NAME.traffic.hex``
+     - Seed (0x10), table entry (0x20, 0x21) and segment (0x30 to 0x32) words
+   * - ``NAME.expect.hex``
+     - Window starts (0xF6), windows (0xF1, then the attack words sorted
+       ascending and the end word), accepted keys per window (0xF3), register
+       values (0xF2), run parameters (0xF7), candidate totals (0xF8) and the
+       core reset (0xF5)
