@@ -133,7 +133,8 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-flop
-synchronizer in their own domain. Call edge 1 the first rising edge of the
+synchronizer in their own domain. Hold each of them low for at least three
+``ring_clk`` periods (30 ns), so that both halves of the ring crossing see it. Call edge 1 the first rising edge of the
 domain's clock at which the reset input is sampled high.
 
 Core reset (``rst_n``)
