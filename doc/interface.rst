@@ -138,8 +138,9 @@ synchronizer in their own domain. Hold each of them low for at least three
 domain's clock at which the reset input is sampled high.
 
 Core reset (``rst_n``)
-   While ``rst_n`` is low, and until edge 2, every core register holds its reset
-   value. ``rpt_valid`` is 0 and ``bus_out_side[0]`` is 0. From edge 3 the top
+   From the first rising edge of ``clk`` after ``rst_n`` falls, and until edge
+   2, every core register holds its reset value, so ``rpt_valid`` and
+   ``bus_out_side[0]`` are 0. Every output comes straight from a register. From edge 3 the top
    runs. The pass-through bus passes every valid input sampled at edge 3 or
    later. The partitions leave reset one cycle after the top, and then clear
    their memories: each slice writes an empty entry (tag 0, count 0, error 0,
@@ -153,8 +154,9 @@ Core reset (``rst_n``)
    (see the ring section).
 
 Ring reset (``ring_rst_n``)
-   While ``ring_rst_n`` is low, and until ring edge 2, the ring side of the ring
-   node is reset: ``ring_out_valid`` is 0 and arriving words are lost. A frame
+   From the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls, and
+   until ring edge 2, the ring side of the ring node is reset:
+   ``ring_out_valid`` is 0 and arriving words are lost. A frame
    whose first word is sampled at ring edge 3 or later is handled normally. The
    core keeps counting keys and windows, and every core register keeps its
    value. A register access that was crossing to the core side when the ring

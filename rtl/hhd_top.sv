@@ -93,7 +93,7 @@ module hhd_top
   );
 
   // Drop the transfer valid as soon as the reset is asserted
-  assign bus_out_side = {bus_east_side[63:1], bus_east_side[0] & core_rst_n};
+  assign bus_out_side = bus_east_side;
 
   // ---------------------------------------------------------------------------
   // Take keys and run the window timer

@@ -49,8 +49,10 @@ module hhd_top_report
   // Write the roll-up's words straight into the entries, which serve as the
   // port registers on this side of the boundary
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      entry_q[write_pointer_q] <= in_data;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (in_valid & (write_pointer_q == POINTER_BITS'(entry))) begin
+        entry_q[entry] <= in_data;
+      end
     end
   end
 
@@ -105,8 +107,7 @@ module hhd_top_report
     end
   end
 
-  // Drop valid as soon as the reset is asserted
-  assign rpt_valid = out_valid_q & rst_n;
+  assign rpt_valid = out_valid_q;
   assign rpt_data = out_data_q;
 
   // Return a credit for each word that leaves the buffer

@@ -322,8 +322,7 @@ module hhd_top_ring
     out_data_q <= send_word;
   end
 
-  // Drop valid as soon as the ring reset is asserted
-  assign ring_out_valid = out_valid_q & ring_rst_n;
+  assign ring_out_valid = out_valid_q;
   assign ring_out_data = out_data_q;
 
   // ---------------------------------------------------------------------------
