@@ -1,0 +1,39 @@
+# Top level settings
+
+# Floorplan
+#   Channels, including those along the die edges, are at most 12 um wide.
+#   Below 6 um a channel has no room for its stage registers and rails.
+set channel_max 12.0
+set channel_min 6.0
+set snap_margin 0.1
+set outline_ratio 2.0
+set macro_halo {1.08 1.08}
+set partition_orientations {
+  u_slice0 R0
+  u_slice1 MY
+  u_slice2 MX
+  u_slice3 R180
+  u_rollup R0
+}
+
+# Pins: west and east on M4, north and south on M5
+set pin_layer_west_east M4
+set pin_layer_north_south M5
+
+# Power grid: M7 straps over the whole die. Each supply has a strap every 5.4 um, so that the
+# short rows of every vertical channel meet both.
+set strap_width 0.288
+set strap_pitch 5.4
+
+# Relays for nets that pass the roll-up, the key broadcast in the north channel
+set relay_cell BUFx4f_ASAP7_75t_R
+set north_relay_drivers {u_key.*}
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.50
+
+# Bus stage registers, fenced into the west and east channels
+set west_stage_cells {u_bus_west.*}
+set east_stage_cells {u_bus_east.*}
