@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one run of the flow on one level. Setup is at SS and hold at FF,
+both in ps, with ideal clocks before the tree. Overflow counts global-route
+gcell edges. Area is the placed cell area, or the utilization of the core where
+that is what the run reports. The record named in the last column gives the
+cause and fix where a run decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01
+     - hhd_slice
+     - synthesis
+     - +1 (estimate)
+     -
+     -
+     -
+     -
+     - 4,505 um2, 14,962 cells
+     - :doc:`r01_first_synthesis`
+   * - r01
+     - hhd_rollup
+     - synthesis
+     - +4 (estimate)
+     -
+     -
+     -
+     -
+     - 6,266 um2, 20,991 cells
+     - :doc:`r01_first_synthesis`
+   * - r01
+     - hhd_top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 6,810 cells
+     - :doc:`r01_first_synthesis`
+   * - r02
+     - hhd_slice
+     - placement
+     - +49.1
+     - 0
+     - -34.8
+     - 0 (trial)
+     - not run
+     - 51%
+     - :doc:`r02_first_placement`
+   * - r02
+     - hhd_rollup
+     - placement
+     - +45.0
+     - 0
+     - -36.7
+     - 0 (trial)
+     - not run
+     - 53%
+     - :doc:`r02_first_placement`
+   * - r03
+     - hhd_top
+     - placement
+     - +41.1
+     - 0
+     - not run
+     - 362 (trial)
+     - not run
+     - 15,092 cells
+     - :doc:`r03_top_placement`
