@@ -238,7 +238,8 @@ End word
       * - 58
         - Late: this window's end word came after the following window had ended
       * - 57:48
-        - 0
+        - Entries of this window that the slices lost (dropped or
+          force-cleared), the sum of their markers' counts, stopping at 1,023
       * - 47:32
         - Window number, from 0 after a core reset, wrapping at 65,536
       * - 31:16

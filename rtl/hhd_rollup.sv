@@ -166,6 +166,7 @@ module hhd_rollup
   logic       dropped;
   logic       forced;
   logic       overflow;
+  logic [9:0] lost;
   logic [7:0] level_count [LEVELS];
 
   hhd_rollup_collect u_collect (
@@ -184,6 +185,7 @@ module hhd_rollup
     .dropped       (dropped),
     .forced        (forced),
     .overflow      (overflow),
+    .lost          (lost),
     .level_count   (level_count)
   );
 
@@ -474,6 +476,7 @@ module hhd_rollup
     .dropped       (dropped),
     .forced        (forced),
     .overflow      (overflow),
+    .lost          (lost),
     .heavy_count   (heavy_count),
     .attack_sent   (attack_sent),
     .end_sent      (end_sent),

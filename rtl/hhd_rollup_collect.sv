@@ -20,12 +20,14 @@ module hhd_rollup_collect
   output logic                 dropped,
   output logic                 forced,
   output logic                 overflow,
+  output logic [9:0]           lost,
   output logic [7:0]           level_count [LEVELS]
 );
 
   // Marker flags sit in the low prefix bits of the entry
   localparam int DroppedBit = 1 + 8 + COUNT_BITS + (MARKER_DROPPED_BIT - CAND_PREFIX_LSB);
   localparam int ForcedBit = 1 + 8 + COUNT_BITS + (MARKER_FORCED_BIT - CAND_PREFIX_LSB);
+  localparam int LostLsb = 1 + 8;
 
   logic [LEVELS-1:0] ready;
   logic [LEVELS-1:0] is_marker;
@@ -74,7 +76,33 @@ module hhd_rollup_collect
     end
   end
 
+  // Add up the markers' lost entries, saturating at 1023
+  logic [11:0] lost_sum;
+
+  always_comb begin
+    lost_sum = {2'b0, lost};
+    for (int s = 0; s < LEVELS; s++) begin
+      if (pop[s] & is_marker[s]) begin
+        if (|head[s][LostLsb+10 +: COUNT_BITS-10]) begin
+          lost_sum = lost_sum + 12'd1023;
+        end else begin
+          lost_sum = lost_sum + 12'(head[s][LostLsb +: 10]);
+        end
+      end
+    end
+  end
+
   // Region fill, markers and loss flags of the window
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lost <= '0;
+    end else if (end_sent) begin
+      lost <= '0;
+    end else begin
+      lost <= (lost_sum > 12'd1023) ? 10'h3ff : lost_sum[9:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       markers_in <= '0;

@@ -15,6 +15,7 @@ module hhd_rollup_report
   input  logic                  dropped,
   input  logic                  forced,
   input  logic                  overflow,
+  input  logic [9:0]            lost,
   input  logic [15:0]           heavy_count,
   output logic                  attack_sent,
   output logic                  end_sent,
@@ -119,8 +120,8 @@ module hhd_rollup_report
     end
   end
 
-  // Port register. Bits 57:56 are 0 in both kinds of word, so they have no register.
-  logic [5:0]  word_head;
+  // Port register
+  logic [7:0]  word_head;
   logic [55:0] word_tail;
 
   always_ff @(posedge clk) begin
@@ -131,15 +132,15 @@ module hhd_rollup_report
     end else begin
       rpt_valid <= attack_sent | end_sent;
       if (attack_sent) begin
-        word_head <= {RPT_TYPE_ATTACK, head[EntryBits-1 -: 2], 2'b0};
+        word_head <= {RPT_TYPE_ATTACK, head[EntryBits-1 -: 2], 4'b0};
         word_tail <= head[EntryBits-3:0];
       end else if (end_sent) begin
-        word_head <= {RPT_TYPE_END, dropped, forced, overflow, late};
-        word_tail <= {8'b0, window_number, heavy_count, window_attacks};
+        word_head <= {RPT_TYPE_END, dropped, forced, overflow, late, lost[9:8]};
+        word_tail <= {lost[7:0], window_number, heavy_count, window_attacks};
       end
     end
   end
 
-  assign rpt_data = {word_head, 2'b0, word_tail};
+  assign rpt_data = {word_head, word_tail};
 
 endmodule
