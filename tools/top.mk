@@ -1,4 +1,4 @@
-# Top level: synthesis, floorplan and placement on the partitions' abstracts
+# Top level: synthesis and layout on the partitions' views
 
 TOP_BUILD := $(BUILD)/hhd_top
 export TOP_BUILD
@@ -16,6 +16,12 @@ export HHD_ROLLUP_LEF := $(call partition_view,hhd_rollup,.lef)
 export HHD_ROLLUP_LIB_SLOW := $(call partition_view,hhd_rollup,_slow.lib)
 export HHD_ROLLUP_LIB_FAST := $(call partition_view,hhd_rollup,_fast.lib)
 TOP_VIEWS := $(HHD_SLICE_LEF) $(HHD_SLICE_LIB_SLOW) $(HHD_ROLLUP_LEF) $(HHD_ROLLUP_LIB_SLOW)
+TOP_VIEWS_FAST := $(HHD_SLICE_LIB_FAST) $(HHD_ROLLUP_LIB_FAST)
+
+# Partition layouts for the GDS merge, which KLayout's Python makes
+export HHD_SLICE_GDS := $(BUILD)/hhd_slice/6_final.gds
+export HHD_ROLLUP_GDS := $(BUILD)/hhd_rollup/6_final.gds
+TOP_GDS_PYTHON ?= $(PYTHON_EXE)
 
 # RTL of the top alone: the partitions are cells of their slow views here
 PARTITION_ONLY_RTL := $(filter-out rtl/hhd_clock_gate.sv $(RTL_PACKAGE),$(RTL_hhd_slice) $(RTL_hhd_rollup))
@@ -46,11 +52,19 @@ top_picture_command = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/$(1).de
   $(PICTURE_TOOL) -no_init -no_splash -exit flow/top/picture.tcl
 
 TOP_FLOOR_SCRIPTS := flow/top/settings.tcl flow/top/read.tcl flow/top/floorplan.tcl flow/top/pins.tcl \
-  flow/top/pdn.tcl flow/top/picture.tcl flow/interface.tcl flow/scan_swap.tcl tools/top.mk
+  flow/top/pin_slots.tcl flow/top/pdn.tcl flow/top/picture.tcl flow/interface.tcl flow/scan_swap.tcl tools/top.mk
 TOP_PLACE_SCRIPTS := flow/top/settings.tcl flow/top/read.tcl flow/top/place.tcl flow/top/scan_stitch.tcl \
-  flow/top/relays.tcl flow/top/picture.tcl tools/top_place_hook.tcl tools/top.mk
+  flow/top/pin_slots.tcl flow/top/bus_relays.tcl flow/top/relays.tcl flow/top/stage_procs.tcl flow/top/picture.tcl \
+  tools/top_place_hook.tcl tools/top.mk
 
-.PHONY: synth-hhd_top floorplan-hhd_top place-hhd_top
+TOP_BACK_COMMON := flow/top/settings.tcl flow/top/corners.tcl flow/top/stage_procs.tcl tools/top.mk
+TOP_CTS_SCRIPTS := $(TOP_BACK_COMMON) flow/top/cts.tcl
+TOP_GROUTE_SCRIPTS := $(TOP_BACK_COMMON) flow/top/global_route.tcl
+TOP_ROUTE_SCRIPTS := $(TOP_BACK_COMMON) flow/top/route.tcl
+TOP_FINISH_SCRIPTS := $(TOP_BACK_COMMON) flow/top/finish.tcl
+TOP_GDS_SCRIPTS := flow/top/gds.py flow/top/picture.tcl tools/top.mk
+
+.PHONY: synth-hhd_top floorplan-hhd_top place-hhd_top cts-hhd_top groute-hhd_top route-hhd_top finish-hhd_top gds-hhd_top
 
 synth-hhd_top:
 	$(call stage,synth,hhd_top,$(RTL_hhd_top) $(TOP_SDC) $(TOP_VIEWS) tools/top.mk,$(TOP_NETLIST),\
@@ -65,3 +79,33 @@ place-hhd_top: floorplan-hhd_top
 	$(call stage,place,hhd_top,$(TOP_BUILD)/1_floorplan.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_PLACE_SCRIPTS),\
 	  $(TOP_BUILD)/2_place.odb $(TOP_BUILD)/2_place.def,\
 	  $(call layout_command,hhd_top,flow/top/place.tcl,SS,2_place) && $(call top_picture_command,2_place))
+
+# Both trees balanced to the partitions' insertion, then setup and hold repair at both corners
+cts-hhd_top: place-hhd_top
+	$(call stage,cts,hhd_top,$(TOP_BUILD)/2_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_VIEWS_FAST) $(TOP_CTS_SCRIPTS),\
+	  $(TOP_BUILD)/3_cts.odb $(TOP_BUILD)/3_cts.def,\
+	  $(call layout_command,hhd_top,flow/top/cts.tcl,SS,3_cts))
+
+# Global route, with repair on the routes
+groute-hhd_top: cts-hhd_top
+	$(call stage,groute,hhd_top,$(TOP_BUILD)/3_cts.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_VIEWS_FAST) $(TOP_GROUTE_SCRIPTS),\
+	  $(TOP_BUILD)/4_groute.odb $(TOP_BUILD)/4_groute.def,\
+	  $(call layout_command,hhd_top,flow/top/global_route.tcl,SS,4_groute))
+
+# Detailed route
+route-hhd_top: groute-hhd_top
+	$(call stage,route,hhd_top,$(TOP_BUILD)/4_groute.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_VIEWS_FAST) $(TOP_ROUTE_SCRIPTS),\
+	  $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.def,\
+	  $(call layout_command,hhd_top,flow/top/route.tcl,SS,5_route))
+
+# Fill, final checks and files, extracted timing at both corners
+finish-hhd_top: route-hhd_top
+	$(call stage,finish,hhd_top,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_VIEWS_FAST) $(TOP_FINISH_SCRIPTS),\
+	  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef,\
+	  $(call layout_command,hhd_top,flow/top/finish.tcl,SS,6_final))
+
+# GDS of the top with the partitions' own GDS merged in, and its picture
+gds-hhd_top: finish-hhd_top
+	$(call stage,gds,hhd_top,$(TOP_BUILD)/6_final.def $(wildcard $(HHD_SLICE_GDS) $(HHD_ROLLUP_GDS)) $(TOP_GDS_SCRIPTS),\
+	  $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png,\
+	  $(TOP_GDS_PYTHON) flow/top/gds.py $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds && $(call top_picture_command,6_final))
