@@ -40,7 +40,7 @@ endef
 .PHONY: help versions
 
 help:
-	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL | views-LEVEL, LEVEL one of $(LEVELS)"
+	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL | cts-LEVEL | groute-LEVEL | route-LEVEL | finish-LEVEL | gds-LEVEL | views-LEVEL, LEVEL one of $(LEVELS)"
 
 versions:
 	@$(tool_versions)
@@ -63,11 +63,69 @@ place-%: floorplan-%
 	  $(BUILD)/$*/2_place.odb,\
 	  $(call layout_command,$*,flow/place.tcl,SS,2_place) && $(call layout_command,$*,flow/hold_check.tcl,FF,2_place) && $(call picture_command,$*,2_place))
 
-# Abstract and timing views for the top, one session a corner
-views-%: place-%
-	$(call stage,views,$*,$(BUILD)/$*/2_place.odb constraints/$*.func.sdc $(VIEW_SCRIPTS),\
+# Abstract and timing views for the top from the routed level, one session a corner
+views-%: finish-%
+	$(call stage,views,$*,$(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.spef constraints/$*.func.sdc $(VIEW_SCRIPTS),\
 	  $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_slow.lib $(BUILD)/$*/views/$*_fast.lib,\
-	  $(call layout_command,$*,flow/abstract.tcl,SS,2_place) && $(call layout_command,$*,flow/abstract.tcl,FF,2_place))
+	  $(call layout_command,$*,flow/abstract.tcl,SS,6_final) && $(call layout_command,$*,flow/abstract.tcl,FF,6_final))
 
 # Top level
 -include tools/top.mk
+
+# Placement gates, which the placement stage sources last
+PLACE_SCRIPTS += flow/gates.tcl
+
+-include tools/checks.mk
+-include tools/sim.mk
+
+# Equivalence of the placed netlist with the RTL
+equiv-%: place-%
+	$(call stage,equiv,$*,$(BUILD)/$*/2_place.odb $(RTL_$*) tools/tools.mk,\
+	  $(BUILD)/eq/$*/report.json,\
+	  $(call equiv_command,$*,$(RTL_$*)))
+
+# Back end: clock tree, global and detailed route, fill and the final files, GDS
+BACK_COMMON := flow/corners.tcl tools/tools.mk tools/layout_hook.tcl
+CTS_SCRIPTS := $(BACK_COMMON) flow/clock_report.tcl flow/cts.tcl
+GROUTE_SCRIPTS := $(BACK_COMMON) flow/global_route.tcl
+ROUTE_SCRIPTS := $(BACK_COMMON) flow/route.tcl
+FINISH_SCRIPTS := $(BACK_COMMON) flow/clock_report.tcl flow/finish.tcl
+GDS_SCRIPTS := tools/tools.mk flow/gds.py flow/picture.tcl
+
+# Clock tree, then setup and hold repair at both corners
+cts-%: place-%
+	$(call stage,cts,$*,$(BUILD)/$*/2_place.odb constraints/$*.func.sdc $(CTS_SCRIPTS) flow/$*/settings.tcl,\
+	  $(BUILD)/$*/3_cts.odb $(BUILD)/$*/3_cts.def,\
+	  $(call layout_command,$*,flow/cts.tcl,SS,3_cts))
+
+# Global route, repair on the routes, antennas
+groute-%: cts-%
+	$(call stage,groute,$*,$(BUILD)/$*/3_cts.odb constraints/$*.func.sdc $(GROUTE_SCRIPTS) flow/$*/settings.tcl,\
+	  $(BUILD)/$*/4_groute.odb $(BUILD)/$*/4_groute.def,\
+	  $(call layout_command,$*,flow/global_route.tcl,SS,4_groute))
+
+# Detailed route
+route-%: groute-%
+	$(call stage,route,$*,$(BUILD)/$*/4_groute.odb constraints/$*.func.sdc $(ROUTE_SCRIPTS) flow/$*/settings.tcl,\
+	  $(BUILD)/$*/5_route.odb $(BUILD)/$*/5_route.def,\
+	  $(call layout_command,$*,flow/route.tcl,SS,5_route))
+
+# Fill, final checks and files, extracted timing at both corners
+finish-%: route-%
+	$(call stage,finish,$*,$(BUILD)/$*/5_route.odb constraints/$*.func.sdc $(FINISH_SCRIPTS),\
+	  $(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.def $(BUILD)/$*/6_final.v $(BUILD)/$*/6_final.spef,\
+	  $(call layout_command,$*,flow/finish.tcl,SS,6_final))
+
+# GDS of the routed level and its picture
+gds-%: finish-%
+	$(call stage,gds,$*,$(BUILD)/$*/6_final.def $(GDS_SCRIPTS),\
+	  $(BUILD)/$*/6_final.gds $(BUILD)/$*/6_final.png,\
+	  $(call gds_command,$*,$(BUILD)/$*/6_final.def,$(BUILD)/$*/6_final.gds) && $(call picture_command,$*,6_final))
+
+# Checks of every landing, with one closing count
+.PHONY: ci
+ci:
+	@rm -rf $(CI_DIR)/logs $(CI_DIR)/results
+	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time, function checks $(CI_CHECKS)"
+	-@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS))
+	@$(ci_summary)

@@ -7,9 +7,9 @@ set views $build/views
 file mkdir $views
 source flow/platform.tcl
 
-# Placed design
+# Routed design and its extracted wires
 read_db $build/$stage.odb
-set_routing_layers -signal M2-M6 -clock M2-M6
+read_spef $build/$stage.spef
 
 # Constraints without the port drivers, which the timing model would count into every arc
 set source [open constraints/$level.func.sdc]
@@ -22,8 +22,9 @@ foreach line [split $text \n] {
   }
 }
 close $copy
+set ::clock_tree_built 1
 read_sdc $views/$level.views.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # Timing view of this corner
 set corner_name [dict get {SS slow FF fast TT typical} $corner]

@@ -79,3 +79,6 @@ report_cell_usage -verbose > $build/2_place.cells.rpt
 # Congestion from a trial global route, which the database does not keep
 global_route -allow_congestion -verbose -congestion_report_file $build/2_place.congestion.rpt
 puts "place: wrote $build/2_place.odb"
+
+# Placement gates
+source flow/gates.tcl

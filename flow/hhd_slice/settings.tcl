@@ -22,3 +22,31 @@ set spare_size {10.8 6.48}
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+#   LVT buffers take about 50 ps off the insertion at the slow corner. The port budgets count
+#   from the mean arrival with no common path to credit, so the derates on the insertion narrow
+#   the window of every input path, and a shorter tree leaves more of it. BUFx24 is left out,
+#   because the tree builder put it on light loads, where its own delay made the roll-up's tree
+#   45 ps longer (7 ps here).
+set tree_max_skew 20
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_delay_cell BUFx4_ASAP7_75t_L
+
+# Macro clocks, 20 ps ahead of the registers' mean at the slow corner
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_lead 20
+
+# Repair after the tree and on global routes
+set setup_repair_margin 5
+set hold_repair_margin 8
+
+# Routing
+#   No layer is held back, because the trial route used 14 to 22% of each layer and its one hot
+#   spot, 116% of what detailed routing can fill over 0.9% of the die, lies over the way macros,
+#   where only M5 and M6 are free. Detailed routing closed with no violation.
+#   On the extracted wires, ends that the estimates missed are repaired to these margins.
+set route_layer_adjustments {}
+set route_setup_margin 5
+set route_hold_margin 3

@@ -1,0 +1,40 @@
+# Kit views at the slow and the fast corner
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set macro_master [dict get {hhd_slice fakeregfile_128x64 hhd_rollup fakeram_256x64} $level]
+puts "corners: asap7, slow and fast, macro $macro_master"
+
+# Technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/$macro_master.lef
+
+# Cell timing of both corners, each with the macro's typical view
+define_corners slow fast
+foreach {name corner} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   INVBUF_%s_%s_nldm_220122.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $name $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+    }
+  }
+  read_liberty -corner $name $lib_dir/$macro_master.lib
+}
+
+# Barred cells, as in placement
+set_dont_use {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+unset_dont_use {HB*xp67_ASAP7*}
+
+# Wire estimates of the kit
+source $platform/setRC.tcl
+
+# Clock wires priced as M5 (19 ohm/um), where the trunks run, in place of the platform's 51 ohm/um
+set_wire_rc -clock -layer M5
+
+# Settings of the layout tool, last
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+  source $::env(LAYOUT_HOOK)
+}

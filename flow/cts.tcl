@@ -1,0 +1,188 @@
+# Clock tree stage
+
+set level $::env(LEVEL)
+set build build/$level
+source flow/corners.tcl
+source flow/clock_report.tcl
+source flow/$level/settings.tcl
+
+# Placed design at both corners
+read_db $build/2_place.odb
+read_sdc constraints/$level.func.sdc
+set_routing_layers -signal M2-M6 -clock M4-M6
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the macros' clock pins off the clock, so that the tree builder gives them no tree of
+# their own. They join the register tree once it stands.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [string match *clk [[$iterm getMTerm] getName]]} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins set aside"
+
+# Register tree
+puts "cts: building the tree, skew at most $tree_max_skew ps"
+clock_tree_synthesis -max_skew $tree_max_skew -buf_list $tree_buffers
+report_cts -out_file $build/3_cts.tree.rpt
+
+# Nets of the free tree, from the port through the tree's buffers, with the level of each, and
+# the leaf nets among them, which clock registers or clock gates
+set root [[$block findBTerm clk] getNet]
+set levels [dict create [$root getName] 0]
+set leaves {}
+set queue [list $root]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      dict set leaves [$net getName] 1
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [dict exists $levels [$output getName]]} continue
+    dict set levels [$output getName] [expr {[dict get $levels [$net getName]] + 1}]
+    lappend queue $output
+  }
+}
+puts "cts: free tree of [dict size $levels] nets, [dict size $leaves] of them leaves"
+
+# Hang each macro on the nearest leaf net through a buffer of its own. The buffer stands in the
+# row below the macro, under the clock pins. Its net keeps the default rule, since a wide wire
+# cannot enter the macro's small pins.
+proc nearest_net {nets x y} {
+  global block
+  set best ""
+  set best_distance inf
+  foreach name $nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      if {!$found} continue
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+set macros {}
+foreach iterm $macro_clock_pins {
+  dict lappend macros [[$iterm getInst] getName] $iterm
+}
+set macro_buffers {}
+dict for {name iterms} $macros {
+  set inst [$block findInst $name]
+  set pin_box [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set row_y [expr {[[$inst getBBox] yMin] - round(($macro_halo + 0.27) * $dbu)}]
+  set net [nearest_net [dict keys $leaves] $pin_x $row_y]
+  foreach iterm $iterms {
+    $iterm connect [$block findNet $net]
+  }
+  set load_pins [lmap iterm $iterms {string cat $name / [[$iterm getMTerm] getName]}]
+  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$row_y / double($dbu)}]] \
+    -buffer_name clkbuf_macro -net_name clknet_macro]
+  [[lindex $iterms 0] getNet] setNonDefaultRule NULL
+  dict set macro_buffers $name [list [$block findInst [get_full_name $buffer]] [lindex $load_pins 0]]
+}
+
+# Port budgets now follow the tree
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+estimate_parasitics -placement
+
+# Move each macro's buffer up the tree, one level at a time, until the macro's clock leads the
+# registers' mean by the set time at the slow corner, so that the 50 ps hold of its inputs needs
+# few buffers. The first three levels stay as they are, so that the trunk keeps its load.
+set mean [mean_clock_arrival clk slow]
+dict for {name entry} $macro_buffers {
+  lassign $entry buffer clock_pin
+  set input [$buffer findITerm A]
+  while {[clock_arrival [get_pins $clock_pin] slow] > $mean - $macro_clock_lead} {
+    set net [$input getNet]
+    if {[dict get $levels [$net getName]] <= 3} break
+    set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    estimate_parasitics -placement
+  }
+  set net [$input getNet]
+  puts [format "cts: %s hangs on %s, level %d, %.1f ps ahead of the mean" $name [$net getName] \
+    [dict get $levels [$net getName]] [expr {$mean - [clock_arrival [get_pins $clock_pin] slow]}]]
+}
+
+# Bring the mean clock arrival up to the target that both partitions share at the slow corner,
+# so that the top balances its interface registers to one figure. The faster tree gets buffers
+# at its root, each kept only if it brings the mean nearer.
+set target_arrival 220.0
+set target_tolerance 5.0
+set mean [mean_clock_arrival clk slow]
+set clock_net [[$block findBTerm clk] getNet]
+lassign [lrange [[$block findBTerm clk] getFirstPinLocation] end-1 end] port_x port_y
+set core [$block getCoreArea]
+set root_location [list [expr {$port_x / double($dbu)}] [expr {([$core yMin] + 0.27 * $dbu) / double($dbu)}]]
+while {$target_arrival - $mean > $target_tolerance} {
+  set before $mean
+  set delay_buffer [insert_buffer -net [$clock_net getName] -buffer_cell $tree_delay_cell -location $root_location \
+    -buffer_name clkbuf_target -net_name clknet_target]
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  if {$mean - $target_arrival > $target_arrival - $before} {
+    remove_buffers [list $delay_buffer]
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk slow]
+    break
+  }
+  puts [format "cts: delay buffer at the root, mean arrival %.1f ps" $mean]
+}
+if {abs($mean - $target_arrival) > 2 * $target_tolerance} {
+  error [format "cts: mean clock arrival %.1f ps misses the target of %.1f ps" $mean $target_arrival]
+}
+detailed_placement
+puts [format "cts: tree built, setup WNS %.1f ps, hold WNS %.1f ps (slow) %.1f ps (fast)" \
+  [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+
+# Setup, then hold at both corners
+puts "cts: setup repair"
+repair_design
+repair_timing -setup -setup_margin $setup_repair_margin
+
+# Read the budgets again, since repair moves the mean arrival a little
+read_sdc constraints/$level.func.sdc
+puts "cts: hold repair, margin $hold_repair_margin ps"
+repair_timing -hold -hold_margin $hold_repair_margin
+detailed_placement
+check_placement -verbose
+read_sdc constraints/$level.func.sdc
+estimate_parasitics -placement
+
+# Insertion and skew, and slack at both corners
+report_clock_arrivals cts
+foreach scene {slow fast} {
+  puts [format "cts: %s corner, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+}
+
+# Save
+write_db $build/3_cts.odb
+write_def $build/3_cts.def
+report_design_area
+report_cell_usage -verbose > $build/3_cts.cells.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  > $build/3_cts.setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  > $build/3_cts.hold.rpt
+puts "cts: wrote $build/3_cts.odb"
