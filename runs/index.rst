@@ -80,3 +80,23 @@ cause and fix where a run decided something.
      - not run
      - 15,092 cells
      - :doc:`r03_top_placement`
+   * - r04
+     - hhd_slice
+     - routed, sign-off layout and timing groups
+     - +13.9
+     - 0
+     - +6.1
+     - 0
+     - 0 router
+     - 18,600 cells, 2,855 um2
+     - :doc:`r04_partition_back_end`
+   * - r04
+     - hhd_rollup
+     - routed, sign-off layout and timing groups
+     - +3.2
+     - 0
+     - +7.8
+     - 0
+     - 0 router
+     - 25,864 cells, 4,501 um2
+     - :doc:`r04_partition_back_end`
