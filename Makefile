@@ -66,8 +66,9 @@ place-%: floorplan-%
 # Abstract and timing views for the top from the routed level, one session a corner
 views-%: finish-%
 	$(call stage,views,$*,$(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.spef constraints/$*.func.sdc $(VIEW_SCRIPTS),\
-	  $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_slow.lib $(BUILD)/$*/views/$*_fast.lib,\
-	  $(call layout_command,$*,flow/abstract.tcl,SS,6_final) && $(call layout_command,$*,flow/abstract.tcl,FF,6_final))
+	  $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_slow.lib $(BUILD)/$*/views/$*_typical.lib $(BUILD)/$*/views/$*_fast.lib,\
+	  $(call layout_command,$*,flow/abstract.tcl,SS,6_final) && $(call layout_command,$*,flow/abstract.tcl,TT,6_final) && \
+	  $(call layout_command,$*,flow/abstract.tcl,FF,6_final))
 
 # Top level
 -include tools/top.mk

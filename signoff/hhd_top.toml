@@ -22,13 +22,13 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "hhd_slice"
 lef = "build/hhd_slice/views/hhd_slice.lef"
 gds = "build/hhd_slice/6_final.gds"
-lib = { slow = "build/hhd_slice/views/hhd_slice_slow.lib", fast = "build/hhd_slice/views/hhd_slice_fast.lib" }
+lib = { slow = "build/hhd_slice/views/hhd_slice_slow.lib", typical = "build/hhd_slice/views/hhd_slice_typical.lib", fast = "build/hhd_slice/views/hhd_slice_fast.lib" }
 
 [[macro]]
 name = "hhd_rollup"
 lef = "build/hhd_rollup/views/hhd_rollup.lef"
 gds = "build/hhd_rollup/6_final.gds"
-lib = { slow = "build/hhd_rollup/views/hhd_rollup_slow.lib", fast = "build/hhd_rollup/views/hhd_rollup_fast.lib" }
+lib = { slow = "build/hhd_rollup/views/hhd_rollup_slow.lib", typical = "build/hhd_rollup/views/hhd_rollup_typical.lib", fast = "build/hhd_rollup/views/hhd_rollup_fast.lib" }
 
 # Modes
 [[mode]]
