@@ -77,7 +77,8 @@ First review
      - serious
      - The forward match is registered at edge 4, only the data mux stays in
        front of the compares, and the 8:1 select moves to edge 6
-     - Placed timing of the slice, see the run records
+     - Runs r02 and r04: the compare stage has +51 ps placed and is not the
+       worst path of the routed slice (+13.9 ps at SS)
    * - R9
      - A two-entry report buffer loses words across two registered
        boundaries
@@ -91,14 +92,17 @@ First review
      - moderate
      - The estimates count two to five buffers an input, and the macros'
        clock pins hang on the register tree
-     - First placement with hold repair, see the run records
+     - Runs r02 and r04: hold buffers counted in the floorplan, hold at FF
+       +6.1 ps (slice) and +7.8 ps (roll-up) after routing
    * - R11
      - The slice to roll-up hold path has 7 ps left for the mismatch of two
        separately built trees
      - moderate
      - Every partition input takes a -40 ps ``-min`` input delay, and the
        insertion target is stated at both corners
-     - Flat timing at the fast corner (open)
+     - Run r04 (insertions 11 ps apart at SS, 8 ps at FF) and flat timing
+       across the hierarchy (open until the top is routed on the final
+       views)
 
 Second review
 -------------
