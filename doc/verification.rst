@@ -4,7 +4,9 @@ Verification
 The top-level testbench ``hhd_tb`` (``tb/hhd_tb.sv`` with its package
 ``tb/hhd_tb_pkg.sv``) drives one ``hhd_top``, instance ``dut``, through its
 ports alone. It was written from the interface specification, the plan and the
-design review, without reference to the RTL. Every report word is compared with
+design review. Every check follows from those documents. The RTL was read only
+to learn what a surviving mutant changes, so that a run could be aimed at that
+behaviour at the ports. Every report word is compared with
 the reference model (``model/hhd_model.py``). The model runs ahead of time in
 ``tests/cases/gen_cases.py``, which writes the keys, settings and expected
 results of each run as hex files in ``tests/cases/``. The bench itself needs no
@@ -26,7 +28,8 @@ Each run is selected with ``+test=NAME``. ``+seed=N`` changes everything the
 bench chooses at random (stall pattern, ring timing and gaps, forwarded frames,
 bus data, the ring clock's phase) and none of the expected results, which come
 from the case files alone. ``+period_ns`` sets the core clock (0.84 ns by
-default). A run prints a line for each phase, ``MISMATCH`` for each failed
+default), and ``+cases=DIR`` reads the case files from another folder than
+``tests/cases``. A run prints a line for each phase, ``MISMATCH`` for each failed
 check, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 After a change to the model or to a run's traffic, write the case files again:
@@ -118,6 +121,13 @@ Pass-through bus
    0 and the other bits must keep their last value. Inputs sampled before edge 3
    after a core reset must never appear.
 
+Lost entries
+   An end word without the dropped or forced flag must count 0 lost entries
+   in bits 57:48, in every run. The region flag (bit 59) does not count, since
+   the field holds what the slices lost. In ``long_stall`` the bench also
+   measures each window's losses at the ports, as described below, and compares
+   them with the field and the flags.
+
 Resets
    The bench allows two rising edges after a reset is asserted for the
    synchronizer and the synchronous reset to act. From the third, and until
@@ -153,18 +163,22 @@ in the first ring cycle after the power-on reset.
        below. Its activity serves the power analysis
      - Throughput target
    * - ``core_reset``
-     - Traffic in windows 0 and 1, every writable register written away from
-       its reset value, then ``rst_n`` low for 1,500 cycles with keys, ring
-       reads and bus transfers running. Keys at edges 1, 2, 3, 299 and 300
-       after the release. Window 1 after the reset repeats the heavy sources of
-       before
+     - Thirty attacked hosts in window 1 and ``rpt_ready`` low from the end of
+       window 1, so that the sweep of window 2 is forced, every slice holds a
+       waiting marker and keys of window 3 are being dropped. Every writable
+       register is written away from its reset value in the quiet end of
+       window 2. Then ``rst_n`` is low for 1,500 cycles with keys, ring reads
+       and bus transfers running. Keys at edges 1, 2, 3, 299 and 300 after the
+       release. Window 1 after the reset repeats heavy sources of before
      - Error answers during the reset and forwarded frames throughout, an
        access in the first ring cycle after the release, ``STATUS`` 0 before
        edge 300, every register at its reset value, ``KEY_DROPS`` 2 and
-       ``KEYS`` 1, the windows after the reset against a fresh model
+       ``KEYS`` 1, the windows after the reset against a fresh model (no
+       loss flag, no lost entry)
      - R1, R7, R6 (core side)
    * - ``ring_reset``
-     - A stream of ring writes and reads beside the keys. ``KEYS`` is written
+     - Prefix lengths 5, 13, 22 and 29 with aggregates at /29 and /22. A
+       stream of ring writes and reads beside the keys. ``KEYS`` is written
        in a gap of the traffic, then the ring is reset with no access crossing.
        A second ring reset hits while a write crosses. Last, a core reset
        cancels an access in flight
@@ -174,16 +188,29 @@ in the first ring cycle after the power-on reset.
        unchanged, an error answer to the cancelled access
      - R6
    * - ``stalls``
-     - Three windows of 42 attacked heavy hitters each, ``rpt_ready`` low in
-       random stalls of 1 to 16 cycles and now and then of 200 to 3,000
+     - Prefix lengths 12, 18, 27 and 32. Three windows of 45 heavy hitters
+       each, 20 to 27 of them attacked, with heavy hitters at every level and
+       every /12 one attacked. At each level several
+       sources share one set (up to five /32 hosts), so that a sweep read
+       queues several candidates at once, and the three /12 aggregates share
+       one set and one baseline row. ``rpt_ready`` is low in random stalls of
+       1 to 16 cycles and now and then of 200 to 3,000, and low for 12,000
+       cycles from the end of window 2, then high for 8,000. ``ATTACKS`` and
+       ``EMITTED`` of slice 2 start 64 below their limit
      - Every word against the model, no word lost or repeated, data stable and
-       valid held while stalled
+       valid held while stalled, both counters stopping at 0xFFFFFFFF
      - R9
    * - ``long_stall``
-     - Window 1 gives 22 attack words, then ``rpt_ready`` is held low from
-       cycle 48,768 until a slice reports a forced clear
-     - Two consecutive end words with the forced flag and no other loss, the
-       windows after them exact, and in every slice ``EMITTED`` plus
+     - Ten windows of traffic, each ending 6,000 cycles before the window
+       does. Windows 1 and 2 give 26 attack words each. ``rpt_ready`` is low
+       from cycle 71,536 (window 2) to cycle 295,212 (window 9), so that the
+       sweeps of windows 3 to 7 are forced and five markers wait at once in at
+       least one slice. Window 7 floods all levels with 308 hosts, so that it
+       loses more than 1,023 entries. The loss counters are read in the quiet
+       end of every window
+     - Loss flags on one run of at least six windows and nowhere else, the
+       lost entries and flags of each window against the counters (see
+       below), windows 9 and 10 exact, and in every slice ``EMITTED`` plus
        ``EMIT_DROPS`` plus ``FORCED_CLEARS`` equal to the model's candidates
      - R5
    * - ``stale_flood``
@@ -194,11 +221,15 @@ in the first ring cycle after the power-on reset.
        clear), the region overflow flagged and counted, window 2 exact
      - R4
    * - ``negative_discount``
-     - A 350,000-cycle window 1 with the numbers of R2 (X at 13,000 with error
-       3,000, its /24 at 10,500 with error 500) and a ninth source entering a
-       set of eight sources at 16,383
-     - The /24 of X reported with 572, the /24 of the ninth source still
-       reported, all words against the model
+     - A 358,000-cycle window 1 with the numbers of R2 (X at 13,000 with error
+       3,000, its /24 at 10,500 with error 500) and a ninth source (Y) entering
+       a set of eight sources at 16,384. Seven more sources follow Y into that
+       set, so that all eight ways hold an entry with a saturated error. Keys
+       of two of them alternate, and the last 3,000 keys of X come four cycles
+       apart, so that every way sees its own last key through the oldest
+       forward
+     - The /24 of X reported with 572, the /24s of Y and the seven others
+       still reported, all words against the model
      - R2
    * - ``last_key``
      - A host whose four prefixes all fall in set 0, with its 2,500th key in
@@ -208,9 +239,11 @@ in the first ring cycle after the power-on reset.
      - R3
    * - ``overrun_regions``
      - Keys at edges 1 to 3, 150, 299 and 300, keys in every cycle, 200 hosts
-       over threshold at /32
-     - ``KEY_DROPS``, ``KEY_OVERRUNS``, ``REGION_DROPS`` and end word bit 59,
-       window 2 exact
+       over threshold at /32 with ``REGION_DROPS[3]`` starting 64 below its
+       limit. Window 3 holds three /16 aggregates and no candidate at /24 or
+       /32
+     - ``KEY_DROPS``, ``KEY_OVERRUNS``, ``REGION_DROPS`` stopping at
+       0xFFFFFFFF and end word bit 59, windows 2 and 3 exact
      - None (key input and region rules)
    * - ``bus_and_registers``
      - No keys. Every register, unlisted offsets, the unmapped range, counter
@@ -223,6 +256,37 @@ in the first ring cycle after the power-on reset.
 
 Findings R8, R10 and R11 concern timing, area and hold, and are covered by the
 layout runs, not by the bench.
+
+Lost entries in ``long_stall``
+------------------------------
+
+A window's candidates exist from its end until its slices' markers leave, and
+that is before the following window ends. They are dropped by keys of the
+following window, which replace stale entries while the queue is full or a
+marker waits, and force-cleared at the warning of the following window's end.
+The bench therefore reads ``EMIT_DROPS`` and ``FORCED_CLEARS`` of all four
+slices (a probe) in the quiet end of every window, after its last key and
+before the warning of its end, and takes
+
+* the drops of window ``k`` as the rise of ``EMIT_DROPS`` between the probes
+  of windows ``k`` and ``k + 1``,
+* the forced clears of window ``k`` as the rise of ``FORCED_CLEARS`` between
+  the probes of windows ``k + 1`` and ``k + 2``.
+
+Windows that lack one of these probes (the last two) are checked together: the
+sum of their fields must equal the rise of both counters from their first
+probes to the end of the run. A probe that ends less than 576 cycles before
+its window's end fails the run.
+
+The specification holds four waiting markers apart and lets the newest share
+the last place. The bench counts, for each window, the older windows whose end
+words were still to come when that window ended, since only their markers can
+be waiting when its own joins. With two or fewer, the window's marker takes
+one of the first three places in every slice, and its field must equal its
+losses (stopping at 1,023) and the dropped flag must be set exactly when it
+dropped candidates. With more, the field must be at least its own losses and
+the dropped flag must be set if it dropped any. A window with forced clears
+must have the forced flag, and so must the window after it.
 
 Figures
 -------
@@ -265,6 +329,14 @@ reading below and checks nothing stricter.
 * A forced clear may find no entry to count when the next window's keys have
   already replaced the stale ones (those are counted as ``EMIT_DROPS``), so
   ``long_stall`` keeps its background traffic light.
+* The lost entries of an end word are those of the slices, so an end word
+  whose only flag is the region flag (bit 59) counts 0.
+* Of "four waiting markers are held apart, beyond four the newest share the
+  last place", the bench takes only the first three places as certainly apart,
+  because the fourth is the one that later markers share.
+* A window's candidates are dropped or force-cleared only between its end and
+  the end of the following window, as the sweep and forced-clear rules give.
+  The probes in ``long_stall`` rest on this.
 * In ``negative_discount`` eight heavy hitters share one baseline row, more
   than the model enumerates. Because no earlier window has a heavy hitter and
   ``NEW_LIMIT`` is below every threshold, each of them is attacked in any
@@ -366,5 +438,5 @@ is missing or has no header.
    * - ``NAME.expect.hex``
      - Window starts (0xF6), windows (0xF1, then the attack words sorted
        ascending and the end word), accepted keys per window (0xF3), register
-       values (0xF2), run parameters (0xF7), candidate totals (0xF8) and the
-       core reset (0xF5)
+       values (0xF2), run parameters (0xF7), candidate totals (0xF8), probes
+       of the loss counters (0xF9, window and cycle) and the core reset (0xF5)

@@ -70,6 +70,7 @@ module hhd_tb;
 
   // Run settings
   string test_name;
+  string case_folder;
   int unsigned seed;
   real period_ns;
   real ring_offset_ns;
@@ -108,6 +109,9 @@ module hhd_tb;
   int check_count;
   longint run_param [16];
   bit run_param_given [16];
+  int probe_count;
+  int probe_window [MAX_WINDOWS];
+  longint probe_cycle [MAX_WINDOWS];
 
   // Report checking
   int current_section = 0;
@@ -116,6 +120,7 @@ module hhd_tb;
   int attack_count = 0;
   bit allow_loss = 1'b0;
   logic [63:0] end_seen [MAX_WINDOWS];
+  int end_edge_seen [MAX_WINDOWS];
   int report_cycles_max = -1;
   int report_cycles_measured = 0;
   longint last_ready_low = -1;
@@ -263,8 +268,8 @@ module hhd_tb;
       return $sformatf("attack level %0d prefix %08h count %0d", word[61:60], word[55:24], word[23:0]);
     end
     if (word[63:62] == 2'b10) begin
-      return $sformatf("end window %0d flags %04b heavy %0d attacks %0d", word[47:32], word[61:58], word[31:16],
-                       word[15:0]);
+      return $sformatf("end window %0d flags %04b lost %0d heavy %0d attacks %0d", word[47:32], word[61:58],
+                       word[57:48], word[31:16], word[15:0]);
     end
     return $sformatf("word %016h", word);
   endfunction
@@ -317,7 +322,7 @@ module hhd_tb;
     int level;
     int table_id;
     logic [7:0] kind;
-    base = {"tests/cases/", test_name};
+    base = {case_folder, "/", test_name};
     for (int i = 0; i < CONFIG_DEPTH; i++) config_words[i] = '0;
     for (int i = 0; i < KEY_DEPTH; i++) key_words[i] = '0;
     for (int i = 0; i < TRAFFIC_DEPTH; i++) traffic_words[i] = '0;
@@ -390,6 +395,7 @@ module hhd_tb;
     start_count[0] = 0;
     window_total = 0;
     check_count = 0;
+    probe_count = 0;
     for (int i = 0; i < 16; i++) run_param_given[i] = 1'b0;
     for (int w = 0; w < MAX_WINDOWS; w++) emitted_given[w] = 1'b0;
     for (int s = 0; s < SECTIONS; s++) begin
@@ -437,6 +443,15 @@ module hhd_tb;
           level = int'(expect_words[i][49:48]);
           emitted_through[window][level] = longint'(expect_words[i][31:0]);
           emitted_given[window] = 1'b1;
+        end
+        EXPECT_PROBE: begin
+          if (probe_count < MAX_WINDOWS) begin
+            probe_window[probe_count] = int'(expect_words[i][47:32]);
+            probe_cycle[probe_count] = longint'($signed(expect_words[i][31:0]));
+            probe_count++;
+          end else begin
+            fail("expect file has more probes than the bench holds");
+          end
         end
         default: fail($sformatf("expect word %0d of unknown kind %02h", i, kind));
       endcase
@@ -799,8 +814,8 @@ module hhd_tb;
     bit stalled;
     bit loss;
 
-    if (word[57:48] != '0) begin
-      fail($sformatf("end word %016h has reserved bits set", word));
+    if (!word[61] && !word[60] && word[57:48] != '0) begin
+      fail($sformatf("end word %016h counts %0d lost entries without a dropped or forced flag", word, word[57:48]));
     end
     if (next_window >= section_windows[current_section]) begin
       fail($sformatf("unexpected %s", decode_report(word)));
@@ -838,9 +853,10 @@ module hhd_tb;
     end
 
     // Contents
-    loss = word[61] || word[60] || word[59];
+    loss = word[61] || word[60];
     if (window < MAX_WINDOWS) begin
       end_seen[window] = word;
+      end_edge_seen[window] = core_edge;
     end
     if (int'(word[15:0]) != attack_count) begin
       fail($sformatf("window %0d end word counts %0d attack words, %0d came", window, word[15:0], attack_count));
@@ -1355,7 +1371,10 @@ module hhd_tb;
     end
     next_window = 0;
     attack_count = 0;
-    for (int w = 0; w < MAX_WINDOWS; w++) end_seen[w] = '0;
+    for (int w = 0; w < MAX_WINDOWS; w++) begin
+      end_seen[w] = '0;
+      end_edge_seen[w] = 0;
+    end
   endtask
 
   // Ring stream of accesses beside the traffic
@@ -1555,6 +1574,18 @@ module hhd_tb;
     end
   endtask
 
+  // Hold rpt_ready low over one window's processing, then high while it drains
+  task automatic hold_ready();
+    wait_cycle(param(PARAM_HOLD_CYCLE));
+    ready_mode = READY_LOW;
+    note($sformatf("rpt_ready held low for %0d cycles", param(PARAM_HOLD_LOW)));
+    repeat (int'(param(PARAM_HOLD_LOW))) @(negedge clk);
+    ready_mode = READY_HIGH;
+    repeat (int'(param(PARAM_HOLD_HIGH))) @(negedge clk);
+    ready_mode = READY_RANDOM;
+    note("random report stalls again");
+  endtask
+
   task automatic run_stalls();
     background_forward = 1'b1;
     bus_valid_percent = 20;
@@ -1562,79 +1593,179 @@ module hhd_tb;
     apply_config(0);
     note("random report stalls from now on");
     ready_mode = READY_RANDOM;
+    fork
+      hold_ready();
+    join_none
     run_checked_windows("stalls");
     ready_mode = READY_HIGH;
     note($sformatf("%0d report words taken through stalls", words_received));
   endtask
 
-  task automatic read_sum_forced(output longint sum);
+  // Sum the loss counters of every slice
+  task automatic read_losses(output longint drops, output longint forced);
     logic [31:0] value;
-    sum = 0;
+    drops = 0;
+    forced = 0;
     for (int s = 0; s < LEVELS; s++) begin
+      read_register(slice_register(s, OFFSET_EMIT_DROPS), value);
+      drops += longint'(value);
       read_register(slice_register(s, OFFSET_FORCED_CLEARS), value);
-      sum += longint'(value);
+      forced += longint'(value);
+    end
+  endtask
+
+  task automatic stall_reports();
+    wait_cycle(param(PARAM_STALL_CYCLE));
+    ready_mode = READY_LOW;
+    note("rpt_ready held low");
+    wait_cycle(param(PARAM_STALL_END));
+    ready_mode = READY_HIGH;
+    note("rpt_ready high again");
+  endtask
+
+  // Take the losses of window k as the drops between the probes of windows k and k + 1 plus the forced
+  // clears between the probes of windows k + 1 and k + 2. Each probe follows the last key of its window
+  // and ends before the warning of that window's end, and a window's candidates are dropped by keys of
+  // the next window and force-cleared at the warning of the next window's end.
+  task automatic check_losses(input longint probe_drops [MAX_WINDOWS + 2],
+                              input longint probe_forced [MAX_WINDOWS + 2], input bit probe_valid [MAX_WINDOWS + 2],
+                              input int last_window, input longint final_drops, input longint final_forced);
+    longint drops;
+    longint forced;
+    longint lost;
+    longint counted;
+    longint expected;
+    int field;
+    int older;
+    int first_open;
+    string place;
+    first_open = last_window + 1;
+    for (int k = 0; k <= last_window; k++) begin
+      if (!probe_valid[k] || !probe_valid[k + 1] || !probe_valid[k + 2]) begin
+        first_open = k;
+        break;
+      end
+      drops = probe_drops[k + 1] - probe_drops[k];
+      forced = probe_forced[k + 2] - probe_forced[k + 1];
+      lost = drops + forced;
+      expected = lost > 1023 ? 1023 : lost;
+      field = int'(end_seen[k][57:48]);
+
+      // Count the older windows whose markers can still wait when this one joins them. With two or
+      // fewer, this marker takes one of the first three places, which never share.
+      older = 0;
+      for (int j = 0; j < k; j++) begin
+        if (end_edge_seen[j] > READY_EDGE + window_start[0][k + 1]) begin
+          older++;
+        end
+      end
+      place = older > 2 ? ", may share the last marker place" : "";
+      note($sformatf("window %0d: %0d dropped and %0d force-cleared, end word counts %0d lost%s", k, drops, forced,
+                     field, place));
+      if (older <= 2 && longint'(field) != expected) begin
+        fail($sformatf("window %0d end word counts %0d lost entries, the slices lost %0d", k, field, lost));
+      end
+      if (older > 2 && longint'(field) < expected) begin
+        fail($sformatf("window %0d end word counts %0d lost entries, below the %0d of its own", k, field, lost));
+      end
+      if (older <= 2 && end_seen[k][61] != (drops > 0)) begin
+        fail($sformatf("window %0d dropped %0d candidates, end word has the dropped flag %0d", k, drops,
+                       end_seen[k][61]));
+      end
+      if (older > 2 && drops > 0 && !end_seen[k][61]) begin
+        fail($sformatf("window %0d dropped %0d candidates without the dropped flag", k, drops));
+      end
+      if (forced > 0 && !(end_seen[k][60] && end_seen[k + 1][60])) begin
+        fail($sformatf("window %0d lost %0d entries to a forced clear, but windows %0d and %0d are not both flagged",
+                       k, forced, k, k + 1));
+      end
+    end
+
+    // Windows without three probes are checked together against the final counts
+    if (first_open <= last_window) begin
+      counted = 0;
+      for (int k = first_open; k <= last_window; k++) begin
+        counted += longint'(end_seen[k][57:48]);
+      end
+      lost = final_drops - (probe_valid[first_open] ? probe_drops[first_open] : 0);
+      lost += final_forced - (probe_valid[first_open + 1] ? probe_forced[first_open + 1] : 0);
+      note($sformatf("windows %0d to %0d: %0d lost, end words count %0d", first_open, last_window, lost, counted));
+      if (counted != lost) begin
+        fail($sformatf("windows %0d to %0d count %0d lost entries, the slices lost %0d", first_open, last_window,
+                       counted, lost));
+      end
     end
   endtask
 
   task automatic run_long_stall();
-    longint forced;
-    longint stop_cycle;
-    int pair;
+    longint probe_drops [MAX_WINDOWS + 2];
+    longint probe_forced [MAX_WINDOWS + 2];
+    bit probe_valid [MAX_WINDOWS + 2];
+    longint final_drops;
+    longint final_forced;
+    longint total;
+    int first;
+    int last;
     int last_window;
     int swept;
     logic [31:0] value;
-    longint total;
     allow_loss = 1'b1;
     background_forward = 1'b1;
+    for (int w = 0; w < MAX_WINDOWS + 2; w++) begin
+      probe_valid[w] = 1'b0;
+    end
+
+    // Window 0 has no keys and so nothing to lose
+    probe_drops[0] = 0;
+    probe_forced[0] = 0;
+    probe_valid[0] = 1'b1;
     wait_cycle(100);
     apply_config(0);
-    wait_cycle(param(PARAM_STALL_CYCLE));
-    note("rpt_ready held low");
-    ready_mode = READY_LOW;
+    fork
+      stall_reports();
+    join_none
 
-    // Hold the stall until a slice force-clears
-    stop_cycle = window_start[0][section_windows[0]];
-    forced = 0;
-    while (forced == 0 && core_edge - READY_EDGE < stop_cycle) begin
-      repeat (1500) @(negedge clk);
-      read_sum_forced(forced);
+    // Probe the loss counters in the quiet end of each window
+    for (int p = 0; p < probe_count; p++) begin
+      wait_cycle(probe_cycle[p]);
+      read_losses(probe_drops[probe_window[p]], probe_forced[probe_window[p]]);
+      probe_valid[probe_window[p]] = 1'b1;
+      if (core_edge - READY_EDGE > window_start[0][probe_window[p] + 1] - WARN_LEAD - 64) begin
+        fail($sformatf("probe of window %0d ended at cycle %0d, too close to the window's end", probe_window[p],
+                       core_edge - READY_EDGE));
+      end
+      note($sformatf("probe of window %0d: %0d dropped, %0d force-cleared so far", probe_window[p],
+                     probe_drops[probe_window[p]], probe_forced[probe_window[p]]));
     end
-    ready_mode = READY_HIGH;
-    note($sformatf("rpt_ready high again at cycle %0d, %0d entries force-cleared", core_edge - READY_EDGE, forced));
-    if (forced == 0) begin
-      fail("no sweep force-cleared while the report stream was stalled");
-    end
+    wait_reports();
+    last_window = section_windows[0] - 1;
+    note("every expected window reported");
 
-    // Wait for the forced pair and one clean window after it
-    pair = -1;
-    while (next_window < section_windows[0]) begin
-      @(negedge clk);
-      if (pair < 0) begin
-        for (int w = 1; w + 1 < next_window; w++) begin
-          if (end_seen[w][60] && end_seen[w + 1][60] && pair < 0) begin
-            pair = w;
-          end
-        end
-      end
-      if (pair >= 0 && next_window > pair + 2) begin
-        break;
-      end
-    end
-    if (pair < 0) begin
-      fail("no two consecutive end words carry the forced flag");
-      return;
-    end
-    last_window = next_window - 1;
-    note($sformatf("windows %0d and %0d force-cleared, window %0d clean", pair, pair + 1, last_window));
+    // Loss flags only on one run of windows, long enough for more than four markers to wait
+    first = -1;
+    last = -1;
     for (int w = 0; w <= last_window; w++) begin
-      if ((end_seen[w][61] || end_seen[w][60] || end_seen[w][59]) && w != pair && w != pair + 1) begin
-        fail($sformatf("window %0d lost candidates: %s", w, decode_report(end_seen[w])));
+      if (end_seen[w][61] || end_seen[w][60]) begin
+        if (first < 0) begin
+          first = w;
+        end else if (last != w - 1) begin
+          fail($sformatf("window %0d lost candidates apart from windows %0d to %0d", w, first, last));
+        end
+        last = w;
       end
+    end
+    if (first < 0 || last - first + 1 < int'(param(PARAM_FLAGGED))) begin
+      fail($sformatf("windows %0d to %0d carry loss flags, the stall should flag %0d in a row", first, last,
+                     param(PARAM_FLAGGED)));
+    end else begin
+      note($sformatf("windows %0d to %0d carry loss flags", first, last));
     end
 
     // Every stale entry at or above threshold was sent, dropped or force-cleared
     swept = window_of(longint'(core_edge) - READY_EDGE) - 1;
-    if (swept < 0 || !emitted_given[swept]) begin
+    final_drops = 0;
+    final_forced = 0;
+    if (swept < last_window || !emitted_given[swept]) begin
       fail($sformatf("expect file has no candidate totals through window %0d", swept));
     end else begin
       for (int s = 0; s < LEVELS; s++) begin
@@ -1647,8 +1778,10 @@ module hhd_tb;
         total += longint'(value);
         read_register(slice_register(s, OFFSET_EMIT_DROPS), value);
         total += longint'(value);
+        final_drops += longint'(value);
         read_register(slice_register(s, OFFSET_FORCED_CLEARS), value);
         total += longint'(value);
+        final_forced += longint'(value);
         if (total != emitted_through[swept][s]) begin
           fail($sformatf("slice %0d sent, dropped and cleared %0d entries, the model has %0d candidates", s, total,
                          emitted_through[swept][s]));
@@ -1656,6 +1789,7 @@ module hhd_tb;
       end
       note($sformatf("candidate totals of every slice match the model through window %0d", swept));
     end
+    check_losses(probe_drops, probe_forced, probe_valid, last_window, final_drops, final_forced);
   endtask
 
   task automatic run_plain(input string what);
@@ -1704,7 +1838,12 @@ module hhd_tb;
     wait_reports();
     note("windows before the reset reported");
 
-    // Write every register away from its reset value once the keys have stopped
+    // Stall the report stream until the reset, so that it lands on waiting markers and dropped candidates
+    wait_cycle(param(PARAM_STALL_CYCLE));
+    ready_mode = READY_LOW;
+    note("rpt_ready held low until the core reset");
+
+    // Write every register away from its reset value
     wait_cycle(param(PARAM_TRAFFIC_END));
     apply_config(1);
     if (core_edge - READY_EDGE > reset_cycle) begin
@@ -1731,6 +1870,7 @@ module hhd_tb;
     start_second_key_phase();
     key_hold = 1'b0;
     rst_request = 1'b1;
+    ready_mode = READY_HIGH;
     @(negedge clk);
     note("core reset released");
     finish_first_access(tag, "core reset", 32'd8);
@@ -1989,6 +2129,9 @@ module hhd_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -2008,6 +2151,7 @@ module hhd_tb;
     for (int w = 0; w < MAX_WINDOWS; w++) begin
       accepted_in_window[w] = 0;
       end_seen[w] = '0;
+      end_edge_seen[w] = 0;
     end
     bus_history_edge[0] = -10;
     bus_history_edge[1] = -10;

@@ -28,6 +28,7 @@ package hhd_tb_pkg;
   localparam logic [7:0] EXPECT_START = 8'hF6;
   localparam logic [7:0] EXPECT_PARAM = 8'hF7;
   localparam logic [7:0] EXPECT_EMITTED = 8'hF8;
+  localparam logic [7:0] EXPECT_PROBE = 8'hF9;
 
   // Run parameters carried by EXPECT_PARAM
   localparam int PARAM_RESET_CYCLE = 1;
@@ -36,6 +37,11 @@ package hhd_tb_pkg;
   localparam int PARAM_KEYS_AFTER_GAP = 4;
   localparam int PARAM_STALL_CYCLE = 5;
   localparam int PARAM_TRAFFIC_END = 6;
+  localparam int PARAM_HOLD_CYCLE = 7;
+  localparam int PARAM_HOLD_LOW = 8;
+  localparam int PARAM_HOLD_HIGH = 9;
+  localparam int PARAM_STALL_END = 10;
+  localparam int PARAM_FLAGGED = 11;
 
   // Ring header fields
   localparam int HDR_RESPONSE = 31;

@@ -58,6 +58,15 @@ PARAM_GAP_CYCLE = 3
 PARAM_KEYS_AFTER_GAP = 4
 PARAM_STALL_CYCLE = 5
 PARAM_TRAFFIC_END = 6
+PARAM_HOLD_CYCLE = 7
+PARAM_HOLD_LOW = 8
+PARAM_HOLD_HIGH = 9
+PARAM_STALL_END = 10
+PARAM_FLAGGED = 11
+
+# Probes of the loss counters end this many cycles before their window's end
+PROBE_LEAD = 5000
+QUIET_TAIL = 6000
 
 # Full rate is one key every two cycles
 FULL_RATE = 2
@@ -168,6 +177,7 @@ class Case:
         self.sections = []
         self.checks = []
         self.emitted = {}
+        self.probes = []
         self.focus = {}
 
     def set(self, addr, data, phase=0):
@@ -269,7 +279,7 @@ def write_hex(path, kind, words, comments):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_case(case, notes):
+def write_case(case, notes, folder=OUTPUT):
     config = [(phase << 56) | (addr << 32) | (data & MASK32) for phase, addr, data in case.config]
     keys = []
     for phase in (0, 1):
@@ -294,12 +304,14 @@ def write_case(case, notes):
     for window, values in sorted(case.emitted.items()):
         for level, value in enumerate(values):
             expect.append((0xF8 << 56) | (level << 48) | (window << 32) | value)
+    for window, cycle in case.probes:
+        expect.append((0xF9 << 56) | (window << 32) | (cycle & MASK32))
     if len(keys) >= KEY_DEPTH or len(expect) >= EXPECT_DEPTH or len(case.traffic.segments) > SEGMENTS:
         raise ValueError(f"{case.name}: case files exceed the bench's arrays")
-    write_hex(OUTPUT / f"{case.name}.cfg.hex", 0x01, config, notes + ["{group, address, data}"])
-    write_hex(OUTPUT / f"{case.name}.keys.hex", 0x02, keys, ["{cycle from edge 300, key}"])
-    write_hex(OUTPUT / f"{case.name}.traffic.hex", 0x03, case.traffic.words(), ["traffic program, xorshift32"])
-    write_hex(OUTPUT / f"{case.name}.expect.hex", 0x04, expect, ["windows, register values and run parameters"])
+    write_hex(folder / f"{case.name}.cfg.hex", 0x01, config, notes + ["{group, address, data}"])
+    write_hex(folder / f"{case.name}.keys.hex", 0x02, keys, ["{cycle from edge 300, key}"])
+    write_hex(folder / f"{case.name}.traffic.hex", 0x03, case.traffic.words(), ["traffic program, xorshift32"])
+    write_hex(folder / f"{case.name}.expect.hex", 0x04, expect, ["windows, register values and run parameters"])
 
 
 def summary(case):
@@ -351,6 +363,40 @@ def standard_settings(thresholds, new_limit, margin=None, growth=None, alpha=Non
     if alpha is not None:
         settings.append((ALPHA_SHIFT, alpha))
     return settings
+
+
+def crowded_prefixes(rng, length, sizes, used_sets, octets):
+    """Groups of distinct prefixes of one length, each group sharing one set of its level."""
+    groups = []
+    for size in sizes:
+        for _ in range(1000):
+            first = ((rng.choice(octets) << 24) | rng.getrandbits(24)) & prefix_mask(length)
+            index = prefix_hash(first) & 127
+            if index in used_sets:
+                continue
+            found = [first]
+            for _ in range(200000):
+                prefix = ((rng.choice(octets) << 24) | rng.getrandbits(24)) & prefix_mask(length)
+                if prefix_hash(prefix) & 127 == index and prefix not in found:
+                    found.append(prefix)
+                    if len(found) == size:
+                        break
+            if len(found) == size:
+                break
+        else:
+            raise RuntimeError("no crowded prefixes")
+        used_sets.add(index)
+        groups.append(found)
+    return groups
+
+
+def level_entries(rng, lengths, level, count, weight, octets, used, crowds=()):
+    """Aggregates of one level with random bits below its length: crowded groups, then single sets."""
+    mask = ~prefix_mask(lengths[level]) & MASK32
+    prefixes = [prefix for group in crowded_prefixes(rng, lengths[level], crowds, used[level], octets)
+                for prefix in group]
+    prefixes += pick_prefixes(rng, count - len(prefixes), lengths[level], used[level], octets)
+    return [(prefix, mask, weight) for prefix in prefixes]
 
 
 def mix_entries(rng, plan, used):
@@ -424,46 +470,95 @@ def case_workload(seed):
 def case_stalls(seed):
     rng = random.Random(seed)
     case = Case("stalls", 4)
-    settings = standard_settings([600, 300, 250, 200], 300, margin=400)
+    lengths = [12, 18, 27, 32]
+    settings = standard_settings([600, 300, 250, 200], 300, margin=400, lengths=lengths)
+
+    # Start two counters near their limits, so that the run takes them there
+    settings += [(ATTACKS, 0xFFFFFFC0), (slice_register(2, EMITTED), 0xFFFFFFC0)]
     for addr, data in settings:
         case.set(addr, data)
+
+    # Every level has several sources on one set, so that a sweep read queues several candidates at once
     for window in (1, 2, 3):
         used = [set() for _ in range(4)]
         octets = list(range(16 + 60 * (window - 1), 16 + 60 * window))
-        plan = [("host", 22, 330, octets), ("/24", 14, 330, octets), ("/16", 6, 420, octets), ("noise", 1, 900, octets)]
-        entries, _ = mix_entries(rng, plan, used)
+        entries = level_entries(rng, lengths, 3, 22, 330, octets, used, crowds=(5, 4, 3, 3, 2, 2))
+        entries += level_entries(rng, lengths, 2, 14, 330, octets, used, crowds=(3, 2))
+        entries += level_entries(rng, lengths, 1, 6, 420, octets, used, crowds=(3,))
+        entries += level_entries(rng, lengths, 0, 3, 1000, octets, used, crowds=(3,))
+        entries.append((0, MASK32, 900))
         case.traffic.segment(case.traffic.table(entries), window * WINDOW, KEYS_PER_WINDOW)
+
+    # Hold the report stream over the processing of window 2, then let it drain
+    case.params[PARAM_HOLD_CYCLE] = 3 * WINDOW - 200
+    case.params[PARAM_HOLD_LOW] = 12000
+    case.params[PARAM_HOLD_HIGH] = 8000
     return case, settings
+
+
+def rows_host(rng, octets, rows, taken):
+    """A host whose /32 set is in rows and whose /16 and /24 are not yet taken."""
+    while True:
+        host = (rng.choice(octets) << 24) | rng.getrandbits(24)
+        if level_set(host, 32) not in rows:
+            continue
+        parents = {host & prefix_mask(length) for length in (16, 24)}
+        if parents & taken:
+            continue
+        taken |= parents
+        return host
 
 
 def case_long_stall(seed):
     rng = random.Random(seed)
-    windows = 6
+    windows = 11
     case = Case("long_stall", windows)
-    settings = standard_settings([5000, 250, 200, 150], 260, margin=300)
+    settings = standard_settings([30, 30, 25, 20], 260, margin=300)
     for addr, data in settings:
         case.set(addr, data)
 
-    # Baseline rows are kept apart over all windows, so losing any two leaves the rest exact.
-    # Little noise, so that stale heavy entries wait for the forced clear instead of being
-    # replaced by the next window's keys.
-    rows_32 = set()
-    rows_24 = set()
+    # Stalled windows use their own /32 sets, so that the rows their heavy hitters may have
+    # updated never meet a heavy hitter of the clean windows after the stall
+    lost_rows = set(rng.sample(range(128), 48))
+    clean_rows = [row for row in range(128) if row not in lost_rows]
+    taken = set()
+    octets = list(range(1, 224))
+    plans = {}
+    for window in (1, 2):
+        rows = rng.sample(clean_rows, 26)
+        plans[window] = [(host, 0, 1) for host in [rows_host(rng, octets, {row}, taken) for row in rows]]
+
+    # Window 2 may lose its candidates too, so the clean windows keep off its rows
+    clean_rows = [row for row in clean_rows if row not in {level_set(host, 32) for host, _, _ in plans[2]}]
+    for window in (3, 4, 5, 6, 8):
+        plans[window] = [(rows_host(rng, octets, lost_rows, taken), 0, 1) for _ in range(24)]
+
+    # Window 7 floods every level, so that its lost entries pass 1,023
+    flood = []
+    for row in sorted(lost_rows):
+        flood += [(rows_host(rng, octets, {row}, taken), 0, 1) for _ in range(7)]
+    plans[7] = flood
+    for window in (9, 10):
+        rows = rng.sample(clean_rows, 18)
+        plans[window] = [(host, 0, 1) for host in [rows_host(rng, octets, {row}, taken) for row in rows]]
+
+    # Keys stop well before each window's end, so that a probe of the loss counters sees a quiet slice
+    noise = case.traffic.table([(0, MASK32, 1)])
     for window in range(1, windows):
-        octets = list(range(10 + 40 * (window - 1), 10 + 40 * window))
-        entries = []
-        while len(entries) < 22:
-            host = (rng.choice(octets) << 24) | rng.getrandbits(24)
-            row_32 = level_set(host, 32)
-            row_24 = level_set(host, 24)
-            if row_32 in rows_32 or row_24 in rows_24:
-                continue
-            rows_32.add(row_32)
-            rows_24.add(row_24)
-            entries.append((host, 0, 700))
-        entries.append((0, MASK32, 200))
-        case.traffic.segment(case.traffic.table(entries), window * WINDOW + 8, KEYS_PER_WINDOW - 8)
-    case.params[PARAM_STALL_CYCLE] = WINDOW + 16000
+        count = (WINDOW - QUIET_TAIL - 8) // FULL_RATE - 200
+        halves = [plans[window][:ENTRIES], plans[window][ENTRIES:]]
+        start = window * WINDOW + 8
+        for half in [item for item in halves if item]:
+            share = count * len(half) // len(plans[window])
+            case.traffic.segment(case.traffic.table(half), start, share, mode=1)
+            start = case.traffic.end(-1) + 2
+        case.traffic.segment(noise, start, 100, period=4)
+        case.probes.append((window, (window + 1) * WINDOW - PROBE_LEAD))
+
+    # Hold the report stream low from window 2 into window 9, so that more than four markers can wait at once
+    case.params[PARAM_STALL_CYCLE] = 2 * WINDOW + 6000
+    case.params[PARAM_STALL_END] = 9 * WINDOW + 300
+    case.params[PARAM_FLAGGED] = 6
     return case, settings
 
 
@@ -504,7 +599,7 @@ def hosts_on_set(rng, index, count, octets, avoid_sets):
 def case_negative_discount(seed):
     rng = random.Random(seed)
     case = Case("negative_discount", 2)
-    long_window = 350000
+    long_window = 358000
     settings = standard_settings([4096, 4096, 512, 4096], 100)
     settings.append((WINDOW_LEN, long_window))
     for addr, data in settings:
@@ -529,8 +624,13 @@ def case_negative_discount(seed):
     avoid = {set_x24, set_y24}
     octets = list(range(1, 224))
 
-    # Eight heavy sources on the set of Y, each past the error limit
+    # Eight heavy sources on the set of Y, each one past the error limit, so that Y's error saturates.
+    # Y and seven more sources then take the eight ways of that set.
     fillers_saturated = hosts_on_set(rng, set_saturated, 8, octets, avoid)
+    y_hosts = [y_host] + hosts_on_set(rng, set_saturated, 7, octets, avoid)
+    parents = [host & prefix_mask(24) for host in fillers_saturated + y_hosts]
+    if len(set(parents)) != len(parents):
+        raise RuntimeError("sources on the set of Y share a /24, choose another seed")
 
     # Eight sources at 3,000 on the set of X and eight /24s at 500 on the set of its /24
     fillers_x = hosts_on_set(rng, set_x, 8, octets, avoid)
@@ -545,18 +645,28 @@ def case_negative_discount(seed):
 
     start = WINDOW + 100
     saturated = case.traffic.table([(host, 0, 1) for host in fillers_saturated])
-    case.traffic.segment(saturated, start, 8 * 16383, mode=1)
+    case.traffic.segment(saturated, start, 8 * 16384, mode=1)
     start = case.traffic.end(-1) + 2
-    case.traffic.segment(case.traffic.table([(y_host, 0, 1)]), start, 5000, mode=1)
+    case.traffic.segment(case.traffic.table([(host, 0, 1) for host in y_hosts]), start, 8, mode=1)
+
+    # Alternate two of them at a time, so that each way sees its own last key through the oldest forward
+    for pair in range(4):
+        start = case.traffic.end(-1) + 2
+        pair_table = case.traffic.table([(host, 0, 1) for host in y_hosts[2 * pair:2 * pair + 2]])
+        case.traffic.segment(pair_table, start, 2 * 700, mode=1)
     start = case.traffic.end(-1) + 2
     case.traffic.segment(case.traffic.table([(host, 0, 1) for host in fillers_x24]), start, 8 * 500, mode=1)
     start = case.traffic.end(-1) + 2
     case.traffic.segment(case.traffic.table([(host, 0, 1) for host in fillers_x]), start, 8 * 3000, mode=1)
     start = case.traffic.end(-1) + 2
-    case.traffic.segment(case.traffic.table([(x_host, 0, 1)]), start, 10000, mode=1)
+
+    # End with keys of X four cycles apart, so that each one sees the last through the oldest forward
+    x_table = case.traffic.table([(x_host, 0, 1)])
+    case.traffic.segment(x_table, start, 7000, mode=1)
+    case.traffic.segment(x_table, case.traffic.end(-1) + 4, 3000, period=4, mode=1)
     if case.traffic.end(-1) >= WINDOW + long_window - 1000:
         raise RuntimeError("negative_discount traffic does not fit its window")
-    case.focus = {"x": x_host, "y": y_host}
+    case.focus = {"x": x_host, "y": y_host, "ways": y_hosts}
     return case, settings
 
 
@@ -619,8 +729,11 @@ def case_last_key(seed):
 
 def case_overrun_regions(seed):
     rng = random.Random(seed)
-    case = Case("overrun_regions", 3)
-    settings = standard_settings([4096, 4096, 4096, 16], 0xFFFFFF)
+    case = Case("overrun_regions", 4)
+    settings = standard_settings([4096, 4096, 4096, 40], 0xFFFFFF)
+
+    # Start the /32 drop counter near its limit, so that the overflow of window 1 takes it there
+    settings.append((REGION_DROPS + 3, 0xFFFFFFC0))
     for addr, data in settings:
         case.set(addr, data)
 
@@ -633,7 +746,7 @@ def case_overrun_regions(seed):
     case.traffic.segment(noise, WINDOW + 100, 2000, period=1)
     hosts = [(rng.randrange(1, 224) << 24) | rng.getrandbits(24) for _ in range(200)]
     crowd = case.traffic.table([(host, 0, 1) for host in hosts])
-    case.traffic.segment(crowd, WINDOW + 3000, 200 * 20, mode=1)
+    case.traffic.segment(crowd, WINDOW + 3000, 200 * 50, mode=1)
 
     # Window 2: ordinary sources on other first octets
     used = [set() for _ in range(4)]
@@ -641,6 +754,11 @@ def case_overrun_regions(seed):
     entries, _ = mix_entries(rng, [("host", 20, 100, octets), ("noise", 1, 1000, octets)], used)
     case.traffic.segment(case.traffic.table(entries), 2 * WINDOW + 100, 6000)
     case.traffic.segment(noise, 2 * WINDOW + 20000, 600, period=1)
+
+    # Window 3: candidates at /16 and /8 only, so that the roll-up starts below the finest level
+    coarse = pick_prefixes(rng, 3, 16, set(), octets)
+    case.traffic.segment(case.traffic.table([(prefix, 0xFFFF, 1) for prefix in coarse]), 3 * WINDOW + 100, 15000,
+                         mode=1)
     return case, settings
 
 
@@ -649,21 +767,32 @@ def case_core_reset(seed):
     case = Case("core_reset", 2)
     octets = list(range(1, 224))
 
-    # Before the reset: default settings, heavy sources in both epochs
+    # Before the reset: enough attacked heavy hitters in window 1 to fill the report path
+    first = standard_settings([300, 300, 300, 200], 100)
+    for addr, data in first:
+        case.set(addr, data)
+    case.focus["first"] = first
     used = [set() for _ in range(4)]
-    entries, components = mix_entries(rng, [("host", 1, 6000, octets), ("/24", 1, 5000, octets),
-                                            ("noise", 1, 3000, octets)], used)
+    entries, components = mix_entries(rng, [("host", 30, 500, octets), ("/24", 1, 2000, octets),
+                                            ("noise", 1, 1500, octets)], used)
     heavy_host = components[0][1]
-    before = case.traffic.table(entries)
-    case.traffic.segment(before, 10, 14000)
-    entries_next, components_next = mix_entries(rng, [("host", 1, 6000, octets), ("noise", 1, 1000, octets)], used)
-    case.traffic.segment(case.traffic.table(entries_next), WINDOW + 10, 5000)
-    case.params[PARAM_TRAFFIC_END] = case.traffic.end(-1) + 10
-    case.reset_cycle = WINDOW + 28000
+    case.traffic.segment(case.traffic.table(entries), WINDOW + 10, KEYS_PER_WINDOW - 10)
+    used = [set() for _ in range(4)]
+    entries_next, components_next = mix_entries(rng, [("host", 24, 500, octets), ("noise", 1, 500, octets)], used)
+    next_table = case.traffic.table(entries_next)
+    case.traffic.segment(next_table, 2 * WINDOW + 10, (WINDOW - 12000) // FULL_RATE)
+
+    # Stall the report stream from the end of window 1, so that the sweep of window 2 is forced
+    # and its markers wait, and reset the core while keys of window 3 meet its stale entries.
+    # The registers are written in the quiet end of window 2, when no counter moves.
+    case.params[PARAM_STALL_CYCLE] = 2 * WINDOW - 2000
+    case.reset_cycle = 3 * WINDOW + 40000 + 2000
+    case.traffic.segment(next_table, 3 * WINDOW + 10, (40000 + 1900) // FULL_RATE, mode=1)
+    case.params[PARAM_TRAFFIC_END] = 3 * WINDOW - 11800
     case.params[PARAM_RESET_CYCLE] = case.reset_cycle
     case.params[PARAM_RESET_LENGTH] = 1500
 
-    # Every writable register away from its reset value
+    # Every writable register away from its reset value, window 3 lasting 40,000 cycles
     r7 = [(WINDOW_LEN, 40000), (KEYS, 0x1111), (KEY_OVERRUNS, 0x2222), (KEY_DROPS, 0x3333), (ALPHA_SHIFT, 5),
           (GROWTH_SHIFT, 4), (ATTACK_MARGIN, 777), (NEW_LIMIT, 999), (ATTACKS, 0x4444)]
     r7 += [(REGION_DROPS + level, 0x5550 + level) for level in range(4)]
@@ -688,12 +817,15 @@ def case_core_reset(seed):
 def case_ring_reset(seed):
     rng = random.Random(seed)
     case = Case("ring_reset", 3)
-    settings = standard_settings([1500, 1000, 800, 600], 700)
+    lengths = [5, 13, 22, 29]
+    settings = standard_settings([1500, 1000, 800, 600], 700, lengths=lengths)
     for addr, data in settings:
         case.set(addr, data)
     used = [set() for _ in range(4)]
-    entries, _ = mix_entries(rng, [("host", 8, 900, list(range(1, 224))), ("/24", 4, 900, list(range(1, 224))),
-                                   ("noise", 1, 3000, [])], used)
+    octets = list(range(1, 224))
+    entries = level_entries(rng, lengths, 3, 8, 900, octets, used)
+    entries += level_entries(rng, lengths, 2, 4, 900, octets, used)
+    entries.append((0, MASK32, 3000))
     table = case.traffic.table(entries)
     gap = WINDOW + 6000
     case.traffic.segment(table, WINDOW + 10, 2900)
@@ -740,7 +872,7 @@ def build(builder, seed):
     notes = [f"run {case.name}, traffic seed {seed}"]
 
     if case.name == "core_reset":
-        before, keys_before, _ = run_model(case, 0, [], 1, stop=case.reset_cycle)
+        before, keys_before, _ = run_model(case, 0, case.focus["first"], 1, stop=case.reset_cycle)
         case.sections.append(section(before, keys_before, 1))
         after, keys_after, _ = run_model(case, 1, settings, case.windows)
         case.sections.append(section(after, keys_after, case.windows))
@@ -793,19 +925,38 @@ def verify(case, model):
             problems.append("attacks before window 3")
     if case.name == "stalls":
         for number in (1, 2, 3):
-            if len(window_words(number)) < 20:
+            words = window_words(number)
+            if len(words) < 20:
                 problems.append(f"window {number} has few report words")
+            heavy_top = [item for item in model.window_detail(number)[0] if item["heavy"]]
+            if not heavy_top or len([word for word in words[:-1] if (word >> 60) & 3 == 0]) != len(heavy_top):
+                problems.append(f"window {number} does not attack every level-0 heavy hitter")
+            for level in range(4):
+                sets = [prefix_hash(prefix) & 127 for prefix, _, _ in model.window_candidates(number)[level]]
+                if max(sets.count(index) for index in set(sets)) < 2:
+                    problems.append(f"window {number} level {level} has no set with several candidates")
+        if model.read(ATTACKS) != MASK32 or model.read(slice_register(2, EMITTED)) != MASK32:
+            problems.append("ATTACKS or EMITTED of slice 2 does not reach its limit")
     if case.name == "long_stall":
         base = model.reports()
-        for first in (1, 2, 3):
-            other = copy.deepcopy(model)
-            other.declare_lost(first)
-            other.declare_lost(first + 1)
-            for number in range(first + 2, case.windows):
-                if not other.window_exact(number) or other.reports()[number] != base[number]:
-                    problems.append(f"window {number} depends on lost windows {first} and {first + 1}")
-        if len(window_words(1)) < 20:
-            problems.append("window 1 has too few report words to fill the report path")
+        other = copy.deepcopy(model)
+        for number in range(2, 9):
+            other.declare_lost(number)
+        for number in range(9, case.windows):
+            if not other.window_exact(number) or other.reports()[number] != base[number]:
+                problems.append(f"window {number} depends on the windows of the stall")
+            if len(window_words(number)) < 2:
+                problems.append(f"window {number} has no attack word")
+        for number in (1, 2):
+            if len(window_words(number)) < 20:
+                problems.append(f"window {number} has too few report words to fill the report path")
+        flood = sum(len(found) for found in model.window_candidates(7))
+        if flood < 1100:
+            problems.append(f"window 7 has {flood} candidates, too few to pass 1,023 lost entries")
+        starts = case.sections[0]["starts"]
+        for window, cycle in case.probes:
+            if any(cycle - 200 <= key_cycle < starts[window + 1] for key_cycle, _ in case.all_keys(0)):
+                problems.append(f"keys after the probe of window {window}")
     if case.name == "stale_flood":
         candidates = model.window_candidates(1)
         if any(len(candidates[level]) != 1024 for level in range(4)):
@@ -830,6 +981,11 @@ def verify(case, model):
             problems.append(f"Y has no saturated error: {y_entry}")
         if not y_parent or not y_parent[0]["heavy"]:
             problems.append(f"the /24 of Y is not reported: {y_parent}")
+        for host in case.focus["ways"]:
+            entry = [item for item in detail[3] if item["prefix"] == host]
+            parent = [item for item in detail[2] if item["prefix"] == host & prefix_mask(24)]
+            if not entry or entry[0]["error"] != 16383 or not parent or not parent[0]["heavy"]:
+                problems.append(f"{host:08x} does not hold a way of the set of Y with its /24 reported")
     if case.name == "last_key":
         host = case.focus["host"]
         if not any(((word >> 24) & MASK32) == host and (word & 0xFFFFFF) == 2500 for word in window_words(1)):
@@ -837,8 +993,11 @@ def verify(case, model):
     if case.name == "overrun_regions":
         if model.read(KEY_OVERRUNS) < 1000 or model.read(KEY_DROPS) != 3:
             problems.append("overrun or drop counts are off")
-        if model.read(REGION_DROPS + 3) == 0 or windows[2][1] is False:
-            problems.append("no region overflow in window 1 or window 2 left open")
+        if model.read(REGION_DROPS + 3) != MASK32 or windows[2][1] is False:
+            problems.append("no region overflow to the counter's limit in window 1 or window 2 left open")
+        candidates = model.window_candidates(3)
+        if candidates[3] or candidates[2] or not windows[3][1] or (window_words(3)[-1] >> 16) & 0xFFFF != 3:
+            problems.append("window 3 is not three /16 heavy hitters alone")
     return problems
 
 
@@ -846,6 +1005,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench case files")
     parser.add_argument("--seed", type=int, default=1, help="seed of the traffic choices")
     parser.add_argument("--only", help="write one run")
+    parser.add_argument("--out", type=pathlib.Path, default=OUTPUT, help="folder for the case files")
     arguments = parser.parse_args(argv)
     failed = False
     for builder in BUILDERS:
@@ -860,7 +1020,7 @@ def main(argv=None):
         for problem in problems:
             print(f"gen_cases:   PROBLEM {problem}")
         failed = failed or bool(problems)
-        write_case(case, notes)
+        write_case(case, notes, arguments.out)
     if failed:
         print("gen_cases: some runs lack the property they test")
         return 1
