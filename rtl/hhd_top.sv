@@ -92,7 +92,6 @@ module hhd_top
     .out_side (bus_east_side)
   );
 
-  // Drop the transfer valid as soon as the reset is asserted
   assign bus_out_side = bus_east_side;
 
   // ---------------------------------------------------------------------------
@@ -111,6 +110,7 @@ module hhd_top
   hhd_top_key u_key (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .rst_n_pin       (rst_n),
     .scan_en         (scan_en),
     .key_valid       (key_valid),
     .key_data        (key_data),
@@ -144,6 +144,7 @@ module hhd_top
   hhd_top_ring u_ring (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_side_rst_n),
+    .ring_rst_n_pin (ring_rst_n),
     .core_rst_n     (core_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -316,6 +317,7 @@ module hhd_top
   hhd_top_report u_report (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .rst_n_pin (rst_n),
     .in_valid  (rollup_rpt_valid),
     .in_data   (rollup_rpt_data),
     .in_credit (rollup_rpt_credit),

@@ -5,6 +5,7 @@ module hhd_top_key
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_pin,
   input  logic        scan_en,
   input  logic        key_valid,
   input  logic [31:0] key_data,
@@ -301,8 +302,10 @@ module hhd_top_key
   // ---------------------------------------------------------------------------
   // Check the key spacing
 
+  // Check only once the pin has released the reset, since the first edge can come before the
+  // synchronizer has cleared a register that started at an arbitrary value
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && rst_n_pin) begin
       assert (!(stage1_valid_q && stage2_valid_q))
         else $error("hhd_top_key: keys on two consecutive cycles reach the slices");
     end

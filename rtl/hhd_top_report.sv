@@ -5,6 +5,7 @@ module hhd_top_report
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_n_pin,
   input  logic                in_valid,
   input  logic [RPT_BITS-1:0] in_data,
   output logic                in_credit,
@@ -116,8 +117,9 @@ module hhd_top_report
   // ---------------------------------------------------------------------------
   // Check that the credits cover the buffer
 
+  // Check only once the pin has released the reset, as in the key input
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && rst_n_pin) begin
       assert (!(in_valid && fill_q - FILL_BITS'(pop_q) == FILL_BITS'(DEPTH)))
         else $error("hhd_top_report: report word arrives at a full buffer");
     end

@@ -5,6 +5,7 @@ module hhd_top_ring
 (
   input  logic                     ring_clk,
   input  logic                     ring_rst_n,
+  input  logic                     ring_rst_n_pin,
   input  logic                     core_rst_n,
   input  logic                     ring_in_valid,
   input  logic [31:0]              ring_in_data,
@@ -328,8 +329,9 @@ module hhd_top_ring
   // ---------------------------------------------------------------------------
   // Check that no forwarded word is lost
 
+  // Check only once the pin has released the reset, as in the key input
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_n) begin
+    if (ring_rst_n && ring_rst_n_pin) begin
       assert (!(push && fifo_full && !pop))
         else $error("hhd_top_ring: forwarded word dropped at a full buffer");
     end
