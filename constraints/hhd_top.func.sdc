@@ -83,6 +83,17 @@ set_input_delay {*}$ring -min 0 $scan_ring_in
 set_output_delay {*}$ring -max 420 $scan_ring_out
 set_output_delay {*}$ring -min 0 $scan_ring_out
 
+# Partition chains
+# In func scan_en is 0 inside the partitions too, but their timing views carry no such
+# condition. Setup from a chain's input port into a partition, and from a partition's chain
+# output to its port, is therefore false here: only shift moves data along the chains, and
+# the scan ports' budget is that of shift (4 ns of 10 ns), which the shift mode times. Hold
+# stays checked on both, since the same wires serve in shift.
+set partition_scan_in [get_pins {u_slice*/scan_in[*] u_rollup/scan_in[*]}]
+set partition_scan_out [get_pins {u_slice*/scan_out[*] u_rollup/scan_out[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}] -to $partition_scan_in
+set_false_path -setup -through $partition_scan_out -to [get_ports {scan_out[*]}]
+
 # Asynchronous resets
 # Both resets are asserted without a clock and go to the reset synchronizers,
 # and in test mode past them to every synchronous reset. Bound their paths into

@@ -5,6 +5,8 @@
 #   south: clocks and resets in the middle among the roll-up's and the top's chains,
 #          each pair of slices' chains below their scan pins, ring under the south-west slice
 
+source flow/top/pin_slots.tcl
+
 proc port_names {patterns} {
   lsort -dictionary [lmap port [get_ports $patterns] {get_name $port}]
 }
@@ -39,8 +41,8 @@ proc place_along {names edge from to layer} {
     switch $edge {
       west  { set location [list 0 $offset] }
       east  { set location [list [expr {[$die xMax] / double($dbu)}] $offset] }
-      south { set location [list $offset 0] }
-      north { set location [list $offset [expr {[$die yMax] / double($dbu)}]] }
+      south { set location [list [clear_of_straps $offset] 0] }
+      north { set location [list [clear_of_straps $offset] [expr {[$die yMax] / double($dbu)}]] }
     }
     place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
     incr index

@@ -2,6 +2,7 @@
 
 source flow/top/settings.tcl
 source flow/top/read.tcl
+source flow/top/stage_procs.tcl
 set build $::env(TOP_BUILD)
 
 # Floorplan and constraints
@@ -17,8 +18,58 @@ if {[info exists ::env(TOP_PLACE_HOOK)] && $::env(TOP_PLACE_HOOK) ne ""} {
   source $::env(TOP_PLACE_HOOK)
 }
 
+# Cells of a bus stage: its flops and clock gates, the gates that feed only them, such as the
+# reset gating in front of each flop, and the gates between them and the ports, such as the
+# inverters in front of the outputs. Left free, the placer pulls such gates away along the bus,
+# and the bus then runs wherever they land.
+proc stage_cells {patterns} {
+  set block [ord::get_db_block]
+  set members {}
+  foreach cell [get_cells $patterns] {
+    dict set members [[$block findInst [get_full_name $cell]] getName] 1
+  }
+  foreach name [dict keys $members] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+      if {[$iterm isInputSignal]} {
+        set driver [$net getFirstOutput]
+        if {[llength [$net getBTerms]] > 0 || $driver eq "NULL"} continue
+        set gates [list [$driver getInst]]
+      } elseif {[$iterm isOutputSignal]} {
+        set gates [lmap load [$net getITerms] {$load getInst}]
+      } else {
+        continue
+      }
+      foreach gate $gates {
+        set master [$gate getMaster]
+        if {[$master isBlock] || [$master isSequential] || [dict exists $members [$gate getName]]} continue
+        if {[only_between $gate $members]} {
+          dict set members [$gate getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $members]
+}
+
+# Whether every output of a gate reaches only ports and members
+proc only_between {gate members} {
+  foreach output [$gate getITerms] {
+    if {![$output isOutputSignal]} continue
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {$load ne $output && ![dict exists $members [[$load getInst] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # Fence the bus stages into the edge channels beside their pins
-proc fence {name patterns box} {
+proc fence {name names box} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -26,22 +77,24 @@ proc fence {name patterns box} {
   odb::dbBox_create $region $left $bottom $right $top
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach cell [get_cells $patterns] {
-    $group addInst [$block findInst [get_full_name $cell]]
-    incr count
+  foreach cell $names {
+    $group addInst [$block findInst $cell]
   }
-  if {$count == 0} {
-    error "place: no cells match $patterns for the $name fence"
+  if {[llength $names] == 0} {
+    error "place: no cells for the $name fence"
   }
-  puts [format "place: %d cells fenced into %s (%.2f %.2f %.2f %.2f)" $count $name {*}$box]
+  puts [format "place: %d cells fenced into %s (%.2f %.2f %.2f %.2f)" [llength $names] $name {*}$box]
 }
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set west_edge [expr {[[[$block findInst u_slice0] getBBox] xMin] / double($dbu) - [lindex $macro_halo 0]}]
 set east_edge [expr {[[[$block findInst u_slice1] getBBox] xMax] / double($dbu) + [lindex $macro_halo 0]}]
-fence west_stage $west_stage_cells [list 0 0 $west_edge $die_height]
-fence east_stage $east_stage_cells [list $east_edge 0 $die_width $die_height]
+fence west_stage [stage_cells $west_stage_cells] [list 0 0 $west_edge $die_height]
+fence east_stage [stage_cells $east_stage_cells] [list $east_edge 0 $die_width $die_height]
+
+# Relays along the bus, locked before the cells around them are placed
+source flow/top/bus_relays.tcl
+route_bus_high
 
 # Global placement, timing driven
 puts "place: global placement at density $place_density"
@@ -68,6 +121,10 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 source flow/top/relays.tcl
 detailed_placement
 estimate_parasitics -placement
+
+# Free the relays around the roll-up for setup repair. Any relay that it takes out comes back
+# below.
+free_roll_up_relays
 puts "place: setup repair"
 repair_timing -setup
 

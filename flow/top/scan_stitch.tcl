@@ -6,6 +6,7 @@
 #   Move each chain's pins to the south edge below its strip, because in function mode the
 #   last flop drives scan_out within the port budget.
 
+source flow/top/pin_slots.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains [llength [get_ports scan_in*]]
@@ -163,8 +164,10 @@ proc place_chain_pins {chain flops pitch moving layer} {
     set sum [expr {$sum + [lindex $flop 0]}]
   }
   set x [free_south_slot [expr {$sum / [llength $flops] / $dbu}] $pitch $moving]
-  place_pin -pin_name "scan_in\[$chain\]" -layer $layer -location [list $x 0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer $layer -location [list [expr {$x + $pitch}] 0] -force_to_die_boundary
+  place_pin -pin_name "scan_in\[$chain\]" -layer $layer -location [list [clear_of_straps $x] 0] \
+    -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer $layer -location [list [clear_of_straps [expr {$x + $pitch}]] 0] \
+    -force_to_die_boundary
   puts [format "scan_stitch: chain %d of %d flops, pins at %.2f um on the south edge" $chain [llength $flops] $x]
 }
 

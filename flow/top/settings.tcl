@@ -25,6 +25,17 @@ set pin_layer_north_south M5
 set strap_width 0.288
 set strap_pitch 5.4
 
+# Bus relays: the upper half of the bits in the north channel, relay stations at most 100 um
+# apart from 5 um inside the slices' outer edges, relays of one station 0.9 um apart in a row.
+# The relays are LVT, since BUFx4f of RVT left the transfer valid 80 ps short of the east
+# stage's clock gates on global routes.
+set bus_relay_cell BUFx6f_ASAP7_75t_L
+set bus_north_share 0.5
+set bus_station_pitch 100.0
+set bus_station_inset 5.0
+set bus_relay_pitch 0.9
+set bus_layers M3-M7
+
 # Relays for nets that pass the roll-up, the key broadcast in the north channel
 set relay_cell BUFx4f_ASAP7_75t_R
 set north_relay_drivers {u_key.*}
@@ -37,3 +48,17 @@ set place_density 0.50
 # Bus stage registers, fenced into the west and east channels
 set west_stage_cells {u_bus_west.*}
 set east_stage_cells {u_bus_east.*}
+
+# Clock tree and repair after it
+set tree_max_skew 25
+set setup_repair_margin 5
+set hold_repair_margin 8
+
+# Global route: no capacity held back, since the relays keep the bus to its channels, and a
+# buffer at each port that still meets logic after repair
+set route_layer_adjustments {}
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
+# Repair on extracted wires after detailed routing
+set routed_setup_margin 5
+set routed_hold_margin 5

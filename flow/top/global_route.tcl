@@ -1,0 +1,51 @@
+# Top global route stage
+
+source flow/top/settings.tcl
+source flow/top/corners.tcl
+source flow/top/stage_procs.tcl
+set build $::env(TOP_BUILD)
+set reports $build/reports
+
+# Clock trees and the budgets that follow them
+read_db $build/3_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+route_bus_high
+
+# Route
+dict for {layer share} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+puts "global_route: routing, layer adjustments $route_layer_adjustments"
+global_route -congestion_report_file $reports/4_groute_congestion.txt -verbose
+estimate_parasitics -global_routing
+report_stage global_route "on routes"
+
+# Repair on the routes, then route the changed nets again
+global_route -start_incremental
+free_roll_up_relays
+repair_design
+repair_timing -setup -setup_margin $setup_repair_margin
+read_sdc $::env(TOP_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $hold_repair_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Buffers at the ports that still meet logic, now that repair has put its own in front of most
+source flow/top/port_buffers.tcl
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/4_groute_congestion.txt
+check_placement -verbose
+
+# Timing on the final routes
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -global_routing
+report_stage global_route "repaired"
+report_tree_latency
+
+# Save
+write_db $build/4_groute.odb
+write_def $build/4_groute.def
+report_stage_files 4_groute
+puts "global_route: wrote $build/4_groute.odb and $build/4_groute.def"

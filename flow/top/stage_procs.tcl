@@ -1,0 +1,121 @@
+# Top stage procedures
+
+set scenes {slow fast}
+set view_names {slow SLOW fast FAST}
+
+# Latest clock tree delay inside a partition at the sharpest clock edge, from its view
+proc view_insertion {partition scene} {
+  global view_names
+  set lib $::env([string toupper $partition]_LIB_[dict get $view_names $scene])
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set at [string first "timing_type : max_clock_tree_path" $text]
+  if {$at < 0 || ![regexp -start $at {values\(\s*"([0-9.eE+-]+)} $text -> delay]} {
+    error "timing: $lib gives no max_clock_tree_path"
+  }
+  return $delay
+}
+
+# Insertion delay that the top balances to, from each partition's view
+proc report_partition_insertion {} {
+  global scenes partitions
+  foreach scene $scenes {
+    foreach partition $partitions {
+      puts [format "timing: %s view at %s, clock tree inside %.1f ps" $partition $scene [view_insertion $partition $scene]]
+    }
+  }
+}
+
+# Early and late arrival of the rising clock edge at a pin
+proc clock_pin_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
+  if {![regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+    error "timing: no clock arrival at $pin"
+  }
+  list $early $late
+}
+
+# Clock arrival at the top's registers, from the earliest to the latest, and the late arrival at
+# each partition's clock pin and registers, per corner
+proc report_tree_latency {} {
+  global scenes
+  set block [ord::get_db_block]
+  set pins {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  foreach scene $scenes {
+    set arrivals [lsort -real [lmap pin $pins {
+      lassign [clock_pin_arrival $pin $scene] early late
+      expr {($early + $late) / 2}
+    }]]
+    puts [format "timing: %s corner, clock midway between early and late at the top's %d registers from %.1f to %.1f ps, mean %.1f ps" \
+      $scene \
+      [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [mean_clock_arrival clk $scene]]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock]} continue
+      lassign [clock_pin_arrival "[$inst getName]/clk" $scene] early late
+      set inside [view_insertion [$master getName] $scene]
+      puts [format "timing: %s corner, %s clock pin %.1f ps, registers inside %.1f ps" $scene [$inst getName] \
+        $late [expr {$late + $inside}]]
+    }
+  }
+  report_clock_skew -setup -include_internal_latency -digits 1
+  report_clock_skew -hold -include_internal_latency -digits 1
+}
+
+# Worst and total slack at both corners
+proc report_stage {stage label} {
+  global scenes
+  foreach scene $scenes {
+    puts [format "%s: %s, %s corner, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $label $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  }
+}
+
+# Reports of a saved stage
+proc report_stage_files {stage} {
+  global reports
+  report_design_area
+  report_cell_usage -verbose > $reports/${stage}_cells.txt
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
+    > $reports/${stage}_setup.txt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
+    > $reports/${stage}_hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.txt
+}
+
+# Free the relays around the roll-up for repair, which stops with an error where it would buffer
+# in front of a cell under dont_touch. The bus relays are free cells, held by their nets.
+proc free_roll_up_relays {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match relay_* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    unset_dont_touch [get_cells $names]
+  }
+}
+
+# Keep the bus off M2, whose resistance is twice that of M4, since the bus has the whole die to
+# cross in a cycle. Every net into or out of a bus relay takes the bus layers.
+proc route_bus_high {} {
+  global bus_layers
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match bus_relay_* [$inst getName]]} continue
+    foreach pin {A Y} {
+      dict set names [[[$inst findITerm $pin] getNet] getName] 1
+    }
+  }
+  set_net_routing -layers $bus_layers [get_nets [dict keys $names]]
+  puts "timing: [dict size $names] bus nets on $bus_layers"
+}
