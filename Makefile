@@ -130,3 +130,41 @@ ci:
 	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time, function checks $(CI_CHECKS)"
 	-@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS))
 	@$(ci_summary)
+
+# Every level from a clean build to GDS, then the whole sign-off of each level and the
+# project's own checks. Outside CI: it takes about two hours.
+SIGNOFF_LEVELS := hhd_slice hhd_rollup hhd_top
+PROJECT_CHECKS := fourstate scan-shift-all flat-timing check-targets check-floorplan
+
+.PHONY: signoff clean-levels scan-shift-all check-floorplan $(addprefix signoff-,$(SIGNOFF_LEVELS))
+
+clean-levels:
+	rm -rf $(addprefix $(BUILD)/,$(SIGNOFF_LEVELS))
+
+signoff: clean-levels
+	$(MAKE) --no-print-directory gds-hhd_slice gds-hhd_rollup views-hhd_slice views-hhd_rollup
+	$(MAKE) --no-print-directory gds-hhd_top
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
+	for check in $(PROJECT_CHECKS); do \
+	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+signoff-%:
+	signoff run signoff/$*.toml
+
+scan-shift-all:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory scan-shift LEVEL=$$level || status=1; done; \
+	exit $$status
+
+check-floorplan:
+	@status=0; \
+	python3 scripts/check_floorplan.py hhd_slice $(BUILD)/hhd_slice/2_place.def || status=1; \
+	python3 scripts/check_floorplan.py hhd_rollup $(BUILD)/hhd_rollup/2_place.def || status=1; \
+	python3 scripts/check_floorplan.py hhd_top $(BUILD)/hhd_top/2_place.def \
+	  --lef $(BUILD)/hhd_slice/views/hhd_slice.lef --lef $(BUILD)/hhd_rollup/views/hhd_rollup.lef || status=1; \
+	exit $$status
