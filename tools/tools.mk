@@ -71,7 +71,7 @@ gds_command = $(GDS_PYTHON) flow/gds.py $(1) $(2) $(3)
 #
 # Independent steps run side by side, each printing its output in one block when it ends. A step
 # that fails does not stop the others, and the summary at the end fails if any step failed.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 4
 CI_DIR = $(BUILD)/ci
 CI_TOP_LAYOUT ?= $(BUILD)/hhd_top/2_place.def
