@@ -47,7 +47,8 @@ def partition_places(def_path):
 def main():
     def_path, gds_path = sys.argv[1:3]
     platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
-    partition_lefs = {name: os.environ[f"{name.upper()}_LEF"] for name in PARTITIONS}
+    # The reader takes relative LEF paths from the DEF's folder
+    partition_lefs = {name: os.path.abspath(os.environ[f"{name.upper()}_LEF"]) for name in PARTITIONS}
     partition_gds = {name: os.environ[f"{name.upper()}_GDS"] for name in PARTITIONS}
 
     # Read the DEF with the platform's layer map, the kit's LEFs and the partitions' abstracts, and
@@ -141,7 +142,7 @@ def main():
         print(f"gds: {len(corners)} instances of {name} take {path}")
 
     # Everything within the die, but for rails that stand out by half their width
-    if not die.enlarged(0.05, 0.05).contains(top.dbbox()):
+    if not top.dbbox().inside(die.enlarged(0.05, 0.05)):
         sys.exit(f"gds: the layout spans {top.dbbox()}, beyond the die {die}")
 
     layout.write(gds_path)
