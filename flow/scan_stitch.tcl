@@ -41,20 +41,59 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $input connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+  # The port is driven by the buffer that the floorplan put on it, or straight by a tie cell.
+  # Feed the buffer's input from the chain, so that the port keeps its one driver; a port on a
+  # tie cell moves to the chain's net instead.
   set output [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$output getNet]
-  $output disconnect
-  $output connect $previous
+  set port_net [$output getNet]
+  set driver {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver ne {} && [string match BUF* [[$driver getMaster] getName]]} {
+    set input [$driver findITerm A]
+    set tied [$input getNet]
+    if {$tied eq "NULL"} { set tied {} }
+    $input disconnect
+    $input connect $previous
+  } else {
+    set tied $port_net
+    $output disconnect
+    $output connect $previous
+  }
 
-  # Drop the tie cell that held the port low
-  foreach iterm [$tied getITerms] {
-    set tie [$iterm getInst]
-    if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-      odb::dbInst_destroy $tie
+  # Drop the tie cell that held the port low, once nothing else reads its net
+  if {$tied ne {} && [llength [$tied getBTerms]] == 0} {
+    set readers 0
+    set ties {}
+    foreach iterm [$tied getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr readers
+      }
+    }
+    if {$readers == 0} {
+      foreach tie $ties {
+        if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+      }
+      if {[llength [$tied getITerms]] == 0} {
+        odb::dbNet_destroy $tied
+        set tied {}
+      }
     }
   }
-  if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-    odb::dbNet_destroy $tied
+  if {$tied ne {} && $tied ne $port_net && [$tied getName] eq [$output getName]} {
+    error "scan_stitch: the old net [$tied getName] still carries the port's name"
+  }
+
+  # One driver on the port's net, or the stitch has failed
+  set drivers 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { incr drivers }
+  }
+  if {$drivers != 1} {
+    error "scan_stitch: scan_out\[$chain\] has $drivers drivers after the stitch"
   }
 }
 puts "scan_stitch: $chains chains linked"

@@ -95,6 +95,13 @@ proc link_chain {chain order} {
   set tied [$output getNet]
   $output disconnect
   $output connect $previous
+  set drivers 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { incr drivers }
+  }
+  if {$drivers != 1} {
+    error "scan_stitch: scan_out\[$chain\] has $drivers drivers after the stitch"
+  }
   if {$tied eq "NULL" || [llength [$tied getBTerms]]} return
   set iterms [$tied getITerms]
   if {[llength $iterms] == 1} {
@@ -105,6 +112,9 @@ proc link_chain {chain order} {
   }
   if {[llength [$tied getITerms]] == 0} {
     odb::dbNet_destroy $tied
+  } elseif {[$tied getName] eq [$output getName]} {
+    # A net left with the port's name would drive the port in the written netlist too
+    error "scan_stitch: the old net [$tied getName] still has [llength [$tied getITerms]] pins"
   }
 }
 
