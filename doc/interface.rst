@@ -605,7 +605,9 @@ Partition ports
 Every partition port is registered at the port on both sides of the boundary,
 so a signal from one partition's register reaches the other partition's
 register two edges later. ``rst_n`` of a partition is a synchronous reset that
-the top drives from a register.
+the top drives from a register. That register asserts together with the core
+reset and releases on a clock edge, so a partition sees its reset from the
+first edge after ``rst_n`` falls, whatever state its registers start in.
 
 .. list-table:: Level slice ``hhd_slice``
    :header-rows: 1

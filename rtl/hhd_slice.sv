@@ -853,16 +853,29 @@ module hhd_slice (
 
   // Assertions
 
+  // Judge nothing before the reset pin has been seen low at an edge, since a gate-level run
+  // starts every register at an arbitrary value
+  logic checks_armed = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assign checks_off = !checks_armed || !rst_n || !port_rst_n;
+
   // A key reaches the port at most every second cycle, and only after the clear
-  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) key_valid |=> !key_valid);
-  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) port_key_valid |-> clear_done);
-  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) port_key_valid |-> (port_key_epoch == (window_epoch ^ port_win_end)));
+  assert property (@(posedge clk) disable iff (checks_off) key_valid |=> !key_valid);
+  assert property (@(posedge clk) disable iff (checks_off) port_key_valid |-> clear_done);
+  assert property (@(posedge clk) disable iff (checks_off) port_key_valid |-> (port_key_epoch == (window_epoch ^ port_win_end)));
 
   // A key at the port is in the write register seven edges later, so the macro takes it at the eighth
-  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) $past(key_valid, 7) |-> $onehot(write_mask));
+  assert property (@(posedge clk) disable iff (checks_off) $past(key_valid, 7) |-> $onehot(write_mask));
 
   // Every way stale in a sweep's view is cleared, except the way of a key one cycle ahead
-  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     (stage5_valid & ~stage5_key) |-> ((compare_stale & ~next_write_mask & ~({WAYS{stage5_adjacent}} & write_mask)) == '0));
 
   // With credits held for the last eight cycles and no marker waiting, a key's emission always fits
@@ -872,22 +885,22 @@ module hhd_slice (
   assign key_refused = stage5_valid & stage5_key & (request_count != 0) & ~accept_candidates;
   assign credit_held = credits != 0;
 
-  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     (key_refused & (marker_waiting == 0)) |->
       !($past(credit_held, 1) & $past(credit_held, 2) & $past(credit_held, 3) & $past(credit_held, 4)
         & $past(credit_held, 5) & $past(credit_held, 6) & $past(credit_held, 7) & $past(credit_held, 8)));
 
   // A sweep read is admitted with room for all its candidates
-  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     (stage5_valid & ~stage5_key & (request_count != 0)) |-> accept_candidates);
 
   // The forced clear ends before the next window end, and a marker leaves no candidate behind
-  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) stage1_win_end |-> !sweep_running);
-  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) (last_written | marker_due) |-> (request_count == 0) & (forced_count == 0));
-  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) marker_joins |-> (marker_waiting != '1));
+  assert property (@(posedge clk) disable iff (checks_off) stage1_win_end |-> !sweep_running);
+  assert property (@(posedge clk) disable iff (checks_off) (last_written | marker_due) |-> (request_count == 0) & (forced_count == 0));
+  assert property (@(posedge clk) disable iff (checks_off) marker_joins |-> (marker_waiting != '1));
   // Queue writes never collide and never overfill
-  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) !(push_marker & accept_candidates));
-  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  assert property (@(posedge clk) disable iff (checks_off) !(push_marker & accept_candidates));
+  assert property (@(posedge clk) disable iff (checks_off)
     (QUEUE_BITS'(queue_used) + (accept_candidates ? QUEUE_BITS'(request_count) : QUEUE_BITS'(push_marker))) <= QUEUE_BITS'(QUEUE_DEPTH));
 
 endmodule

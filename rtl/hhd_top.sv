@@ -54,8 +54,9 @@ module hhd_top
   );
 
   // Register the core reset once more for each partition, placed beside it.
-  // The partitions therefore leave reset one cycle after the top.
-  always_ff @(posedge clk) begin
+  // The register asserts with the core reset, so that a partition is in reset from the first
+  // edge, and releases on an edge: the partitions leave reset one cycle after the top.
+  always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       slice_rst_n_q <= '0;
       rollup_rst_n_q <= 1'b0;
