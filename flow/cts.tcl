@@ -133,19 +133,29 @@ set clock_net [[$block findBTerm clk] getNet]
 lassign [lrange [[$block findBTerm clk] getFirstPinLocation] end-1 end] port_x port_y
 set core [$block getCoreArea]
 set root_location [list [expr {$port_x / double($dbu)}] [expr {([$core yMin] + 0.27 * $dbu) / double($dbu)}]]
+# Each step tries every delay cell at the root and keeps the one that brings the mean nearest,
+# since one cell's step can overshoot the target by more than the tolerance.
 while {$target_arrival - $mean > $target_tolerance} {
-  set before $mean
-  set delay_buffer [insert_buffer -net [$clock_net getName] -buffer_cell $tree_delay_cell -location $root_location \
-    -buffer_name clkbuf_target -net_name clknet_target]
+  set best_cell {}
+  set best_error [expr {abs($target_arrival - $mean)}]
+  foreach cell $tree_delay_cells {
+    set trial [insert_buffer -net [$clock_net getName] -buffer_cell $cell -location $root_location \
+      -buffer_name clkbuf_trial -net_name clknet_trial]
+    estimate_parasitics -placement
+    set trial_mean [mean_clock_arrival clk slow]
+    remove_buffers [list $trial]
+    if {abs($target_arrival - $trial_mean) < $best_error} {
+      set best_cell $cell
+      set best_error [expr {abs($target_arrival - $trial_mean)}]
+    }
+  }
+  estimate_parasitics -placement
+  if {$best_cell eq {}} break
+  insert_buffer -net [$clock_net getName] -buffer_cell $best_cell -location $root_location \
+    -buffer_name clkbuf_target -net_name clknet_target
   estimate_parasitics -placement
   set mean [mean_clock_arrival clk slow]
-  if {$mean - $target_arrival > $target_arrival - $before} {
-    remove_buffers [list $delay_buffer]
-    estimate_parasitics -placement
-    set mean [mean_clock_arrival clk slow]
-    break
-  }
-  puts [format "cts: delay buffer at the root, mean arrival %.1f ps" $mean]
+  puts [format "cts: %s at the root, mean arrival %.1f ps" $best_cell $mean]
 }
 if {abs($mean - $target_arrival) > 2 * $target_tolerance} {
   error [format "cts: mean clock arrival %.1f ps misses the target of %.1f ps" $mean $target_arrival]

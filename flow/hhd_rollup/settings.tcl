@@ -29,7 +29,8 @@ set place_density 0.64
 set tree_max_skew 20
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
                   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set tree_delay_cell BUFx4_ASAP7_75t_L
+# Delay cells that may raise the mean arrival at the root, one step at a time
+set tree_delay_cells {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
 # Macro clocks, 20 ps ahead of the registers' mean at the slow corner
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
@@ -37,6 +38,10 @@ set macro_clock_lead 20
 
 # Repair after the tree and on global routes
 set setup_repair_margin 5
+
+# Slew and load kept 15% inside their limits on estimated routes, since extraction after
+# detailed routing read up to 8% more slew on a weak driver with a wide fanout
+set slew_repair_margin 15
 set hold_repair_margin 8
 
 # Routing
