@@ -25,12 +25,19 @@ def lef_size(path, name):
     return float(found.group(1)), float(found.group(2))
 
 
+# DEF orientations as KLayout transformations about the origin
+ORIENTATIONS = {
+    "N": db.DTrans.R0, "S": db.DTrans.R180, "W": db.DTrans.R90, "E": db.DTrans.R270,
+    "FN": db.DTrans.M90, "FS": db.DTrans.M0, "FW": db.DTrans.M45, "FE": db.DTrans.M135,
+}
+
+
 def partition_places(def_path):
-    """Die and the lower-left corner of each partition instance, by master, in microns"""
+    """Die, and the lower-left corner and orientation of each partition instance, by master"""
     units = None
     die = None
     places = {name: [] for name in PARTITIONS}
-    pattern = re.compile(r"^\s*-\s+\S+\s+(\S+)\s.*\b(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    pattern = re.compile(r"^\s*-\s+\S+\s+(\S+)\s.*\b(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
     with open(def_path) as lines:
         for line in lines:
             if units is None and line.startswith("UNITS DISTANCE MICRONS"):
@@ -40,7 +47,10 @@ def partition_places(def_path):
                 die = db.DBox(numbers[0], numbers[1], numbers[2], numbers[3])
             found = pattern.match(line)
             if found and found.group(1) in places:
-                places[found.group(1)].append((int(found.group(2)) / units, int(found.group(3)) / units))
+                if found.group(4) not in ORIENTATIONS:
+                    sys.exit(f"gds: unknown orientation {found.group(4)} in {line.strip()}")
+                places[found.group(1)].append(
+                    (int(found.group(2)) / units, int(found.group(3)) / units, found.group(4)))
     return die, places
 
 
@@ -122,22 +132,24 @@ def main():
         ends = (box.left, box.bottom, box.right - width, box.top - height)
         if max(abs(end) for end in ends) > 0.05:
             sys.exit(f"gds: {name} in {path} spans {box}, its abstract {width} x {height} um from the origin")
-        # Set each instance's place anew from the DEF, since the reader mirrored the partitions
-        # about an abstract that has no size
-        expected = sorted(places[name])
-        corners = []
+        # Place each instance anew from the DEF, since the reader mirrored the partitions about an
+        # abstract that has no size. DEF gives the lower-left corner of the turned outline.
+        count = sum(1 for instance in top.each_inst() if instance.cell_index == abstract.cell_index())
+        if count != len(places[name]):
+            sys.exit(f"gds: {count} instances of {name} in the layout, {len(places[name])} in the DEF")
         for instance in list(top.each_inst()):
-            if instance.cell_index != abstract.cell_index():
-                continue
-            instance.cell_index = full.cell_index()
-            trans = instance.dcplx_trans
-            corner = trans * db.DBox(0, 0, width, height)
-            target = min(expected, key=lambda place: abs(place[0] - trans.disp.x) + abs(place[1] - trans.disp.y))
-            shift = db.DCplxTrans(target[0] - corner.left, target[1] - corner.bottom)
-            instance.dcplx_trans = shift * trans
-            corners.append((round(target[0], 3), round(target[1], 3)))
-        if sorted(corners) != [(round(x, 3), round(y, 3)) for x, y in expected]:
-            sys.exit(f"gds: instances of {name} at {sorted(corners)}, the DEF places them at {expected}")
+            if instance.cell_index == abstract.cell_index():
+                instance.delete()
+        corners = []
+        for x, y, orientation in places[name]:
+            turn = db.DTrans(ORIENTATIONS[orientation])
+            outline = turn * db.DBox(0, 0, width, height)
+            trans = db.DTrans(db.DVector(x - outline.left, y - outline.bottom)) * turn
+            top.insert(db.DCellInstArray(full.cell_index(), trans))
+            placed = trans * db.DBox(0, 0, width, height)
+            if abs(placed.left - x) > 1e-3 or abs(placed.bottom - y) > 1e-3:
+                sys.exit(f"gds: {name} {orientation} lands at {placed}, the DEF gives ({x}, {y})")
+            corners.append((x, y, orientation))
         layout.delete_cell(abstract.cell_index())
         print(f"gds: {len(corners)} instances of {name} take {path}")
 

@@ -91,30 +91,59 @@ proc link_chain {chain order} {
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+  # The port keeps the buffer that synthesis put on it, fed now from the chain; a port without
+  # one moves to the chain's net
   set output [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$output getNet]
-  $output disconnect
-  $output connect $previous
+  set port_net [$output getNet]
+  set driver {}
+  if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+  }
+  if {$driver ne {} && [string match BUF* [[$driver getMaster] getName]]} {
+    set input [$driver findITerm A]
+    set tied [$input getNet]
+    $input disconnect
+    $input connect $previous
+  } else {
+    set tied $port_net
+    $output disconnect
+    $output connect $previous
+  }
+
+  # Drop the tie cell that held the port low, once nothing else reads its net
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set readers 0
+    set ties {}
+    foreach iterm [$tied getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr readers
+      }
+    }
+    if {$readers == 0} {
+      foreach tie $ties {
+        if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+      }
+      if {[llength [$tied getITerms]] == 0} {
+        odb::dbNet_destroy $tied
+        set tied NULL
+      }
+    }
+  }
+  if {$tied ne "NULL" && $tied ne $port_net && [$tied getName] eq [$output getName]} {
+    error "scan_stitch: the old net [$tied getName] still carries the port's name"
+  }
+
+  # One driver on the port's net, or the stitch has failed
   set drivers 0
   foreach iterm [[$output getNet] getITerms] {
     if {[$iterm isOutputSignal]} { incr drivers }
   }
   if {$drivers != 1} {
     error "scan_stitch: scan_out\[$chain\] has $drivers drivers after the stitch"
-  }
-  if {$tied eq "NULL" || [llength [$tied getBTerms]]} return
-  set iterms [$tied getITerms]
-  if {[llength $iterms] == 1} {
-    set tie [[lindex $iterms 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-    }
-  }
-  if {[llength [$tied getITerms]] == 0} {
-    odb::dbNet_destroy $tied
-  } elseif {[$tied getName] eq [$output getName]} {
-    # A net left with the port's name would drive the port in the written netlist too
-    error "scan_stitch: the old net [$tied getName] still has [llength [$tied getITerms]] pins"
   }
 }
 
