@@ -236,6 +236,12 @@ read_spef [dict get $records hhd_top spef_$corner_name]
 set trees [lmap level $levels {dict get $records $level clock_tree}]
 set ::clock_tree_built [expr {0 ni $trees}]
 read_sdc constraints/hhd_top.$mode.sdc
+
+# The top's false paths into the partitions' chains end on the partitions' scan inputs, which
+# are no endpoints once the partitions are flat, so take them through those pins here
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}] -through [get_pins {u_slice*/scan_in[*] u_rollup/scan_in[*]}]
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
   result clocks propagated
