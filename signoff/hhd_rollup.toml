@@ -48,3 +48,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first global placement"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["cand_data[0]", "cand_data[72]", "cand_data[144]", "cand_data[216]"]
+reason = "bit 0 of each slice's candidate word is the format's spare bit, which the slices drive low"
