@@ -34,6 +34,12 @@ source $platform/setRC.tcl
 # Clock wires priced as M5 (19 ohm/um), where the trunks run, in place of the platform's 51 ohm/um
 set_wire_rc -clock -layer M5
 
+# Wiring faults beyond the router's markers, such as loops and dangling wires. OpenROAD has no
+# such count, so only the layout tool's hook gives one.
+proc wiring_faults {} {
+  return "not counted"
+}
+
 # Settings of the layout tool, last
 if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
   source $::env(LAYOUT_HOOK)

@@ -25,7 +25,7 @@ foreach net {VDD VSS} {
 drt::check_drc -output_file $build/6_final.drc.rpt
 set markers [llength [[$block findMarkerCategory DRC] getAllMarkers]]
 puts "finish: $markers router check markers"
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "finish: $faults wiring faults"
 
 # Database, DEF and netlist, before extraction, which drops the router's patches

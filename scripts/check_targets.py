@@ -10,7 +10,7 @@ import sys
 
 LEVELS = ("hhd_slice", "hhd_rollup", "hhd_top")
 PARTITIONS = ("hhd_slice", "hhd_rollup")
-STAGES = ("6_final", "5_route", "5_2_route", "4_groute", "3_cts", "2_place")
+STAGES = ("7_eco", "6_final", "5_route", "5_2_route", "4_groute", "3_cts", "2_place")
 
 # Utilization is a floorplan target. The floorplan sizes each core for the scan flops, the hold
 # buffers at the macros and the taps, so a placed or routed partition that lands more than two

@@ -27,7 +27,7 @@ if {$step eq "export"} {
 
   # Take the latest stage that exists
   set stage ""
-  foreach candidate {6_final 5_route 5_2_route 4_groute 3_cts 2_place} {
+  foreach candidate {7_eco 6_final 5_route 5_2_route 4_groute 3_cts 2_place} {
     if {[file exists $build/$candidate.odb]} {
       set stage $candidate
       break
@@ -37,7 +37,7 @@ if {$step eq "export"} {
     puts "flat_timing: FAIL $level has no placed database in $build"
     exit 1
   }
-  set routed [expr {$stage in {6_final 5_route 5_2_route}}]
+  set routed [expr {$stage in {7_eco 6_final 5_route 5_2_route}}]
   set tree [expr {$stage ne "2_place"}]
   puts "flat_timing: $level from $build/$stage.odb"
 

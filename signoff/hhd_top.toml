@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/hhd_top/synth/synth.v"
-def = "build/hhd_top/6_final.def"
-gds = "build/hhd_top/6_final.gds"
+def = "build/hhd_top/7_eco.def"
+gds = "build/hhd_top/7_eco.gds"
 
 # Macros, with the project's own simulation models
 [[macro]]

@@ -26,7 +26,7 @@ foreach net {VDD VSS} {
 drt::check_drc -output_file $reports/6_final_drc.txt
 set markers [llength [[$block findMarkerCategory DRC] getAllMarkers]]
 puts "finish: $markers router check markers"
-puts "finish: [check_wiring] wiring faults"
+puts "finish: [wiring_faults] wiring faults"
 
 # Database, DEF and netlist, before extraction, which drops the router's patches
 write_db $build/6_final.odb

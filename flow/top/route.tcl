@@ -23,9 +23,7 @@ puts "detailed_route: [detailed_route_num_drvs] violations left"
 # Repair setup and hold on extracted wires, routing the changes and extracting again each round
 puts "detailed_route: repair on extracted wires"
 free_roll_up_relays
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+repair_on_extracted_wires $routed_setup_margin $routed_hold_margin $bottom_layer $top_layer
 puts "detailed_route: [detailed_route_num_drvs] violations left after repair"
 report_stage detailed_route "repaired on extracted wires"
 

@@ -62,3 +62,7 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 # Repair on extracted wires after detailed routing
 set routed_setup_margin 5
 set routed_hold_margin 5
+
+# Repair on the finished database
+set eco_setup_margin 10
+set eco_hold_margin 5

@@ -116,6 +116,34 @@ proc route_bus_high {} {
       dict set names [[[$inst findITerm $pin] getNet] getName] 1
     }
   }
-  set_net_routing -layers $bus_layers [get_nets [dict keys $names]]
-  puts "timing: [dict size $names] bus nets on $bus_layers"
+  keep_nets_on_layers $bus_layers [get_nets [dict keys $names]]
+}
+
+# Layer range of some nets. OpenROAD sets none for single nets, so there they take the signal
+# layers; the layout tool's hook gives them the range.
+proc keep_nets_on_layers {layers nets} {
+  puts "timing: [llength $nets] bus nets kept on the signal layers, not $layers"
+}
+
+# Repair setup and hold on extracted wires, then route the changed nets again
+proc repair_on_extracted_wires {setup_margin hold_margin bottom_layer top_layer} {
+  global platform reports
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  global_route -start_incremental
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/5_route_drc.txt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+
+# Wiring faults beyond the router's markers, which only the layout tool's hook counts
+proc wiring_faults {} {
+  return "not counted"
+}
+
+# Layout tool's own versions of the procedures above
+if {[info exists ::env(TOP_LAYOUT_HOOK)] && $::env(TOP_LAYOUT_HOOK) ne ""} {
+  source $::env(TOP_LAYOUT_HOOK)
 }

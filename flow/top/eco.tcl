@@ -1,0 +1,61 @@
+# Top ECO stage
+
+source flow/top/settings.tcl
+source flow/top/corners.tcl
+source flow/top/stage_procs.tcl
+set build $::env(TOP_BUILD)
+set reports $build/reports
+
+# Finished design with its extracted wires
+read_db $build/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+read_spef $build/6_final.spef
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+report_stage eco "before"
+
+# Repair the ends that extraction after fill left short, on the routed database. Fill comes out
+# first to give the repair room, and goes back once the changed nets are routed.
+set setup_worst [sta::worst_slack -max -scene slow]
+set hold_worst [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+if {$setup_worst < 0 || $hold_worst < 0} {
+  puts [format "eco: setup %.1f ps, hold %.1f ps, repair to %s and %s ps" $setup_worst $hold_worst \
+    $eco_setup_margin $eco_hold_margin]
+  set cells_before [llength [$block getInsts]]
+  remove_fillers
+  free_roll_up_relays
+  route_bus_high
+  lassign [split $signal_layers -] bottom_layer top_layer
+  repair_on_extracted_wires $eco_setup_margin $eco_hold_margin $bottom_layer $top_layer
+  puts "eco: [detailed_route_num_drvs] router violations after the repair"
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+  check_placement -verbose
+  puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells more than before, fill included"
+} else {
+  puts [format "eco: setup %.1f ps and hold %.1f ps need no repair" $setup_worst $hold_worst]
+}
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "eco: $net does not reach every cell"
+  }
+}
+
+# Router's own check
+drt::check_drc -output_file $reports/7_eco_drc.txt
+puts "eco: [llength [[$block findMarkerCategory DRC] getAllMarkers]] router check markers"
+puts "eco: [wiring_faults] wiring faults"
+
+# Database, DEF and netlist, then extracted timing at both corners
+write_db $build/7_eco.odb
+write_def $build/7_eco.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/7_eco.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_eco.spef
+read_spef $build/7_eco.spef
+read_sdc $::env(TOP_SDC)
+report_stage eco "extracted"
+report_tree_latency
+report_stage_files 7_eco
+puts "eco: wrote $build/7_eco.odb, .def, .v and .spef"
