@@ -5,6 +5,7 @@ export TOP_BUILD
 export TOP_SDC := constraints/hhd_top.func.sdc
 export TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
 export TOP_PLACE_HOOK := $(if $(filter laypnr,$(notdir $(LAYOUT_TOOL))),tools/top_place_hook.tcl)
+export TOP_LAYOUT_HOOK := $(if $(filter laypnr,$(notdir $(LAYOUT_TOOL))),tools/top_layout_hook.tcl)
 
 # Partition views, or stand-ins from the first size estimate in $(TOP_BUILD)/standin until the
 # partitions have written theirs
@@ -55,16 +56,17 @@ TOP_FLOOR_SCRIPTS := flow/top/settings.tcl flow/top/read.tcl flow/top/floorplan.
   flow/top/pin_slots.tcl flow/top/pdn.tcl flow/top/picture.tcl flow/interface.tcl flow/scan_swap.tcl tools/top.mk
 TOP_PLACE_SCRIPTS := flow/top/settings.tcl flow/top/read.tcl flow/top/place.tcl flow/top/scan_stitch.tcl \
   flow/top/pin_slots.tcl flow/top/bus_relays.tcl flow/top/relays.tcl flow/top/stage_procs.tcl \
-  flow/top/picture.tcl tools/top_place_hook.tcl tools/top.mk
+  flow/top/picture.tcl tools/top_place_hook.tcl tools/top_layout_hook.tcl tools/top.mk
 
-TOP_BACK_COMMON := flow/top/settings.tcl flow/top/corners.tcl flow/top/stage_procs.tcl tools/top.mk
+TOP_BACK_COMMON := flow/top/settings.tcl flow/top/corners.tcl flow/top/stage_procs.tcl tools/top_layout_hook.tcl tools/top.mk
 TOP_CTS_SCRIPTS := $(TOP_BACK_COMMON) flow/top/cts.tcl
 TOP_GROUTE_SCRIPTS := $(TOP_BACK_COMMON) flow/top/global_route.tcl flow/top/port_buffers.tcl
 TOP_ROUTE_SCRIPTS := $(TOP_BACK_COMMON) flow/top/route.tcl
 TOP_FINISH_SCRIPTS := $(TOP_BACK_COMMON) flow/top/finish.tcl
+TOP_ECO_SCRIPTS := $(TOP_BACK_COMMON) flow/top/eco.tcl
 TOP_GDS_SCRIPTS := flow/top/gds.py flow/top/picture.tcl tools/top.mk
 
-.PHONY: synth-hhd_top floorplan-hhd_top place-hhd_top cts-hhd_top groute-hhd_top route-hhd_top finish-hhd_top gds-hhd_top
+.PHONY: synth-hhd_top floorplan-hhd_top place-hhd_top cts-hhd_top groute-hhd_top route-hhd_top finish-hhd_top eco-hhd_top gds-hhd_top
 
 synth-hhd_top:
 	$(call stage,synth,hhd_top,$(RTL_hhd_top) $(TOP_SDC) $(TOP_VIEWS) tools/top.mk,$(TOP_NETLIST),\
@@ -104,8 +106,14 @@ finish-hhd_top: route-hhd_top
 	  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef,\
 	  $(call layout_command,hhd_top,flow/top/finish.tcl,SS,6_final))
 
+# Repair of the last misses on the routed database
+eco-hhd_top: finish-hhd_top
+	$(call stage,eco,hhd_top,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_SDC) $(TOP_VIEWS) $(TOP_VIEWS_FAST) $(TOP_ECO_SCRIPTS),\
+	  $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco.spef,\
+	  $(call layout_command,hhd_top,flow/top/eco.tcl,SS,7_eco))
+
 # GDS of the top with the partitions' own GDS merged in, and its picture
-gds-hhd_top: finish-hhd_top
-	$(call stage,gds,hhd_top,$(TOP_BUILD)/6_final.def $(wildcard $(HHD_SLICE_GDS) $(HHD_ROLLUP_GDS)) $(TOP_GDS_SCRIPTS),\
-	  $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png,\
-	  $(TOP_GDS_PYTHON) flow/top/gds.py $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds && $(call top_picture_command,6_final))
+gds-hhd_top: eco-hhd_top
+	$(call stage,gds,hhd_top,$(TOP_BUILD)/7_eco.def $(wildcard $(HHD_SLICE_GDS) $(HHD_ROLLUP_GDS)) $(TOP_GDS_SCRIPTS),\
+	  $(TOP_BUILD)/7_eco.gds $(TOP_BUILD)/7_eco.png,\
+	  $(TOP_GDS_PYTHON) flow/top/gds.py $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/7_eco.gds && $(call top_picture_command,7_eco))
