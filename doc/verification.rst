@@ -346,7 +346,7 @@ Results
 -------
 
 All runs were made on the RTL with Verilator 5.046, one thread each, one after
-the other.
+the other, from one build, on a machine shared with other work.
 
 .. list-table::
    :header-rows: 1
@@ -357,49 +357,98 @@ the other.
      - Result
    * - ``workload``
      - 136,692
-     - 1.8
+     - 1.7 to 2.3
      - pass
    * - ``core_reset``
-     - 133,656
-     - 1.2
+     - 212,965
+     - 2.7 to 3.2
      - pass
    * - ``ring_reset``
-     - 104,644
-     - 1.7
+     - 104,454
+     - 1.3 to 1.4
      - pass
    * - ``stalls``
-     - 137,275
-     - 1.7
+     - 139,287
+     - 1.6 to 2.1
      - pass
    * - ``long_stall``
-     - 167,537
-     - 1.5
+     - 363,846
+     - 4.9 to 5.2
      - pass
    * - ``stale_flood``
      - 103,537
-     - 1.7
+     - 1.2 to 1.4
      - pass
    * - ``negative_discount``
-     - 388,358
-     - 4.7
+     - 396,192
+     - 5.9 to 6.5
      - pass
    * - ``last_key``
      - 136,370
-     - 1.1
+     - 1.9 to 2.0
      - pass
    * - ``overrun_regions``
-     - 103,811
-     - 1.7
+     - 136,346
+     - 2.0 to 2.1
      - pass
    * - ``bus_and_registers``
      - 44,486
-     - 0.4
+     - 0.6
      - pass
 
-The ten runs take 17.5 s together. They also pass with ``+seed=2`` and
-``+seed=3``. The workload gives ``cycles_per_key`` 2.0000 and
-``report_cycles`` 1,562. In ``long_stall`` windows 2 and 3 carry the forced
-flag, 11 entries are force-cleared, and window 4 matches the model.
+The ten runs took 24.6 s and 25.8 s together in two passes, within the limit
+of 40 s. They also pass with ``+seed=2`` and ``+seed=3``. The workload gives
+``cycles_per_key`` 2.0000 and ``report_cycles`` 1,563.
+
+In ``long_stall`` windows 3 to 8 carry loss flags. The probes give the losses
+below, and window 7 reports 1,023 for its 1,186.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Dropped
+     - Force-cleared
+     - Lost in end word
+     - Marker place
+   * - 3
+     - 0
+     - 20
+     - 20
+     - own
+   * - 4
+     - 63
+     - 29
+     - 92
+     - own
+   * - 5
+     - 53
+     - 42
+     - 95
+     - may be shared
+   * - 6
+     - 95
+     - 1
+     - 432
+     - may be shared
+   * - 7
+     - 348
+     - 838
+     - 1,023
+     - may be shared
+   * - 8
+     - 7
+     - 0
+     - 7
+     - may be shared
+
+Window 6 counts more than its own losses because its marker shared the last
+place with that of window 7 in some slices. During development, a look at the
+slices' internal state (outside the bench) showed five markers waiting at once
+in slice 2 and four in the other slices.
+
+Checks seen to fail
+^^^^^^^^^^^^^^^^^^^
 
 Each check of the bench was seen to fail once. A behavioural stand-in of
 ``hhd_top``, kept outside the repository, was built with one fault at a time:
@@ -411,8 +460,158 @@ answers during a core reset, write answers with data, and ``ring_out_valid``
 high in a ring reset. Each made its run fail with the expected message. A
 missing case file and a changed traffic sum also fail a run.
 
-The gate-level runs, coverage and mutants of the sign-off command were not run
-with this bench yet.
+The checks added for the surviving mutants were seen to fail on a scratch copy
+of the RTL, outside the repository, with one fault at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First message
+   * - Bit 14 of a window's lost count always set
+     - ``long_stall``
+     - Lost entries without a dropped or forced flag (window 0)
+   * - Dropped flag of a marker never set
+     - ``long_stall``
+     - Window 4 dropped 63 candidates without the flag
+   * - Waiting markers shifted in every cycle
+     - ``long_stall``
+     - Window 3 counts 376 lost entries, the slices lost 20
+   * - Key bit 17 kept at prefix lengths 11 to 14
+     - ``stalls``
+     - Missing /12 attack word
+   * - Queue slot 2 clocked in every cycle
+     - ``stalls``
+     - Unexpected /27 attack word
+   * - Route of way 1 to queue slot 4 missing
+     - ``stalls``
+     - Heavy-hitter count 44, expected 45
+   * - Error bit 8 of the oldest forward cleared, in each of the eight ways
+       in turn
+     - ``negative_discount``
+     - Missing /24 attack word
+   * - Baseline stage idle while its last stage holds a word
+     - ``stalls``
+     - Missing /12 attack word, also with seeds 2 to 5
+   * - Roll-up starting at no level when /16 is the finest present
+     - ``overrun_regions``
+     - Window 3 with 0 heavy hitters, expected 3
+   * - ``REGION_DROPS[3]`` tested against the limit with ``REGION_DROPS[1]``
+     - ``overrun_regions``
+     - ``REGION_DROPS[3]`` reads 8, expected 0xFFFFFFFF
+
+Mutants
+^^^^^^^
+
+The mutant check of the sign-off command was run on each level with this
+bench (``--only mutants``). The bar is 26 of 30 over all modules and 14 of 20
+in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All, before
+     - All, after
+     - Control, after
+     - Result
+   * - ``hhd_slice``
+     - 22 of 30
+     - 28 of 30
+     - 19 of 20
+     - pass
+   * - ``hhd_rollup``
+     - 23 of 30
+     - 25 of 30
+     - 17 of 20
+     - fail, listed in ``signoff/pending``
+   * - ``hhd_top``
+     - 26 or more of 30
+     - 29 of 30
+     - 16 of 20
+     - pass
+
+The survivors left change nothing that the bench can see at the ports within
+its budget:
+
+* A candidate count of 2^20 or 2^21 and more (slice survivor 26, roll-up
+  survivor 30) needs that many keys of one prefix in one window, so at least
+  2.1 million cycles for 2^20 and 4.2 million for 2^21. At the bench's 60,000
+  to 75,000 cycles per second such a run alone takes about 30 to 70 s, and
+  all runs together must stay under 40 s.
+* The discount's clamp above 16,777,215, the term's clamp to 25 bits and the
+  sums' hold near their limits (roll-up survivors 5, 21, 32, top survivor 90)
+  are never reached. A discounted count never exceeds the count, because
+  every lower bound of a descendant is below its true count, and the terms
+  and sums stay within the counts. The hold acts only on a sum beyond
+  50,331,648 either way, which needs tens of millions of keys in one window.
+  The clamp check with bit 26 stuck (survivor 5) differs only for a term below
+  -67,108,864, which no 27-bit sum can give.
+* Lost resets of pipeline registers (slice survivor 28, top survivor 97) and a
+  changed reset value of a baseline pipeline row (roll-up survivor 19) do not
+  last. These registers take reset values from the stage before within two
+  cycles, and the partition's reset lasts at least 35 cycles, since the core
+  reset must be held for three ring cycles. The row is read only with its valid
+  bit.
+* Clock gate enables that are always on (slice survivor 98, top survivors 26
+  and 103) only clock registers that are reset anyway or read only with a
+  valid bit. This costs power and changes no output.
+* A discount cell whose stream clock gate loses its reset term (roll-up
+  survivor 110) keeps its stream registers through a reset. These registers
+  hold zeros whenever the array is idle, and a reset that comes while the
+  array runs still finds the gate open at its first edge, so they always enter
+  a reset at their reset values.
+* A macro enable held high after an access (roll-up survivor 98) only reads
+  the same row again. Every word that enters the discount array comes from a
+  read issued three cycles before, which the held enable does not change.
+* The test-mode term of a way macro's write enable (top survivor 95) acts only
+  with ``scan_mode`` high, and the specification gives no function in test
+  mode.
+* The inverted condition of the roll-up's first level (roll-up survivor 96)
+  lets the level follow the candidates during collection and keeps it when the
+  last marker is in. That differs only if a candidate is taken in the same
+  cycle as the last marker. It cannot be, because the collection takes nothing
+  more from a slice once its marker is in, so every other slice is closed in
+  that cycle.
+
+Survivors 96, 98 and 110 were checked with probes in a scratch copy of the RTL,
+outside the repository, over the ten runs. The first level never changed in the
+cycle of the last marker (40 windows), all 11,659 words that entered the array
+had their own read, and no cell held a nonzero stream register in a reset with
+its gate closed. None of the five roll-up survivors of the 30 (5, 19, 21, 30
+and 32) can be caught by a run within the limits, so the roll-up stays at 25 of
+30 with this draw.
+
+Coverage
+^^^^^^^^
+
+The coverage check of the sign-off command (``--only coverage``) passes on
+every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``hhd_top``
+     - 99.1 % (1,382 of 1,394)
+     - 98.0 % (501 of 511)
+   * - ``hhd_slice``
+     - 100 % (425 of 425)
+     - 97.8 % (135 of 138)
+   * - ``hhd_rollup``
+     - 98.1 % (609 of 621)
+     - 97.3 % (220 of 226)
+
+What is not reached is the count saturation at 16,777,215, the saturation of
+the lost counts of a marker (24 bits) and of one slice's marker in the roll-up
+(more than 1,023), the clamps of the discount and the term, the sums' hold,
+the default state of the roll-up sequencer and the reset synchronizer's
+test-mode path.
+
+The gate-level runs of the sign-off command were not run with this bench.
 
 Case files
 ----------
