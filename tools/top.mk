@@ -108,7 +108,7 @@ finish-hhd_top: route-hhd_top
 
 # Repair of the last misses on the routed database
 eco-hhd_top: finish-hhd_top
-	$(call stage,eco,hhd_top,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_SDC) $(TOP_VIEWS) $(TOP_VIEWS_FAST) $(TOP_ECO_SCRIPTS),\
+	$(call stage,eco,hhd_top,$(TOP_BUILD)/6_final.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_VIEWS_FAST) $(TOP_ECO_SCRIPTS),\
 	  $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco.spef,\
 	  $(call layout_command,hhd_top,flow/top/eco.tcl,SS,7_eco))
 

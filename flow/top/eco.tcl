@@ -6,11 +6,14 @@ source flow/top/stage_procs.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
 
-# Finished design with its extracted wires
+# Finished design, extracted again and read back as the finish stage does. Its SPEF read alone
+# gave setup 15 ps better, and the extraction alone hold 68 ps worse, than that sequence.
 read_db $build/6_final.odb
 set ::clock_tree_built 1
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_eco.before.spef
+read_spef $build/7_eco.before.spef
 read_sdc $::env(TOP_SDC)
-read_spef $build/6_final.spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 report_stage eco "before"
