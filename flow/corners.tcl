@@ -34,6 +34,24 @@ source $platform/setRC.tcl
 # Clock wires priced as M5 (19 ohm/um), where the trunks run, in place of the platform's 51 ohm/um
 set_wire_rc -clock -layer M5
 
+# Slew and load repair, and the count of misses, with the scan enables free. The constraints
+# hold them by case analysis, which takes their nets to every flop out of both, while sign-off
+# limits those nets too.
+proc repair_electrical {margin} {
+  set enables [get_ports -quiet {scan_en scan_mode}]
+  unset_case_analysis $enables
+  repair_design -slew_margin $margin -cap_margin $margin
+  set_case_analysis 0 $enables
+}
+
+proc electrical_misses {} {
+  set enables [get_ports -quiet {scan_en scan_mode}]
+  unset_case_analysis $enables
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 $enables
+  return $misses
+}
+
 # Wiring faults beyond the router's markers, such as loops and dangling wires. OpenROAD has no
 # such count, so only the layout tool's hook gives one.
 proc wiring_faults {} {

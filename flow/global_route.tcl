@@ -56,7 +56,7 @@ foreach scene {slow fast} {
 # Repair on the routes, then route the changed nets again. Setup and hold are repaired in one
 # call: on the input ports both are tight, and separate passes undid each other there.
 global_route -start_incremental
-repair_design -slew_margin $slew_repair_margin -cap_margin $slew_repair_margin
+repair_electrical $slew_repair_margin
 repair_timing -setup_margin $setup_repair_margin -hold_margin $hold_repair_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/4_groute.congestion.rpt

@@ -25,12 +25,12 @@ read_sdc constraints/$level.func.sdc
 set setup_worst [sta::worst_slack -max -scene slow]
 set hold_worst [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
 puts [format "detailed_route: setup WNS %.1f ps, hold WNS %.1f ps on extracted wires" $setup_worst $hold_worst]
-set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set limit_misses [electrical_misses]
 puts "detailed_route: $limit_misses slew and load misses on extracted wires"
 if {$setup_worst < $route_setup_margin || $hold_worst < $route_hold_margin || $limit_misses > 0} {
   puts "detailed_route: repair to $route_setup_margin ps of setup and $route_hold_margin ps of hold, then routing the changed nets"
   global_route -start_incremental
-  repair_design -slew_margin $slew_repair_margin -cap_margin $slew_repair_margin
+  repair_electrical $slew_repair_margin
   repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin
   detailed_placement
   global_route -end_incremental
