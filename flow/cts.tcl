@@ -126,7 +126,9 @@ dict for {name entry} $macro_buffers {
 # Bring the mean clock arrival up to the target that both partitions share at the slow corner,
 # so that the top balances its interface registers to one figure. The faster tree gets buffers
 # at its root, each kept only if it brings the mean nearer.
-set target_arrival 220.0
+# The roll-up's tree alone came out anywhere from 204 to 259 ps as its placement moved, so the
+# target sits above both partitions' own trees.
+set target_arrival 260.0
 set target_tolerance 5.0
 set mean [mean_clock_arrival clk slow]
 set clock_net [[$block findBTerm clk] getNet]
