@@ -153,8 +153,9 @@ signoff: clean-levels
 	done; \
 	exit $$status
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff-%:
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS)
 
 scan-shift-all:
 	@status=0; \
