@@ -22,7 +22,9 @@ PARTITIONS = {
 }
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
-SYNC_STAGE = re.compile(r"sync_stage[12]_q")
+# Registers with an asynchronous clear, which have no scan twin in the kit: the reset
+# synchronizer stages and the top's reset register of the partitions
+SYNC_STAGE = re.compile(r"sync_stage[12]_q|(slice|rollup)_rst_n_q")
 SITES = {}
 
 
@@ -411,7 +413,7 @@ def check_chains(report, level, design, macros, chain_count, chain_plan):
     plain = [name for name in flops if not SCAN_FLOP.match(design["components"][name]["master"])
              and not SYNC_STAGE.search(name)]
     report.item(not plain, "scan flops", f"{len(flops)} flops, "
-                + (f"{len(plain)} without scan, such as {plain[:3]}" if plain else "every one a scan flop but the synchronizer stages"))
+                + (f"{len(plain)} without scan, such as {plain[:3]}" if plain else "every one a scan flop but those with an asynchronous clear"))
     stitched = [index for index, chain in chains.items() if chain["out"] is not None]
     report.item(len(stitched) == chain_count, "chains stitched",
                 f"{len(stitched)} of {chain_count} chains reach a scan output"
