@@ -153,8 +153,9 @@ signoff: clean-levels
 	done; \
 	exit $$status
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
-signoff-%:
+# A static pattern, since make applies no implicit rule to a phony target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	signoff run signoff/$*.toml $(SIGNOFF_ARGS)
 
 scan-shift-all:
