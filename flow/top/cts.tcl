@@ -56,6 +56,58 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+
+# Hang each partition's clock pin higher in the tree while that brings the registers inside it
+# nearer the top's mean arrival at the slow corner. The tree builder balanced the pins coarsely,
+# and left the partitions' registers 25 to 45 ps after the top's, which used up the -40 ps hold
+# budget of the partition inputs. A step skips an inverter with its driver, to keep the polarity.
+set top_mean [mean_clock_arrival clk slow]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set name [$inst getName]
+  set clock_pin [$inst findITerm clk]
+  set inside [view_insertion [$master getName] slow]
+  while {1} {
+    lassign [clock_pin_arrival "$name/clk" slow] early late
+    set offset [expr {$late + $inside - $top_mean}]
+    set net [$clock_pin getNet]
+    set parent $net
+    set inverted 0
+    while {1} {
+      set driver [$parent getFirstOutput]
+      if {$driver eq "NULL"} {
+        set parent NULL
+        break
+      }
+      set cell [$driver getInst]
+      set cell_type [[$cell getMaster] getName]
+      if {![regexp {^(BUF|INV|CKINV|HB)} $cell_type]} {
+        set parent NULL
+        break
+      }
+      set parent [[$cell findITerm A] getNet]
+      if {[regexp {^(INV|CKINV)} $cell_type]} {
+        set inverted [expr {!$inverted}]
+      }
+      if {!$inverted} break
+    }
+    if {$parent eq "NULL" || $offset <= 0} break
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    estimate_parasitics -placement
+    lassign [clock_pin_arrival "$name/clk" slow] early late
+    if {abs($late + $inside - $top_mean) >= abs($offset)} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      break
+    }
+  }
+  lassign [clock_pin_arrival "$name/clk" slow] early late
+  puts [format "cts: %s clock on %s, registers inside %.1f ps against the top's mean %.1f ps" $name \
+    [[$clock_pin getNet] getName] [expr {$late + $inside}] $top_mean]
+}
 report_stage cts "tree built"
 report_tree_latency
 
