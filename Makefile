@@ -170,3 +170,11 @@ check-floorplan:
 	python3 scripts/check_floorplan.py hhd_top $(BUILD)/hhd_top/2_place.def \
 	  --lef $(BUILD)/hhd_slice/views/hhd_slice.lef --lef $(BUILD)/hhd_rollup/views/hhd_rollup.lef || status=1; \
 	exit $$status
+
+# Pictures of the routed levels for the documents, scaled down with ImageMagick
+.PHONY: doc-images
+doc-images:
+	@mkdir -p doc/images
+	convert $(BUILD)/hhd_top/7_eco.png -resize 1000x doc/images/hhd_top.png
+	convert $(BUILD)/hhd_slice/6_final.png -resize 800x doc/images/hhd_slice.png
+	convert $(BUILD)/hhd_rollup/6_final.png -resize 400x doc/images/hhd_rollup.png

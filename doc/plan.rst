@@ -215,9 +215,17 @@ are 1. Uncertainty is 25 ps for setup and 8 ps for hold. Timing uses 5% of
 on-chip variation on cells and nets and 10% on the macros, whose Liberty is
 typical only. Every figure that rests on the macros' timing is an estimate.
 
-Only the two reset synchronizers have asynchronous flops. Every other
-register has a synchronous reset. The top registers the synchronized core
-reset once more for each partition.
+Only the two reset synchronizers and the top's partition reset register have
+asynchronous flops. Every other register has a synchronous reset. The top
+registers the synchronized core reset once more for the partitions, and that
+register clears together with the core reset, so a partition is in reset from
+the first edge.
+
+Each partition's clock tree is built to a mean insertion of 260 ps at SS, so
+that the registers on both sides of a partition port see nearly the same edge
+and the -40 ps hold budget on partition inputs covers the rest. At FF the
+same trees give about 155 to 160 ps. The top balances its own interface
+registers to the insertion that each partition's timing view gives.
 
 Port budgets
 ^^^^^^^^^^^^
