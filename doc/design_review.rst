@@ -77,8 +77,9 @@ First review
      - serious
      - The forward match is registered at edge 4, only the data mux stays in
        front of the compares, and the 8:1 select moves to edge 6
-     - Runs r02 and r04: the compare stage has +51 ps placed and is not the
-       worst path of the routed slice (+13.9 ps at SS)
+     - Runs r02, r04 and r05: the compare stage has +51 ps placed and is
+       not the worst path of the routed slice, which signs off at +12.7 ps
+       at SS
    * - R9
      - A two-entry report buffer loses words across two registered
        boundaries
@@ -92,17 +93,18 @@ First review
      - moderate
      - The estimates count two to five buffers an input, and the macros'
        clock pins hang on the register tree
-     - Runs r02 and r04: hold buffers counted in the floorplan, hold at FF
-       +6.1 ps (slice) and +7.8 ps (roll-up) after routing
+     - Runs r02, r04 and r05: hold buffers counted in the floorplan, hold
+       at FF +6.5 ps (slice) and +4.9 ps (roll-up) at sign-off
    * - R11
      - The slice to roll-up hold path has 7 ps left for the mismatch of two
        separately built trees
      - moderate
      - Every partition input takes a -40 ps ``-min`` input delay, and the
        insertion target is stated at both corners
-     - Run r04 (insertions 11 ps apart at SS, 8 ps at FF) and flat timing
-       across the hierarchy (open until the top is routed on the final
-       views)
+     - Run r05: both trees at 260 ps at SS (262.9 and 265.1 ps), and flat
+       timing across the routed hierarchy meets hold on every path at FF
+       (+8.4 ps). The spread over all port registers, 45.7 ps at SS, is
+       still above the 40 ps budget and listed as open
 
 Second review
 -------------

@@ -100,3 +100,33 @@ cause and fix where a run decided something.
      - 0 router
      - 25,864 cells, 4,501 um2
      - :doc:`r04_partition_back_end`
+   * - r05
+     - hhd_slice
+     - routed, whole sign-off PASS
+     - +12.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 18,618 cells, 2,851 um2
+     - :doc:`r05_first_full_pass`
+   * - r05
+     - hhd_rollup
+     - routed, whole sign-off OPEN (mutants)
+     - +11.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 26,017 cells, 4,491 um2
+     - :doc:`r05_first_full_pass`
+   * - r05
+     - hhd_top
+     - routed, whole sign-off OPEN (IR, levels)
+     - +10.2 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0
+     - 14,459 cells
+     - :doc:`r05_first_full_pass`
