@@ -12,6 +12,8 @@ macros in all.
 
 ![Routed top level: four slices around the roll-up](doc/images/hhd_top.png)
 
+*The routed top level of run r05, drawn by the flow and scaled by `make doc-images`.*
+
 **The design is not signed off.** The open items and their figures are in
 `signoff/pending`; the table below gives each target against its latest
 measurement.
