@@ -4,8 +4,11 @@ r05: every level to GDS and its whole sign-off
 Every level was rebuilt from an empty build folder, taken to GDS, and judged
 by a whole ``signoff run`` in ``func`` and ``shift`` at SS, TT and FF. The
 first whole runs failed on faults that only such runs see, and each was fixed
-at its cause before the final runs. The figures below are the sign-off
-command's, from the runs recorded in ``runs/signoff.csv``.
+at its cause before the final runs, which recorded ``runs/signoff.csv``. Then
+``make signoff`` ran once whole at commit ``e20c30b``: a clean rebuild, the
+three sign-off runs and the project checks. It gave the same figures, and the
+record check passed at every level. The figures below are the sign-off
+command's.
 
 Faults found and fixed
 ----------------------
@@ -132,7 +135,8 @@ Sign-off
      - 25 of 30 / 17 of 20
      - 29
 
-The console output of each run is kept in ``runs/signoff/``. The top's crossing
+The console output of each run of ``make signoff`` is kept in
+``runs/signoff/``. The top's crossing
 entries were written after its first whole run, which failed on 1,581 unlisted
 crossings; ``--only crossings`` passed with them before the final run. The
 roll-up's only open item is its mutant count, and the top's static drop of
@@ -144,35 +148,47 @@ Project checks
 The four-state reset check passed on the RTL, and the scan shift check passed
 on the routed netlists of all three levels (10, 20 and 68 chains, 3,146, 7,147
 and 21,913 flops). Flat timing across the hierarchy, with each partition's own
-netlist and parasitics, gave:
+netlist and parasitics, first read setup -21.5 ps at SS on ``bus_in_data[357]``
+into the west bus stage, and a spread of 51 ps over all port registers. Flat,
+the port budgets count from the mean clock arrival of every register, and the
+partitions' registers (471 to 492 ps at SS) sat 20 to 40 ps after the top's
+own (452 ps). The top's tree builder had balanced the partitions' clock pins
+only coarsely against their views, so the clock stage now hangs each pin
+higher in the tree while that brings its registers nearer the top's mean.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode and corner
-     - Setup WNS
-     - Hold WNS
+     - Setup WNS, before
+     - Setup WNS, after
+     - Hold WNS, after
+     - Port register spread, before / after
    * - ``func`` SS
      - -21.5 ps
+     - +10.1 ps
      - +22.6 ps
+     - 51.0 / 45.7 ps
    * - ``func`` FF
      - +149.9 ps
+     - +158.1 ps
      - +8.4 ps
+     - 49.1 / 33.5 ps
    * - ``shift`` SS
      - +214.4 ps
+     - +211.5 ps
      - +22.6 ps
+     - 51.0 / 45.7 ps
    * - ``shift`` FF
      - +406.1 ps
+     - +433.2 ps
      - +8.4 ps
+     - 49.1 / 33.5 ps
 
-The one setup miss is ``bus_in_data[357]`` into the west bus stage. Flat, the
-port budget counts from the mean clock arrival of every register, which the
-partitions' registers (471 to 492 ps at SS) pull 20 ps later than the top's
-own mean (452 ps). Timed on the partitions' views, as sign-off times the top,
-the same path meets. The spread of clock arrival over all port registers is 51
-ps at SS and 49 ps at FF, against the 40 ps that the partitions' hold budget
-allows, although every path across a boundary meets hold. Both stay open in
-the pending list.
+The spread at SS is still above the 40 ps that the partition inputs' hold
+budget allows, although every path across a boundary meets hold. It stays open
+in the pending list, with the top's static drop, which with a slice's own drop
+added is 3.23% against 3%. The other 15 targets of the target check pass.
 
 Not run: the top's drop with each partition's drop added was taken from the
 three sign-off reports, not from one analysis of the whole die.

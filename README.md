@@ -20,12 +20,12 @@ measurement.
 
 ## Targets and results
 
-All figures are from the whole sign-off runs of run
-[r05](runs/r05_first_full_pass.rst), recorded in `runs/signoff.csv`: the
-partitions as built at commit `af1e3c9` and the top as built at commit
-`9822647`, whose flow and RTL are those of the current commit. Setup is at SS
-and hold at FF, in `func` and `shift`. The hierarchy figures come from the
-project's own checks on the same build.
+All figures are from `make signoff` at commit `e20c30b`, which rebuilt every
+level from an empty build folder, ran the whole sign-off of each level and the
+project checks (run [r05](runs/r05_first_full_pass.rst); console output in
+`runs/signoff/`). Its figures equal those recorded in `runs/signoff.csv` by the
+runs before it, and the record check passes at every level. Setup is at SS and
+hold at FF, in `func` and `shift`.
 
 | Item | Target | hhd_slice | hhd_rollup | hhd_top |
 |---|---|---|---|---|
@@ -75,14 +75,9 @@ there is looser than the specification. The limits are kept as locked.
 
 ## RTL freeze
 
-The RTL is frozen at commit `8023e12`, its last change, and every run of r05
-used it. `make signoff` rebuilt every level from an empty build folder at
-commit `af1e3c9` and ran the project checks. Its sign-off step ran nothing
-because of a make rule fault (fixed in `23bb07c`), so the three whole sign-off
-runs were started by hand on that build, after the top alone was rebuilt with
-the clock pin placement of `9822647`. `make signoff` has not yet run whole in
-one go. Later RTL changes need a reason from a report, a review or a failing
-test.
+The RTL is frozen at commit `8023e12`, its last change. `make signoff` ran once
+whole at commit `e20c30b`, on that RTL, from an empty build folder. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 | Level | Die outline (from the layout) | Area |
 |---|---|---|
