@@ -27,28 +27,32 @@ project checks (run [r05](runs/r05_first_full_pass.rst); console output in
 runs before it, and the record check passes at every level. Setup is at SS and
 hold at FF, in `func` and `shift`.
 
-| Item | Target | hhd_slice | hhd_rollup | hhd_top |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | OPEN (mutants) | OPEN (IR, levels) |
-| Setup slack at SS | 840 ps period, 5% OCV | +12.7 ps | +11.7 ps | +10.2 ps |
-| Hold slack at FF | 8 ps uncertainty | +6.5 ps | +4.9 ps | +8.5 ps |
-| Throughput (bench) | 2 cycles a key | 2.00 | 2.00 | 2.00 |
-| Window end to its end word (bench, worst) | 20,000 cycles | 1,563 | 1,563 | 1,563 |
-| Cells at synthesis | 117,000 placed in all (plan) | 15,275 | 22,018 | 6,780 |
-| Cells placed (with taps, scan, buffers) | | 18,618 | 26,017 | 14,459 |
-| Die (width x height) | | 133.92 x 79.92 um | 84.67 x 170.64 um | 388.80 x 194.40 um |
-| Utilization of the core | 52% / 54% | 52.2% | 55.2% | |
-| Outline | 2:1, long side west-east | | | 2.000:1, west-east |
-| Top channels | at most 12 um | | | 11.9 um widest |
-| SLVT share | at most 28% | 10.2% | 6.1% | 5.7% (8.7% with four slices) |
-| Static IR drop (level's own share) | 3% per rail in all | 0.96% | 0.47% | 2.27% (1.0% share) |
-| Power (TT, bench workload) | | 91.1 mW | 32.2 mW | 409 mW (whole block) |
-| DRC and LVS | clean | clean | clean | clean |
-| Line and branch coverage | 90% | 100% / 97.9% | 98.1% / 97.3% | 99.1% / 98.1% |
-| Mutants caught | 26 of 30 | 28 | 25 | 29 |
-| Mutants caught in control logic | 14 of 20 | 19 | 17 | 16 |
-| Flat timing across the hierarchy | met | func SS +10.1 ps, FF hold +8.4 ps; shift met | | |
-| Clock spread over all port registers | 40 ps | 45.7 ps at SS, 33.5 ps at FF (flat) | | |
+| Item | Target | hhd_slice | hhd_rollup | hhd_top | Commit and run |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | OPEN (mutants) | OPEN (IR, levels) | r05, `e20c30b`: `signoff run` of each level |
+| Setup slack at SS | 840 ps period, 5% OCV | +12.7 ps | +11.7 ps | +10.2 ps | r05, `e20c30b`: sign-off slack |
+| Hold slack at FF | 8 ps uncertainty | +6.5 ps | +4.9 ps | +8.5 ps | r05, `e20c30b`: sign-off slack |
+| Throughput (bench) | 2 cycles a key | 2.00 | 2.00 | 2.00 | r05, `e20c30b`: sign-off bench |
+| Window end to its end word (bench, worst) | 20,000 cycles | 1,563 | 1,563 | 1,563 | r05, `e20c30b`: sign-off bench |
+| Cells at synthesis | 117,000 placed in all (plan) | 15,275 | 22,018 | 6,780 | r05, `e20c30b`: sign-off size |
+| Cells placed (with taps, scan, buffers) | | 18,618 | 26,017 | 14,459 | r05, `e20c30b`: sign-off placement |
+| Die (width x height) | | 133.92 x 79.92 um | 84.67 x 170.64 um | 388.80 x 194.40 um | r05, `e20c30b`: sign-off placement |
+| Utilization of the core | 52% / 54% | 52.2% | 55.2% | | r05, `e20c30b`: `make check-targets` |
+| Outline | 2:1, long side west-east | | | 2.000:1, west-east | r05, `e20c30b`: `make check-targets` |
+| Top channels | at most 12 um | | | 11.9 um widest | r05, `e20c30b`: `make check-targets` |
+| SLVT share | at most 28% | 10.2% | 6.1% | 5.7% (8.7% with four slices) | r05, `e20c30b`: `make check-targets` |
+| Static IR drop (level's own share) | 3% per rail in all | 0.96% | 0.47% | 2.27% (1.0% share) | r05, `e20c30b`: sign-off ir |
+| Power (TT, bench workload) | | 91.1 mW | 32.2 mW | 409 mW (whole block) | r05, `e20c30b`: sign-off power |
+| DRC and LVS | clean | clean | clean | clean | r05, `e20c30b`: sign-off drc, lvs |
+| Line and branch coverage | 90% | 100% / 97.9% | 98.1% / 97.3% | 99.1% / 98.1% | r05, `e20c30b`: sign-off coverage |
+| Mutants caught | 26 of 30 | 28 | 25 | 29 | r05, `e20c30b`: sign-off mutants |
+| Mutants caught in control logic | 14 of 20 | 19 | 17 | 16 | r05, `e20c30b`: sign-off mutants |
+| Flat timing across the hierarchy | met | func SS +10.1 ps, FF hold +8.4 ps; shift met | | | r05, `e20c30b`: `make flat-timing` |
+| Clock spread over all port registers | 40 ps | 45.7 ps at SS, 33.5 ps at FF (flat) | | | r05, `e20c30b`: `make flat-timing`, `make check-targets` |
+
+The routed layout of each level is pictured in `doc/images/` (top, slice and
+roll-up, run r05), and the console output of each level's sign-off run, with
+every check's items and notes, is in `runs/signoff/`.
 
 The cell count is 15,275 x 4 + 22,018 + 6,780 = 89,898 at synthesis,
 114,948 placed, against the plan's 117,000. `WAYS` is at the top
