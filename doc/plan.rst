@@ -261,6 +261,47 @@ Port budgets
 Power
 -----
 
-Static IR drop is limited to 3% per rail in all, shared as 2.0% inside a
-partition and 1.0% in the top. Each way macro counts 4 mW and each roll-up
-macro 3 mW.
+Static IR drop is limited to 3% per rail in all. The first full pass (run r05)
+measured 0.96% inside the slice and 0.47% inside the roll-up, while the top's
+grid carries the current of all five partitions (about 0.41 W per rail, 0.36 W
+of it in the partitions). The share is therefore 1.2% inside each partition
+and 1.8% in the top, so that a slice's own drop and the top's drop at the same
+place sum to at most 3%. Each way macro counts 4 mW and each roll-up macro
+3 mW.
+
+Outlines
+--------
+
+The first full pass fixed the outlines, which are frozen from RTL freeze on.
+Each is a goal on the die area, about 1% above what the utilization gives, so
+that closure can add hold and repair buffers but never grow a die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells and macros
+     - Utilization
+     - Die
+     - Goal
+   * - ``hhd_slice``
+     - 5,098 um2
+     - 52%
+     - 133.92 x 79.92 um, 10,703 um2
+     - 10,800 um2
+   * - ``hhd_rollup``
+     - 7,300 um2
+     - 54%
+     - 84.67 x 170.64 um, 14,448 um2
+     - 14,750 um2
+   * - ``hhd_top``
+     - five partitions
+     - channels of 12 um at most
+     - 388.8 x 194.4 um, 75,583 um2
+     - 76,300 um2
+
+A core of cells and macros at the stated utilization, with margins of 2.16 um
+on each side, gives the partitions' dies. The slice's height of 79.92 um and
+the roll-up's of 170.64 um (two slices and a 10.8 um channel) come from the
+top's rows. The top's die holds two slices and the roll-up across, two slices
+up, and channels of at most 12 um, at a width of twice the height.

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 44000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.2
 
 [routing]
 top_layer = "M6"
@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 52% utilization of the core, 79.92 um high
+[[goal]]
+figure = "die_area_um2"
+max = 10800

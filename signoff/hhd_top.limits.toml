@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 20000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 1.8
 
 [routing]
 top_layer = "M7"
@@ -81,3 +81,8 @@ max = 2.0
 [[goal]]
 figure = "bench_report_cycles"
 max = 20000
+
+# Outline at RTL freeze: the partitions and channels of at most 12 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 76300
