@@ -215,11 +215,12 @@ are 1. Uncertainty is 25 ps for setup and 8 ps for hold. Timing uses 5% of
 on-chip variation on cells and nets and 10% on the macros, whose Liberty is
 typical only. Every figure that rests on the macros' timing is an estimate.
 
-Only the two reset synchronizers and the top's partition reset register have
-asynchronous flops. Every other register has a synchronous reset. The top
-registers the synchronized core reset once more for the partitions, and that
-register clears together with the core reset, so a partition is in reset from
-the first edge.
+Only the two reset synchronizers and the top's five partition reset registers
+have asynchronous flops. Every other register has a synchronous reset. The top
+registers the synchronized core reset once more for each partition, in a
+register of its own that is placed beside that partition's reset pin, so that
+every reset path is short and drives one partition. The registers clear
+together with the core reset, so a partition is in reset from the first edge.
 
 Each partition's clock tree is built to a mean insertion of 260 ps at SS, so
 that the registers on both sides of a partition port see nearly the same edge

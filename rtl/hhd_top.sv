@@ -37,7 +37,7 @@ module hhd_top
   logic core_rst_n;
   logic ring_side_rst_n;
   logic [LEVELS-1:0] slice_rst_n_q;
-  logic rollup_rst_n_q;
+  (* keep *) logic rollup_rst_n_q;
 
   hhd_reset_sync u_core_reset (
     .clk         (clk),
@@ -56,12 +56,26 @@ module hhd_top
   // Register the core reset once more for each partition, placed beside it.
   // The register asserts with the core reset, so that a partition is in reset from the first
   // edge, and releases on an edge: the partitions leave reset one cycle after the top.
+  // Each register is kept, since synthesis would otherwise join the five equal registers into
+  // one that drives every partition across the die.
+  for (genvar level = 0; level < LEVELS; level++) begin : g_slice_reset
+    (* keep *) logic rst_n_q;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        rst_n_q <= 1'b0;
+      end else begin
+        rst_n_q <= 1'b1;
+      end
+    end
+
+    assign slice_rst_n_q[level] = rst_n_q;
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      slice_rst_n_q <= '0;
       rollup_rst_n_q <= 1'b0;
     end else begin
-      slice_rst_n_q <= '1;
       rollup_rst_n_q <= 1'b1;
     end
   end

@@ -24,7 +24,8 @@ SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 # Registers with an asynchronous clear, which have no scan twin in the kit: the reset
 # synchronizer stages and the top's reset register of the partitions
-SYNC_STAGE = re.compile(r"sync_stage[12]_q|(slice|rollup)_rst_n_q")
+SYNC_STAGE = re.compile(r"sync_stage[12]_q|rst_n_q")
+RESET_REGISTER_MAX_UM = 10.0
 SITES = {}
 
 
@@ -231,6 +232,24 @@ def macro_box(component, macros):
         width, height = height, width
     x, y = component["xy"]
     return (x, y, x + width, y + height)
+
+
+def macro_pin_point(component, macro, pin):
+    """Middle of a macro pin's first shape, in the design's coordinates."""
+    shapes = macro["pins"].get(pin, {}).get("shapes", [])
+    if not shapes:
+        return None
+    x1, y1, x2, y2 = shapes[0][1]
+    x, y = (x1 + x2) / 2, (y1 + y2) / 2
+    width, height = macro["size"]
+    orient = component["orient"]
+    if orient in ("S", "FN"):
+        x = width - x
+    if orient in ("S", "FS"):
+        y = height - y
+    if orient not in ("N", "S", "FN", "FS"):
+        return None
+    return (component["xy"][0] + x, component["xy"][1] + y)
 
 
 def edge_of(point, die, tolerance=0.5):
@@ -536,6 +555,49 @@ def check_top(report, design, macros, settings, chain_plan):
                 return None
             net = design["component_nets"].get((driver[0], "A"))
         return None
+
+    # One reset register for each partition, beside its reset pin
+    reset_drivers, reset_faults, reset_distances = set(), [], []
+    for inst in list(PARTITIONS) + ["u_rollup"]:
+        # The path from the register: the register, and at most two inverters or buffers, each
+        # driving only the next
+        net, load, path = design["component_nets"].get((inst, "rst_n")), (inst, "rst_n"), []
+        while net is not None:
+            driver = drivers.get(net)
+            if driver is None or driver[0] == "PIN" or loads.get(net, []) != [load]:
+                net = None
+                break
+            path.append(driver[0])
+            master = design["components"][driver[0]]["master"]
+            if SEQUENTIAL.match(master):
+                break
+            if len(path) > 2 or not re.match(r"^(INV|BUF)", master):
+                net = None
+                break
+            load, net = (driver[0], "A"), design["component_nets"].get((driver[0], "A"))
+        if net is None:
+            reset_faults.append(f"{inst}/rst_n not driven by a register of its own")
+            continue
+        if path[-1] in reset_drivers:
+            reset_faults.append(f"{path[-1]} drives more than {inst}/rst_n")
+        reset_drivers.add(path[-1])
+        pin = macro_pin_point(design["components"][inst], macros[design["components"][inst]["master"]], "rst_n")
+        for cell in path:
+            component = design["components"][cell]
+            if pin is None or component["xy"] is None:
+                reset_faults.append(f"{inst}/rst_n or {cell} has no place")
+                continue
+            width, height = macros[component["master"]]["size"]
+            middle = (component["xy"][0] + width / 2, component["xy"][1] + height / 2)
+            distance = abs(middle[0] - pin[0]) + abs(middle[1] - pin[1])
+            reset_distances.append(distance)
+            if distance > RESET_REGISTER_MAX_UM:
+                reset_faults.append(f"{cell} {distance:.1f} um from {inst}/rst_n")
+    report.item(not reset_faults and len(reset_drivers) == len(PARTITIONS) + 1, "partition reset registers",
+                f"{len(reset_drivers)} registers, each driving one partition's rst_n, with the cells between"
+                + (f" at most {max(reset_distances):.1f} um from it" if reset_distances else "")
+                + f", limit {RESET_REGISTER_MAX_UM:.0f} um"
+                + (f"; {reset_faults[:3]}" if reset_faults else ""))
 
     wrong_chains = []
     for inst, base in chain_plan["bases"].items():

@@ -70,7 +70,7 @@ reason = "each domain's synchronized reset enters the other domain's half of the
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "past the synchronizers each pin reaches its domain's registers only through the test-mode reset bypass, which synthesis built as an OA222 mux with a consensus term: with scan_mode at 0 its output is the synchronizer's alone, so no register sees the raw reset; the partition reset register clears with the synchronized core reset and releases on the clk edge after it"
+reason = "past the synchronizers each pin reaches its domain's registers only through the test-mode reset bypass, which synthesis built as an OA222 mux with a consensus term: with scan_mode at 0 its output is the synchronizer's alone, so no register sees the raw reset; each partition's reset register clears with the synchronized core reset and releases on the clk edge after it"
 
 [[crossing]]
 scheme = "other"

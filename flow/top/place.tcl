@@ -106,6 +106,51 @@ global_placement -incremental -timing_driven -density $place_density
 
 # Relays in the edge channels for nets that pass the roll-up
 source flow/top/relays.tcl
+
+# Put each partition's reset register just outside the partition, at its reset pin, so that
+# every reset path is short and drives one partition. The register's cell has only an inverted
+# output, so an inverter goes with it. Detailed placement makes the sites legal.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set reset_pin [$inst findITerm rst_n]
+  set net [$reset_pin getNet]
+  set cells {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    set loads [llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+    if {$driver eq "NULL" || $loads != 1} {
+      error "place: the reset path of $name is not a chain of single cells"
+    }
+    set cell [$driver getInst]
+    lappend cells $cell
+    if {[[$cell getMaster] isSequential]} break
+    if {[llength $cells] > 2 || ![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+      error "place: $name/rst_n is not driven by a register"
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  lassign [$reset_pin getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set outside [expr {round(([lindex $macro_halo 0] + 0.6) * $dbu)}]
+  set distances [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}] \
+    [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}]]
+  set edge [lsearch $distances [tcl::mathfunc::min {*}$distances]]
+  foreach cell $cells {
+    set width [[$cell getMaster] getWidth]
+    set height [[$cell getMaster] getHeight]
+    switch $edge {
+      0 { set x [expr {[$box xMin] - $outside - $width}]; set y $pin_y }
+      1 { set x [expr {[$box xMax] + $outside}]; set y $pin_y }
+      2 { set x $pin_x; set y [expr {[$box yMin] - $outside - $height}] }
+      3 { set x $pin_x; set y [expr {[$box yMax] + $outside}] }
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  puts [format "place: %s beside %s/rst_n at (%.2f, %.2f)" [join [lmap cell $cells {$cell getName}] ", "] \
+    $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 estimate_parasitics -placement
 write_db $build/2_1_global.odb
 write_def $build/2_1_global.def
