@@ -62,6 +62,7 @@ estimate_parasitics -placement
 # and left the partitions' registers 25 to 45 ps after the top's, which used up the -40 ps hold
 # budget of the partition inputs. A step skips an inverter with its driver, to keep the polarity.
 set top_mean [mean_clock_arrival clk slow]
+set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
@@ -103,6 +104,41 @@ foreach inst [$block getInsts] {
       estimate_parasitics -placement
       break
     }
+  }
+
+  # A partition whose registers come before the top's mean gets delay cells in front of its
+  # clock pin, the best of them at each step, while that brings it nearer. The east slices sat
+  # 20 ps early in flat timing, which put the port registers' spread past the 40 ps budget.
+  while {1} {
+    lassign [clock_pin_arrival "$name/clk" slow] early late
+    set offset [expr {$late + $inside - $top_mean}]
+    if {$offset >= -$pin_delay_tolerance} break
+    set net_name [[$clock_pin getNet] getName]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    set best_cell {}
+    set best_error [expr {abs($offset)}]
+    foreach cell $tree_delay_cells {
+      set trial [insert_buffer -net $net_name -load_pins [get_pins $name/clk] -buffer_cell $cell \
+        -location $location -buffer_name ${name}_clk_trial -net_name ${name}_clk_trial]
+      if {$trial eq ""} {
+        error "cts: no delay cell inserted in front of $name/clk"
+      }
+      estimate_parasitics -placement
+      lassign [clock_pin_arrival "$name/clk" slow] early late
+      set error [expr {abs($late + $inside - $top_mean)}]
+      remove_buffers [list $trial]
+      estimate_parasitics -placement
+      if {$error < $best_error} {
+        set best_cell $cell
+        set best_error $error
+      }
+    }
+    if {$best_cell eq {}} break
+    insert_buffer -net $net_name -load_pins [get_pins $name/clk] -buffer_cell $best_cell \
+      -location $location -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay
+    estimate_parasitics -placement
+    puts "cts: $best_cell in front of $name/clk"
   }
   lassign [clock_pin_arrival "$name/clk" slow] early late
   puts [format "cts: %s clock on %s, registers inside %.1f ps against the top's mean %.1f ps" $name \

@@ -51,6 +51,9 @@ set east_stage_cells {u_bus_east.*}
 
 # Clock tree and repair after it
 set tree_max_skew 25
+# Delay cells in front of a partition's clock pin, and how early its registers may stay
+set tree_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set pin_delay_tolerance 4
 set setup_repair_margin 5
 set hold_repair_margin 8
 
