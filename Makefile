@@ -41,6 +41,7 @@ endef
 
 help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL | cts-LEVEL | groute-LEVEL | route-LEVEL | finish-LEVEL | gds-LEVEL | views-LEVEL, LEVEL one of $(LEVELS)"
+	@echo "make handoff | handoff-base | handoff-eco | pin-tables"
 
 versions:
 	@$(tool_versions)
@@ -178,3 +179,17 @@ doc-images:
 	convert $(BUILD)/hhd_top/7_eco.png -resize 1000x doc/images/hhd_top.png
 	convert $(BUILD)/hhd_slice/6_final.png -resize 800x doc/images/hhd_slice.png
 	convert $(BUILD)/hhd_rollup/6_final.png -resize 400x doc/images/hhd_rollup.png
+
+# Pin tables of the routed levels for the documents
+PIN_TABLE_DEFS := hhd_slice:$(BUILD)/hhd_slice/6_final.def hhd_rollup:$(BUILD)/hhd_rollup/6_final.def \
+  hhd_top:$(BUILD)/hhd_top/7_eco.def
+.PHONY: pin-tables
+pin-tables:
+	@for entry in $(PIN_TABLE_DEFS); do \
+	  level=$${entry%%:*}; def=$${entry#*:}; \
+	  python3 scripts/pin_order.py $$def doc/pins_$$level.rst || exit 1; \
+	done
+
+# Hand-off folders of each revision
+include flow/handoff.mk
+

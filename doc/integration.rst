@@ -2,88 +2,294 @@ Integration notes
 =================
 
 The chip carries two copies of ``hhd_top``, one per 400GbE port. Each copy is a
-hard block with its own clocks, resets, ring node and scan ports. This page
-gives what you need to place and connect one copy. Ports and registers are in
-:doc:`interface`, and the floorplan and clocking behind them in :doc:`plan`.
+hard block with its own clocks, resets, ring node and scan ports, and holds
+four copies of the hardened slice ``hhd_slice`` and one roll-up
+``hhd_rollup``. This page gives what you need to place, supply, clock and
+connect one copy, and what the hand-off folders hold. Ports and registers are
+in :doc:`interface`, and the floorplan and clocking behind them in
+:doc:`plan`. Figures name the run that made them, and every run is recorded in
+:doc:`../runs/index`.
 
-Hand-off views
---------------
-
-``make gds-hhd_top`` builds every level to GDS, and ``make views-hhd_slice``
-and ``make views-hhd_rollup`` write the partitions' views. Each level leaves
-these files in ``build/LEVEL/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-   * - Layout
-     - ``6_final.gds``, merged with the kit's cell layouts. The SRAM macros
-       are empty cells, because the kit ships no layout for them
-   * - Database and DEF
-     - ``6_final.odb``, ``6_final.def``
-   * - Netlist
-     - ``6_final.v``
-   * - Parasitics
-     - ``6_final.spef``
-   * - Constraints
-     - ``constraints/LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` (committed)
-   * - Abstract and timing (partitions)
-     - ``views/LEVEL.lef``, ``views/LEVEL_slow.lib``, ``_typical.lib``,
-       ``_fast.lib``
-
-The Liberty views are written one corner to a session, from the function-mode
-SDC without its driving cells, so that the fast view keeps the fast
-clock-to-output.
+The design is not signed off yet. What stays open is listed at the end of this
+page.
 
 Placing the block
 -----------------
 
-The block is a rectangle twice as wide as it is tall (388.8 x 194.4 um in the
-runs so far). Place it with its long side west-east. The key and the
-pass-through input arrive on the west edge, the pass-through output leaves on
-the east edge, the report stream on the north edge, and the ring, scan, clocks
-and resets on the south edge, with the clocks and resets near the middle. The
-block routes on M1 to M7 and takes its supplies on M7 straps, so your grid
-joins it from M8.
+The block is a rectangle twice as wide as it is tall, 388.8 x 194.4 um (run
+r05). Place it with its long side west-east. The key and the pass-through input
+arrive on the west edge, the pass-through output leaves on the east edge, the
+report stream on the north edge, and the ring, scan, clocks and resets on the
+south edge, with the clocks and resets near the middle. West and east pins are
+on M4, north and south pins on M5. The block routes signals on M2 to M7 and
+takes its supplies on M7, so your wires and grid stay on M8 and above over it.
 
-Clocks and resets
+Pin order
+^^^^^^^^^
+
+Each level's pins, in order along each edge with their layer and position, are
+in these tables, generated from the routed DEF of run r05 by ``make
+pin-tables``:
+
+* :doc:`pins_hhd_top`, the block's own pins
+* :doc:`pins_hhd_slice`, the slice's pins
+* :doc:`pins_hhd_rollup`, the roll-up's pins
+
+The tables group the bits of a bus that follow each other on one edge and
+layer, and give the first and last bit's position. The block's 1,459 signal
+pins sit as follows (run r05):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - From south or west
+   * - West
+     - 609
+     - M4
+     - ``bus_in_data[384:511]``, ``bus_in_side``, ``bus_in_data[192:287]``,
+       ``key_valid``, ``key_data``, ``bus_in_data[288:383]``,
+       ``bus_in_data[0:191]``
+   * - East
+     - 576
+     - M4
+     - ``bus_out_data[384:511]``, ``bus_out_side``, ``bus_out_data[192:383]``,
+       ``bus_out_data[0:191]``
+   * - North
+     - 66
+     - M5
+     - ``rpt_ready``, ``rpt_valid``, ``rpt_data``, over the roll-up
+   * - South
+     - 208
+     - M5
+     - Ring ports under the south-west slice, then the west slices' chains
+       (0 to 9 and 20 to 29), ``scan_en``, ``scan_mode``, the roll-up's chain
+       inputs, ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``, the roll-up's
+       chain outputs and the east slices' chains (10 to 19 and 30 to 39). The
+       top's own chains (60 to 67) lie among these groups
+
+Supplies and grid
 -----------------
 
-Drive ``clk`` at 840 ps in function and 10 ns in scan shift, and ``ring_clk``
-at 10 ns from an unrelated source. Both resets may be asserted at any time
-without a clock. Hold each low for at least three ``ring_clk`` periods (30 ns),
-so that both halves of the ring crossing see it. A core reset alone leaves
-the ring node forwarding frames, and a ring reset alone leaves the core
-counting.
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS, 0.70 V at
+TT and 0.77 V at FF. Its supply pins are the top's M7 straps, which run south
+to north over the whole die and over the partitions. Join them from your M8
+grid. The partitions take their supply on their own M6 straps, which run west
+to east, and the top's M7 straps meet them with vias at every crossing. These
+grids are set in the flow's power grid scripts and were built so in run r05:
 
-Port budgets
-------------
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Role
+     - Width
+     - Pitch of one supply
+     - Placement
+   * - Top
+     - M7
+     - Supply pins, 72 straps of each supply
+     - 0.288 um
+     - 5.4 um
+     - VSS centred at x = 1.35 um, VDD 2.7 um east of each VSS strap
+   * - Top
+     - M1, M2
+     - Rails in the channels
+     - 0.018 um
+     - 0.54 um
+     - On the rows, ending at the west and east edges
+   * - Top to partition
+     - V6
+     - Vias where M7 crosses M6
+     -
+     -
+     - Cut pitch 0.34 x 0.08 um, for the kit's V6 spacing of 45 nm
+   * - Partition
+     - M6
+     - Supply pins, 14 straps of each supply in the slice and 31 in the
+       roll-up
+     - 0.288 um
+     - 5.4 um
+     - VSS centred 3.24 um above the south edge, VDD 0.384 um above each
+       VSS strap
+   * - Partition
+     - M5
+     - Straps
+     - 0.12 um
+     - 4.32 um
+     - South to north
+   * - Partition
+     - M1, M2
+     - Rails on every row, M2 doubled on M1
+     - 0.018 um
+     - 0.54 um
+     - On the rows
+
+The abstract of the top also lists the channel rails' ends on M1 and M2 at the
+west and east edges as supply pin shapes. Join the block through its M7 straps
+only.
+
+Static IR drop is limited to 3% per rail in all, of which 1.2% falls inside
+each partition and 1.8% in the top (the plan's Power section). The sign-off
+analysis feeds each supply at the level's pins on their highest layer, so the
+drop in your grid above M7 comes on top of these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Worst static drop
+     - Run
+   * - ``hhd_slice``
+     - 1.2%
+     - 0.96%
+     - r05
+   * - ``hhd_rollup``
+     - 1.2%
+     - 0.47%
+     - r05
+   * - ``hhd_top``
+     - 1.8%
+     - 2.27% (VDD), 2.26% (VSS)
+     - r05
+
+The whole block drew 409 mW at TT under the testbench workload (run r05).
+
+Clocks
+------
+
+Drive ``clk`` at 840 ps in function and at 10 ns in scan shift, and
+``ring_clk`` at 10 ns from a source that is unrelated to ``clk``. The block was
+closed with 25 ps of setup and 8 ps of hold uncertainty on both clocks and 5% of
+on-chip variation on cells and nets.
+
+Each partition's clock tree was built to a common insertion, so that the
+registers on both sides of a partition port see nearly the same edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mean clock arrival at its registers, SS
+     - FF
+     - Port registers from that mean, SS
+     - Run
+   * - ``hhd_slice``
+     - 262.9 ps
+     - 153.0 ps
+     - 6.7 ps
+     - r05
+   * - ``hhd_rollup``
+     - 265.1 ps
+     - 160.4 ps
+     - 11.6 ps
+     - r05
+
+The top balances its own interface registers to the insertion that each
+partition's timing view gives. Flat timing of the whole block first put the
+top's own registers at a mean of 452 ps after the ``clk`` pin at SS and the
+partitions' registers at 471 to 492 ps. The clock stage then hung each
+partition's clock pin higher in the tree, after which the clock arrival over
+all port registers spreads by 45.7 ps at SS and 33.5 ps at FF (run r05).
+
+Your registers that meet the block's ports must be clocked at about the
+block's own insertion, because the port budgets below count from the mean
+clock arrival at the block's registers and not from the ``clk`` pin. The
+block's Liberty views give each port's setup and hold against the ``clk`` pin
+with that insertion included, so time your side against those views.
+
+Port timing
+-----------
 
 The block was closed against these budgets outside it, counted from the mean
-clock arrival at its registers:
+clock arrival at its registers, with a ``BUFx2_ASAP7_75t_R`` driving every input
+and 10 fF on every output. Hold was checked with 0 ps outside on every port.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget outside
+     - Edge
+     - Budget outside, function
+     - Budget outside, shift
    * - ``key_valid``, ``key_data``
+     - west
      - 340 ps
-   * - ``bus_in_*``, ``bus_out_*``
-     - 420 ps
-   * - ``rpt_valid``, ``rpt_data``, ``rpt_ready``
-     - 460 ps
-   * - ``ring_*``
      - 4 ns of 10 ns
-   * - Every other port in function mode
+   * - ``bus_in_*``, ``bus_out_*``
+     - west, east
      - 420 ps
-   * - Every port in scan shift
+     - 4 ns of 10 ns
+   * - ``rpt_valid``, ``rpt_data``, ``rpt_ready``
+     - north
+     - 460 ps
+     - 4 ns of 10 ns
+   * - ``ring_*``
+     - south
+     - 4 ns of 10 ns
+     - 4 ns of 10 ns
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - south
+     - 420 ps
      - 4 ns of 10 ns
 
-Every input was timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
-with a 10 fF load.
+``rpt_ready`` acts in the same cycle, so 355 ps of the period are left inside
+the block for its buffer tree and the output register's load enable.
+
+Inside the block, every partition port is registered on both sides. Each
+partition was closed alone against the budgets below, counted from the mean
+clock arrival at its own registers, with the same driver and load. They apply
+to every port of ``hhd_slice`` and ``hhd_rollup``, and you need them only if
+you place a partition yourself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Inputs, setup and hold outside
+     - Outputs, setup and hold outside
+   * - Function
+     - 504 ps (60% of the period) and -40 ps
+     - 504 ps and 0 ps
+   * - Shift
+     - 4 ns and -40 ps
+     - 4 ns and 0 ps
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring side of the ring node.
+Both are asserted low asynchronously, without a clock, and released through a
+two-flop synchronizer in their own domain. The block bounds the path from each
+reset pin to its registers to one core period (840 ps), so that a release
+reaches every synchronizer within one cycle. The partitions' resets are
+synchronous and come from a register of the top, which clears together with
+the core reset.
+
+Follow this sequence after power-up:
+
+#. Start ``clk`` and ``ring_clk`` and hold ``scan_en`` and ``scan_mode`` at 0.
+#. Pull ``rst_n`` and ``ring_rst_n`` low together and hold them for at least
+   three ``ring_clk`` periods (30 ns), so that both halves of the ring crossing
+   see them. Keep ``clk`` running, because the partitions take their reset on
+   its edges.
+#. Release both. Call edge 1 the first rising edge of ``clk`` at which
+   ``rst_n`` is sampled high. The top runs from edge 3, and the partitions
+   leave reset one cycle later and clear their memories.
+#. Keys sampled at edges 3 to 299 are dropped and counted in ``KEY_DROPS``.
+   ``STATUS.ready`` reads 1 from edge 300, where the first window starts.
+#. Ring accesses get an error answer until both halves of the ring crossing are
+   out of reset. An access whose header is sampled at ring edge 3 or later is
+   handled normally. Then set ``WINDOW_LEN`` (11,905,000 for 10 ms) and any
+   other register that your service needs.
+
+A core reset alone leaves the ring node forwarding frames, and a ring reset
+alone leaves the core counting. With ``scan_mode`` at 1 the reset pins pass the
+synchronizers, so hold ``scan_mode`` at 0 in function.
 
 Report stream
 -------------
@@ -105,8 +311,143 @@ crossing gets no answer.
 Scan
 ----
 
-The block has 68 chains: ten for each slice, 20 for the roll-up and eight for
-the top, of which the last runs on ``ring_clk``. No chain holds more than 400
-flops, and no chain mixes clocks. Hold ``scan_en`` and ``scan_mode`` at 1
-during shift. ``scan_mode`` also hands both internal resets to their pins and
-holds the SRAMs' enables off.
+The block has 68 chains, and no chain mixes clocks or holds more than 400
+flops. The chains hold 21,913 flops in all (run r05), of which the top's own
+2,182 are what remains after four slices and the roll-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Owner
+     - Clock
+     - Flops (run r05)
+   * - 0 to 39
+     - Slices 0 to 3, ten each, slice 0 first
+     - ``clk``
+     - 3,146 in each slice
+   * - 40 to 59
+     - Roll-up
+     - ``clk``
+     - 7,147
+   * - 60 to 67
+     - Top
+     - ``clk``, but ``ring_clk`` for chain 67
+     - 2,182
+
+The chain ports ``scan_in[67:0]`` and ``scan_out[67:0]`` are on the south edge,
+each chain's input and output side by side, and ``scan_en`` and ``scan_mode``
+in the middle. Hold ``scan_en`` and ``scan_mode`` at 1 for the whole load and
+unload, and shift at 10 ns on both clocks. ``scan_mode`` also hands both
+internal resets to their pins and holds the SRAMs' enables off. The shift mode
+and the function mode are the only timed modes. A capture cycle with
+``scan_mode`` at 1 and ``scan_en`` at 0 is timed by neither.
+
+Revisions
+---------
+
+The block is handed off in two revisions. The base revision holds the levels
+as routed in run r05. The ECO revision adds the sticky rule to the slice. The
+rule and the slice registers that go with it are given in :doc:`interface`,
+section "ECO revision". Only the slice changes. The top's database is the same
+in both revisions, so the ECO slice keeps the base slice's outline, pins and
+supply straps, and the top's layout is merged again with the new slices. The
+roll-up's files are copied from the base revision. The top's Liberty views are
+written anew in each revision, because they take the slice's views of that
+revision. Compare the two revisions' slice abstracts before you swap one for
+the other.
+
+Hand-off folders
+----------------
+
+``make handoff-base`` and ``make handoff-eco`` write one revision each, and
+``make handoff`` writes both, into ``build/handoff/REVISION/LEVEL/``. Nothing
+there is committed. Each run reads the routed levels and rebuilds no stage.
+The revisions' sources are variables at the top of the hand-off make include
+(``flow/handoff.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``hhd_slice``
+     - ``hhd_rollup``
+     - ``hhd_top`` database
+     - ``hhd_top`` layout
+   * - ``base``
+     - ``build/hhd_slice/6_final``
+     - ``build/hhd_rollup/6_final``
+     - ``build/hhd_top/7_eco``
+     - ``build/hhd_top/7_eco.gds``
+   * - ``eco``
+     - ``build/eco/hhd_slice/8_eco``
+     - copied from ``base``
+     - ``build/hhd_top/7_eco``
+     - ``build/eco/hhd_top/8_eco.gds``
+
+The logs of the view sessions are kept in ``build/handoff/work/``. A revision
+whose sources are missing fails before any of its levels is written, and names
+each missing file. Until the ECO stage exists,
+``make handoff-eco`` and ``make handoff`` fail so.
+
+Each folder holds these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout, merged with the kit's cell layouts. The top's holds the
+       partitions' layouts. The SRAM macros are empty cells, because the kit
+       ships no layout for them
+   * - ``LEVEL.lef``
+     - Abstract, from the routed database
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``LEVEL.v``
+     - Routed netlist without fill and tap cells
+   * - ``LEVEL.spef``
+     - Parasitics of the routed database
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints of each mode, as committed
+   * - ``README.txt``
+     - Level, revision, sources, commit and date
+   * - ``MANIFEST.sha256``
+     - SHA-256 of every other file, for ``sha256sum --check``
+
+The views are written by the flow's abstract script, one corner to a session
+and from the function-mode constraints without their driving cells, so that
+each view keeps its own corner's clock-to-output. The top reads its
+partitions' views of the same revision and corner. A partition's views of the
+base revision must equal those in ``build/LEVEL/views``, from which the top
+was built, or the hand-off fails. The SPEF is the flow's own extraction. Where
+a source has none, the hand-off extracts it from the database with the same
+rules. One SPEF serves SS, TT and FF, because the kit's extraction rules hold
+one RC corner. The constraints source the sign-off command's ``sdc.tcl`` for
+``at_mean_arrival``, so you need it, or your own version of that procedure, to
+read them.
+
+Open items
+----------
+
+These items are open for the base revision of run r05:
+
+* The roll-up's mutant check catches 25 of 30 (at least 26), so its sign-off is
+  open, and the top's ``levels`` check stays open with it.
+* The top's static drop is 2.27% against its 1.8% share, and 3.23% with a
+  slice's own drop added, against 3%. The analysis draws each slice's whole
+  current from one node near its centre, where the drop peaks. The drop with
+  that current spread over the slice's M6 pins is not yet measured.
+* The clock arrival over all port registers spreads by 45.7 ps at SS, more than
+  the 40 ps that the partition inputs' hold budget allows, although flat timing
+  meets hold on every path across a boundary (+8.4 ps at FF).
+* The top's M7 supply straps reach 9 nm (VDD) and 16 nm (VSS) past the north
+  and south edges of the die in the routed DEF and in the abstract. Sign-off
+  checks only signal wires and pins against the die, so this is unjudged. Keep
+  it in mind where you abut the block.
+* The timing model of the top leaves out path exceptions that use ``-to`` or
+  ``-through``: the reset bounds, the clock crossing bounds and the partition
+  chains' false setup paths. Its arcs on those ports are therefore tighter than
+  the top's own constraints.
+* The ECO revision has no sources yet, so its folders have not been written.

@@ -1,15 +1,28 @@
-# Partition views for the top
+# Level views
 
 set level $::env(LEVEL)
 set stage $::env(STAGE)
 set build build/$level
-set views $build/views
+set database [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build/$stage.odb"}]
+set parasitics [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "$build/$stage.spef"}]
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 file mkdir $views
-source flow/platform.tcl
+
+# The top reads its partitions' views of this corner, from the variables that name them
+if {$level eq "hhd_top"} {
+  source flow/top/read.tcl
+} else {
+  source flow/platform.tcl
+}
 
 # Routed design and its extracted wires
-read_db $build/$stage.odb
-read_spef $build/$stage.spef
+read_db $database
+if {[info exists ::env(VIEWS_EXTRACT)] && $::env(VIEWS_EXTRACT)} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $parasitics
+  puts "abstract: wrote $parasitics"
+}
+read_spef $parasitics
 
 # Constraints without the port drivers, which the timing model would count into every arc
 set source [open constraints/$level.func.sdc]

@@ -102,6 +102,8 @@ and KLayout, and Python 3.11 with pytest.
 | `make ci` | The checks of every landing: the model's tests, `signoff run --only lock,design,bench,...` on each level, the partition flow through placement with its gates, equivalence of the placed partitions, `signoff run --early` on every level and the floorplan check. This is the test command that `.ci/run` calls. |
 | `make gds-hhd_slice`, `make gds-hhd_rollup`, `make gds-hhd_top` | Synthesis to GDS of one level, one stage at a time, each stage redone only when the content of its inputs changed. |
 | `make views-hhd_slice` | The partition's LEF and its slow, typical and fast Liberty, from the routed database. |
+| `make handoff-base`, `make handoff-eco`, `make handoff` | The hand-off folders of a revision, or of both, in `build/handoff/`: each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints, with a SHA-256 manifest. It reads the routed levels and rebuilds no stage (Integration notes, Hand-off folders). |
+| `make pin-tables` | The pin order tables `doc/pins_LEVEL.rst`, generated from the routed DEFs by `scripts/pin_order.py`. |
 | `make signoff` | Every level from a clean build to GDS, then the whole `signoff run` of each level and the project's own checks. It runs outside CI. |
 | `make fourstate`, `make scan-shift LEVEL=...`, `make flat-timing`, `make check-targets` | The project's own checks of what `signoff` does not judge. |
 | `make doc-images` | The pictures in `doc/images`, scaled from the flow's pictures of the routed levels. |
