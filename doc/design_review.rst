@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed twice before design work, by reviewers who had no part
-in it and worked from the requirements and the plan alone. Each finding below
-names the case that broke the plan, its severity, the fix that the plan or the
-specification now carries, and the test or run that shows the fix. A row whose
-last column says "open" has no test or run yet.
+in it and worked from the requirements and the plan alone, and the ECO
+revision was reviewed once more. Each finding below names the case that broke
+the plan, its severity, the fix that the plan or the specification now
+carries, and the test or run that shows the fix. A row whose last column says
+"open" has no test or run yet.
 
 First review
 ------------
@@ -154,3 +155,92 @@ Second review
      - The record of an owed answer lives on the ring side, and a cancelled
        access is answered with status error
      - Bench run ``ring_reset``
+
+ECO review
+----------
+
+The ECO revision's plan, specification section and RTL patch were reviewed by
+a reviewer who had no part in the change. The drop cases of the rule need
+millions of keys into one set, which no sign-off bench run can send, so the
+RTL side of findings E1 and E2 rests on the model's unit tests and on a
+slice-level simulation that is not in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Each key raises its set's count sum by exactly 1, so all eight ways
+       sticky needs ``T`` * 2,097,152 keys into one set in one window. From
+       ``T`` = 4 nothing is dropped, from ``T`` = 33 no way is sticky, eight
+       saturated ways cannot occur, and at the reset window length no drop
+       ever happens
+     - serious
+     - The specification gives the bound and the reachable thresholds and
+       drops the saturated case. The plan names the verification method
+     - Model unit tests ``test_review_e1_each_key_adds_one_to_its_set`` and
+       ``test_review_e1_first_drop_at_threshold_bound``, ECO bench runs
+   * - E2
+     - (a) A key with the tag of a key dropped two cycles earlier hits a way
+       that was never written. (b) A new window's key meets a set left all
+       sticky and not yet swept, and is dropped instead of replacing way 0
+     - serious
+     - A drop clears the write record's way mask. Stickiness is judged in
+       stage 6 on the least way's forwarded count, a stale way counting 0
+     - Model unit tests ``test_review_e2_dropped_key_then_same_tag`` and
+       ``test_review_e2_unswept_sticky_set_meets_new_window``. RTL: open in
+       the repository
+   * - E3
+     - Masking sticky ways inside the minimum select puts a gate after the
+       221 ps compare of the 570 ps critical stage, and the estimated slack
+       falls from 3.9 ps to 0.04 ps
+     - moderate
+     - The select is unchanged. The drop is one 6-bit compare on the chosen
+       count in stage 6, with 7 flops and about 50 cells
+     - Synthesis of the patched RTL: select above +4.4 ps in the estimate.
+       Routed ECO timing open
+   * - E4
+     - "A drop in the same cycle as a clearing write" and "a read 16 or more
+       cycles after the drop returns 1" contradict each other across the
+       asynchronous ring
+     - moderate
+     - A drop or a clearing write more than 16 cycles apart is ordered, within
+       16 cycles the result is free, and the read guarantee holds unless a
+       clearing write came between
+     - Model unit test ``test_review_e4_flag_near_a_clearing_write``, ECO
+       bench runs
+   * - E5
+     - The write width of ``STICKY_THRESHOLD`` is undefined, and the
+       identification writes a threshold that changes keys
+     - moderate
+     - A write stores bits 5:0. The revision is found by writing 1 to
+       ``STICKY_DROP``, reading it back and writing 0. Software must not count
+       on writes to the two offsets doing nothing in the base revision
+     - Model unit test ``test_review_e5_revision_identified_by_the_flag``,
+       ECO bench runs
+   * - E6
+     - Drops lose heavy hitters while no flag in the report stream says so
+     - moderate
+     - The specification says so, and gives the polling of ``STICKY_DROP``
+       after each end word with its limit of two windows
+     - None, the fix is a statement of the specification
+   * - E7
+     - The plan departs from the literal requirement without saying so: the
+       rule is off at 0, hits pass on an all-sticky set, and "eight" stands
+       for ``WAYS``
+     - moderate
+     - Listed as interpretations for the customer to approve
+     - Model unit tests ``test_sticky_threshold_zero_matches_base`` and
+       ``test_hit_on_sticky_way_counts``. Approval open
+   * - E8
+     - The core reset row says that both registers read 0, which a later
+       write contradicts
+     - minor
+     - Both registers read 0 after a core reset until written
+     - Model unit test ``test_core_reset_clears_sticky_registers``, ECO bench
+       runs

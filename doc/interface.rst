@@ -348,6 +348,13 @@ Each attacked heavy hitter gives one attack word. When two heavy hitters of one
 level share a baseline row in one window, which of them is handled first, and
 so keeps the row, is free.
 
+The roll-up's sums are as wide as the words that slices send can need. Its
+results are specified for candidates whose prefix is masked to the level's
+``PREFIX_LEN`` and whose counts stay within the keys of one window (8,388,608 in
+the longest window), which every slice word meets. A word outside these bounds,
+which only a testbench at the roll-up's own ports can send, gets no specified
+result.
+
 Baseline threshold and prefix length copies
    The roll-up keeps its own copies of every slice's ``PREFIX_LEN`` and
    ``THRESHOLD``, taken from the same register writes, so the two always agree.
@@ -504,6 +511,22 @@ returns every register to its reset value.
      - RW
      - 0
      - Stale entries at or above threshold cleared without emission
+   * - 0x06
+     - ``STICKY_THRESHOLD``
+     - RW
+     - 0
+     - ECO revision only. Sticky threshold, 6 bits. A write stores bits 5:0,
+       and 0 turns the rule off (see ECO revision)
+   * - 0x07
+     - ``STICKY_DROP``
+     - RW
+     - 0
+     - ECO revision only. Bit 0 is set when the slice drops a key's update. A
+       write stores bit 0 of the data
+
+In the base revision offsets 0x06 and 0x07 are unlisted. Apart from the
+identification sequence in the ECO revision section, software must not write
+them there and count on the write doing nothing.
 
 .. list-table:: Roll-up registers (0x080 + offset)
    :header-rows: 1
@@ -707,3 +730,163 @@ first edge after ``rst_n`` falls, whatever state its registers start in.
      -
      - As the slice. The roll-up also takes writes to the slices'
        ``PREFIX_LEN`` and ``THRESHOLD`` into its copies, without answering them
+
+ECO revision
+------------
+
+porthcawl-hhd is delivered in two revisions. Everything above describes the
+base revision. The ECO revision adds a sticky rule to each level slice and is
+the same as the base revision in every other respect: the top and partition
+ports, the top and roll-up registers, the report words and the timing. Two
+slice registers are added, ``STICKY_THRESHOLD`` and ``STICKY_DROP`` (see the
+slice register table).
+
+To tell the revisions apart, write 1 to a slice's ``STICKY_DROP``, read it back
+and write 0. The ECO revision reads 1 and the base revision 0. The sequence
+changes no key's handling. Run it before you set a threshold, because the last
+write clears the flag.
+
+Sticky rule
+^^^^^^^^^^^
+
+Let ``T`` be the slice's ``STICKY_THRESHOLD``. While ``T`` is 0 the rule is off
+and the slice behaves exactly as in the base revision. This is the reset
+value, so software written for the base revision runs unchanged on the ECO
+revision. While ``T`` is 1 to 63, a current way is sticky when bits 23:18 of
+its count are at or above ``T``, that is when its count is at least
+``T`` * 262,144. A stale way counts as empty and is never sticky.
+
+A key's update in the ECO revision, with steps 1 to 3 of the level slice
+otherwise unchanged:
+
+1. Hit: as in the base revision. A hit on a sticky way counts it up by one,
+   even when every way is sticky.
+2. Miss: sticky ways take no part in the eviction select. The lowest-numbered
+   way of least count among the ways that are not sticky is replaced.
+3. Miss with all ``WAYS`` ways sticky: the update is dropped and bit 0 of
+   ``STICKY_DROP`` is set.
+
+Every sticky count is at or above every count that is not sticky, so step 2
+replaces the same way as the base revision would. The rule changes a result
+only in step 3.
+
+Every key into a set raises the sum of that set's current counts by exactly 1,
+and a slice takes at most one key every two cycles. With ``WAYS`` = 8, all ways
+are sticky only when that sum is at least ``T`` * 2,097,152. A drop therefore
+needs at least ``T`` * 2,097,152 + 1 keys into one set in one window, and a
+window of at least ``T`` * 4,194,304 + 1 cycles. No count exceeds 8,388,608,
+since ``WINDOW_LEN`` is at most 16,777,215.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``T``
+     - Effect
+   * - 0
+     - Rule off
+   * - 1 to 3
+     - Drops can happen in windows of at least 4,194,305, 8,388,609 and
+       12,582,913 cycles for ``T`` = 1, 2 and 3. At the service length of
+       11,905,000 cycles only 1 and 2 can drop, and at the reset length of
+       32,768 no value can
+   * - 4 to 32
+     - Single ways can become sticky, but no update is ever dropped
+   * - 33 to 63
+     - No way is ever sticky
+
+Note also that the 256 /8 prefixes fall exactly two to a set, so at a
+``PREFIX_LEN`` of 8 no set ever holds eight prefixes, and slice 0 never drops
+an update at its reset length.
+
+A dropped update leaves the set as it was. No way's tag, count, error or epoch
+changes, no candidate is emitted, and ``EMITTED``, ``EMIT_DROPS`` and
+``FORCED_CLEARS`` keep their values. The key still counts in ``KEYS`` and still
+updates the other levels, each under its own slice's rule. No counter counts
+dropped updates, and the end word carries no flag for them. The reference
+model applies the drops, so the report words are still exact, but while the
+rule is on a window whose end word has no loss flag can miss heavy hitters
+that the base revision would report.
+
+Sticky drop flag
+^^^^^^^^^^^^^^^^
+
+Each slice has its own flag, bit 0 of ``STICKY_DROP``. A dropped update sets it
+and it stays set until software writes the register. A write stores bit 0 of
+the data, so you clear the flag by writing 0, and a write of 1 sets it. Bits
+31:1 read 0.
+
+A drop of a key sampled more than 16 cycles after the core side takes a
+clearing write sets the flag, and a clearing write taken more than 16 cycles
+after the dropped key was sampled clears it. For a drop within 16 cycles of a
+clearing write, before or after it, the result is free. A read that the core
+side takes 16 or more cycles after a dropped key is sampled returns 1, unless
+a clearing write came between.
+
+The flag does not say which window a drop belongs to. To find the windows that
+can miss heavy hitters, read each slice's flag after every end word and write
+0 when it reads 1. While reports flow, an end word leaves within 20,000 cycles
+of its window's end, before the next window's end, so a 1 read after the end
+word of window ``k`` means a drop in window ``k`` or ``k`` + 1 at that level. A
+drop within 16 cycles of one of these clearing writes can go unseen.
+
+Interpretations
+^^^^^^^^^^^^^^^
+
+The request states that a way whose count's top six bits are at or above the
+programmed value leaves the eviction select, and that the update is dropped
+if all eight ways are sticky. The ECO revision takes the readings below, which
+are for the customer to approve:
+
+* A threshold of 0 turns the rule off. Read literally, every count is at or
+  above 0, so every way would be sticky and every miss would be dropped.
+* Only a miss is dropped. A hit on a set whose ways are all sticky counts up
+  as in the base revision, where the literal rule would drop it too.
+* "Eight ways" reads as ``WAYS`` ways, which is 8 in both revisions.
+* A stale way, which belongs to an earlier window, counts as empty and is never
+  sticky.
+
+Where the rule meets other traffic
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Hit on a sticky way
+     - The way counts up by one, and nothing is dropped
+   * - Stale way with a high count
+     - It counts as empty and is never sticky. A missing key of the new window
+       replaces it as in the base revision, and emits it if its count is at or
+       above ``THRESHOLD``. A set never carries its sticky ways into the next
+       window
+   * - Set left all sticky at a window's end, not yet swept, and a key of the
+       new window
+     - Every way is stale to the key, so nothing is dropped. The key replaces
+       way 0, which is emitted as a candidate of the old window, and the sweep
+       emits the others
+   * - Two keys of one set at distances 2 to 4
+     - The later key sees the earlier key's update, and judges stickiness on
+       the count that update left. A hit or a replacement that makes the last
+       way sticky turns the later key's miss into a drop. A dropped update
+       writes nothing, so a later key with the same tag misses too
+   * - A key and a sweep of one set, one cycle apart
+     - As in the base revision. A key behind a sweep sees the swept ways as
+       stale, which are never sticky
+   * - Window-end sweep
+     - Unchanged. The sweep emits every stale way at or above ``THRESHOLD``,
+       whether it was sticky or not, clears it, and never sets the flag
+   * - Ring write of ``STICKY_THRESHOLD`` while keys flow
+     - Keys sampled more than 16 cycles before the core side takes the write
+       use the old value, and keys sampled more than 16 cycles after it use the
+       new value. Which of the keys between use it is free, so the candidates
+       and heavy hitters of a window that holds one of them are free
+   * - Ring write of ``THRESHOLD``
+     - Independent of the sticky rule, which looks at counts only
+   * - Core reset
+     - Both registers return to 0 with every other core register. Every
+       access that the ring answers normally after the reset reads 0 from
+       both until written, and the keys of window 0 are handled with the rule
+       off until software writes the threshold again
+   * - Ring reset
+     - Neither register changes

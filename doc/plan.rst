@@ -306,3 +306,164 @@ on each side, gives the partitions' dies. The slice's height of 79.92 um and
 the roll-up's of 170.64 um (two slices and a 10.8 um channel) come from the
 top's rows. The top's die holds two slices and the roll-up across, two slices
 up, and channels of at most 12 um, at a width of twice the height.
+
+ECO revision
+------------
+
+The ECO revision adds the sticky rule of :doc:`interface` (section "ECO
+revision") to the slice. It is made as a script on the routed slice database,
+so the RTL change is kept small, away from the stage 5 select, and inside as
+few registers as possible.
+
+Structure
+^^^^^^^^^
+
+Every sticky count is above every count that is not sticky, so the least way
+is sticky only when all ways are. The minimum select therefore stays as it is,
+and the rule reduces to one decision in stage 6 (edges 5 to 6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Rule
+   * - ``sticky_drop``
+     - Key, miss, ``sticky_threshold`` not 0, and bits 23:18 of the chosen
+       count at or above ``sticky_threshold``
+   * - Write record's way mask
+     - Cleared on a drop, so the macro writes nothing
+   * - ``sticky_drop_flag``
+     - Set by a drop, written from ``cfg_wdata[0]`` by the ring
+
+On a miss the chosen count is the least way's count as the forward mux gave
+it, with a stale way counting 0, which is the count that the new entry is
+built from. A key two to four cycles behind a drop finds the cleared mask in
+the forward match, so it sees no write that never happened and misses too. A
+key of a new window finds a set that was left all sticky and not yet swept
+stale in every way, so it replaces way 0 and emits it, as in the base
+revision. A dropped key's least way is current, so a drop never emits a
+candidate. Two assertions in the slice hold these: the write mask is one-hot
+seven edges after a key unless the key was dropped, and a drop has a current
+least way and no emission.
+
+``sticky_threshold[5:0]`` and ``sticky_drop_flag`` are the only new registers.
+They run on the free-running clock with a synchronous reset and an enable, so
+that the configuration clock gate's enable does not change. The drop changes
+the next state of ``write_mask`` and, through the forward match, of the five
+forward registers of each way. The register read mux changes ``cfg_rdata[5:0]``.
+
+Sizes
+^^^^^
+
+A synthesis of the patched RTL against the base, both with the flow's
+synthesis script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ECO revision
+     - Change
+   * - Cells
+     - 15,283
+     - 15,339
+     - +56
+   * - Flops
+     - 3,146
+     - 3,153
+     - +7
+   * - Cell area
+     - 4,534.7 um2
+     - 4,541.6 um2
+     - +6.9 um2
+   * - Slice's own logic, units kept apart
+     - 3,725
+     - 3,761
+     - +36
+   * - Registers whose next state changes
+     -
+     - 61
+     - 54 changed, 7 new
+   * - Cells in the fan-in cones of those registers
+     - 380 for the 54
+     - 481
+     - +101
+
+In the build with units kept apart, the queue and the minimum select, whose
+RTL is unchanged, came out 88 and 15 cells smaller, so differences of a few
+tens of cells are within the spread of synthesis. The rule costs about 50
+cells besides the 7 flops.
+
+Timing
+^^^^^^
+
+The stage 5 select, the slice's critical path, is untouched. The drop adds the
+6-bit compare and the gate on the mask behind the chosen-count mux, on the
+stage 6 path that runs through the forward match into the forward registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Base
+     - ECO revision
+   * - Worst path, synthesis estimate of the layout
+     - +3.9 ps, stage 5 select
+     - +3.4 ps, queue to candidate port. The select is not among the four
+       latest paths, so above +4.4 ps
+   * - Stage 6 into the forward registers, synthesis timing (ideal clocks, no
+       repair)
+     - +285 ps, arrival 521 ps
+     - +64 ps, arrival 731 ps
+   * - Stage 6 into ``write_mask``, synthesis timing
+     - +398 ps
+     - +135 ps
+   * - Stage 6 into the forward registers, routed base at SS
+     - +264 ps
+     - about +54 ps if the 210 ps added in synthesis carry over
+
+Whether that path keeps a positive slack at the slow corner after the ECO
+depends on where the new cells are placed. The spare room below keeps them
+next to the write-mask and forward registers, and the ECO stage's own timing
+decides it.
+
+Room
+^^^^
+
+The floorplan keeps a soft placement blockage of 10.8 x 6.48 um (70 um2,
+``spare_size``) below the middle of the macro row, the area that the
+write-mask and forward registers surround. In the routed base it holds 18
+cells of 2.0 um2. The new cells take 6.9 um2, or about 11 um2 at the
+placement density of 62%, so no placed cell has to move to make room for them.
+
+At most 3% of the slice's 18,618 placed instances (558) may move. If the ECO
+adds the new cells and gates the eight mask nets, about 60 instances are added
+and few or none move. If it rebuilds every changed register's fan-in cone, up
+to 481 cells are replaced, 2.6% of the placed instances, which stays under 3%
+even if every one of them moved.
+
+Verification
+^^^^^^^^^^^^
+
+A drop needs at least ``T`` * 2,097,152 + 1 keys into one set in one window, so
+drops by traffic alone take a window of at least 4,194,305 cycles. At the
+bench's pace of 60,000 to 80,000 core cycles a second that is about a minute
+for one window, beyond the 40 s that all bench runs share. The rule is
+therefore verified in three ways:
+
+* The reference model's unit tests load sets directly and reach every case of
+  the rule at any threshold. One test drives one set through 2,097,153 keys at
+  ``T`` = 1 and finds the first drop exactly at the bound.
+* A slice-level simulation loads the way macros through the back door and
+  checks drops, the flag, forwarded counts and the review's cases against the
+  specification in a few thousand cycles. It fails on copies of the RTL with
+  the forward match or the mask left uncleared, stale ways not counted as 0,
+  the rule on at 0, hits dropped, the flag not set, or the threshold taken
+  from the wrong data bits. It is not part of the repository.
+* The bench runs of the ECO revision are written from the specification. In
+  windows short enough for the 40 s of the sign-off runs they can reach the
+  registers, the identification sequence, ``T`` = 0 against the base
+  revision's results, and thresholds at which no drop can happen. A run that
+  reaches a drop by traffic alone needs a window of at least 4,194,305 cycles
+  and has to run outside that set.

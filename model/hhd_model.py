@@ -26,7 +26,12 @@ MASK24 = 0xFFFFFF
 # Report word types
 RPT_TYPE_ATTACK = 0b01
 RPT_TYPE_END = 0b10
+END_DROPPED_BIT = 61
+END_FORCED_BIT = 60
 END_OVERFLOW_BIT = 59
+END_LATE_BIT = 58
+END_LOST_LSB = 48
+END_LOST_MAX = 1023
 
 # Cycles between a window's end and its end word while the report stream flows
 REPORT_CYCLES = 20000
@@ -66,6 +71,13 @@ SLICE_STATUS = 0x02
 SLICE_EMITTED = 0x03
 SLICE_EMIT_DROPS = 0x04
 SLICE_FORCED_CLEARS = 0x05
+SLICE_STICKY_THRESHOLD = 0x06
+SLICE_STICKY_DROP = 0x07
+
+# Revisions, and the count bits that the ECO revision's sticky threshold compares
+REVISIONS = ("base", "eco")
+STICKY_SHIFT = 18
+STICKY_MASK = 0x3F
 
 # Baseline row states besides (prefix, baseline)
 ROW_EMPTY = None
@@ -126,10 +138,17 @@ def attack_word(level, prefix, discounted):
     return (RPT_TYPE_ATTACK << 62) | (level << 60) | ((prefix & MASK32) << 24) | (discounted & MASK24)
 
 
-def end_word(window, heavy_hitters, attacks, overflow=False):
+def end_word(window, heavy_hitters, attacks, overflow=False, dropped=False, forced=False, lost=0, late=False):
     word = RPT_TYPE_END << 62
+    if dropped:
+        word |= 1 << END_DROPPED_BIT
+    if forced:
+        word |= 1 << END_FORCED_BIT
     if overflow:
         word |= 1 << END_OVERFLOW_BIT
+    if late:
+        word |= 1 << END_LATE_BIT
+    word |= min(lost, END_LOST_MAX) << END_LOST_LSB
     word |= (window & 0xFFFF) << 32
     word |= (heavy_hitters & 0xFFFF) << 16
     word |= attacks & 0xFFFF
@@ -141,6 +160,44 @@ def lower_bound(count, error):
         return 0
     units = -(-error >> ERROR_UNIT_SHIFT)
     return max(0, count - (units << ERROR_UNIT_SHIFT))
+
+
+def discount(kept, prefix_len, threshold):
+    """Discount each level's kept (prefix, count, error) candidates from the finest level up.
+
+    Returns per level the candidates' figures and the heavy hitters as
+    (prefix, discounted, attack word), and the number of heavy hitters.
+    """
+    details = [[] for _ in range(LEVELS)]
+    hitters = [[] for _ in range(LEVELS)]
+    heavy_below = []
+    heavy_count = 0
+    for level in reversed(range(LEVELS)):
+        mask = prefix_mask(prefix_len[level])
+        found_heavy = []
+        for prefix, count, error in kept[level]:
+            lower = lower_bound(count, error)
+            below = 0
+            for other, term in heavy_below:
+                if other & mask == prefix:
+                    below += term
+            discounted = min(max(0, count - below), COUNT_MAX)
+            heavy = discounted >= threshold[level]
+            details[level].append({
+                "prefix": prefix,
+                "count": count,
+                "error": error,
+                "lower": lower,
+                "below": below,
+                "discounted": discounted,
+                "heavy": heavy,
+            })
+            if heavy:
+                found_heavy.append((prefix, lower - below))
+                hitters[level].append((prefix, discounted, attack_word(level, prefix & mask, discounted)))
+        heavy_below.extend(found_heavy)
+        heavy_count += len(found_heavy)
+    return details, hitters, heavy_count
 
 
 def baseline_step(state, prefix, discounted, params):
@@ -204,6 +261,7 @@ class LevelTable:
 
     def __init__(self, ways):
         self.ways = ways
+        self.sticky_threshold = 0
         self.clear()
 
     def clear(self):
@@ -212,7 +270,11 @@ class LevelTable:
         self.errors = [[0] * self.ways for _ in range(SETS)]
         self.dirty = False
 
+    def sticky(self, count):
+        return self.sticky_threshold != 0 and count >> STICKY_SHIFT >= self.sticky_threshold
+
     def update(self, hashed):
+        """Apply one key. Returns False when the sticky rule drops the update."""
         index = hashed & (SETS - 1)
         tag = hashed >> SET_BITS
         tags = self.tags[index]
@@ -224,14 +286,18 @@ class LevelTable:
             way = tags.index(tag)
             if counts[way] < COUNT_MAX:
                 counts[way] += 1
-            return
+            return True
 
-        # Replace the lowest way of least count
-        least = min(counts)
-        way = counts.index(least)
+        # Replace the lowest way of least count among those that are not sticky
+        open_ways = [way for way in range(self.ways) if not self.sticky(counts[way])]
+        if not open_ways:
+            return False
+        least = min(counts[way] for way in open_ways)
+        way = min(way for way in open_ways if counts[way] == least)
         tags[way] = tag
         counts[way] = min(least + 1, COUNT_MAX)
         self.errors[index][way] = min(least, ERROR_MAX)
+        return True
 
     def entries(self, minimum):
         """Entries with count at or above minimum, in set and way order."""
@@ -278,10 +344,13 @@ class WindowRecord:
 
 
 class HhdModel:
-    """Transaction-level model of porthcawl-hhd."""
+    """Transaction-level model of porthcawl-hhd, of the base or the ECO revision."""
 
-    def __init__(self, ways=WAYS):
+    def __init__(self, ways=WAYS, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision!r} is not one of {', '.join(REVISIONS)}")
         self.ways = ways
+        self.revision = revision
         self.settle_cycles = REPORT_CYCLES
         self.reset()
 
@@ -304,6 +373,12 @@ class HhdModel:
         self.emitted = [0] * LEVELS
         self.emit_drops = [0] * LEVELS
         self.forced_clears = [0] * LEVELS
+        self.sticky_threshold = [0] * LEVELS
+        self.sticky_drop = [0] * LEVELS
+        self.sticky_drop_open = [False] * LEVELS
+        self.sticky_drop_cycle = [None] * LEVELS
+        self.sticky_clear_cycle = [None] * LEVELS
+        self.sticky_carry = []
         self.alpha_shift = 3
         self.growth_shift = 1
         self.attack_margin = 1024
@@ -369,7 +444,8 @@ class HhdModel:
                     self.hash_cache.clear()
                 hashed = prefix_hash(prefix)
                 self.hash_cache[prefix] = hashed
-            self.tables[level].update(hashed)
+            if not self.tables[level].update(hashed):
+                self._sticky_drop(level, cycle)
 
     # Windows
 
@@ -377,11 +453,15 @@ class HhdModel:
         self.low_threshold = list(self.threshold)
         self.threshold_changed = set()
         self.prefix_changed = set()
+        self.sticky_low = {}
 
-        # Carry a prefix length change into the window its slow keys reach
+        # Carry a prefix length or sticky threshold change into the window its slow keys reach
         if self.window_start is not None:
             self.prefix_carry = [item for item in self.prefix_carry if item[0] >= self.window_start]
             self.prefix_changed = {level for _, level in self.prefix_carry}
+            self.sticky_carry = [item for item in self.sticky_carry if item[0] >= self.window_start]
+            for _, level, low in self.sticky_carry:
+                self.sticky_low[level] = min(low, self.sticky_low.get(level, low))
 
     def _params(self):
         return (self.alpha_shift, self.growth_shift, self.attack_margin, self.new_limit)
@@ -424,36 +504,11 @@ class HhdModel:
             changed = self.threshold_changed | self.prefix_changed
             for level in changed:
                 self._mark_levels_at_risk(record, all_entries, level, self.threshold_changed, self.prefix_changed)
+        for level, low in self.sticky_low.items():
+            self._open_sticky_sets(record, all_entries, level, low)
 
         # Discount from the finest level up
-        heavy_below = []
-        heavy_count = 0
-        for level in reversed(range(LEVELS)):
-            mask = prefix_mask(self.prefix_len[level])
-            found_heavy = []
-            for prefix, count, error in kept[level]:
-                lower = lower_bound(count, error)
-                below = 0
-                for other, term in heavy_below:
-                    if other & mask == prefix:
-                        below += term
-                discounted = min(max(0, count - below), COUNT_MAX)
-                heavy = discounted >= self.threshold[level]
-                record.details[level].append({
-                    "prefix": prefix,
-                    "count": count,
-                    "error": error,
-                    "lower": lower,
-                    "below": below,
-                    "discounted": discounted,
-                    "heavy": heavy,
-                })
-                if heavy:
-                    found_heavy.append((prefix, lower - below))
-                    word = attack_word(level, prefix & mask, discounted)
-                    record.hitters[level].append((prefix, discounted, word))
-            heavy_below.extend(found_heavy)
-            heavy_count += len(found_heavy)
+        record.details, record.hitters, heavy_count = discount(kept, self.prefix_len, self.threshold)
 
         # Compare with the baselines
         params = record.param_sets[0]
@@ -569,6 +624,59 @@ class HhdModel:
             self.prefix_len[level] = prefix_len
             self.masks[level] = prefix_mask(prefix_len)
 
+    def _open_sticky_sets(self, record, all_entries, level, low):
+        """Leave open the sets of level that were all sticky at the lowest threshold in force.
+
+        Counts only grow within a window, so a set whose ways were all sticky
+        at some time still is at the window's end, and only such a set can
+        depend on which keys took the new threshold. A level's baseline row
+        is its set.
+        """
+        full = {}
+        for prefix, count, _ in all_entries[level]:
+            if count >> STICKY_SHIFT >= low:
+                index = prefix_hash(prefix) & (SETS - 1)
+                full[index] = full.get(index, 0) + 1
+        sets = {index for index, ways in full.items() if ways >= self.ways}
+        if not sets:
+            return False
+        record.structural_exact = False
+        record.force_any[level] |= sets
+        if level > 0:
+            self._mark_levels_at_risk(record, all_entries, level - 1, set(), set())
+        self.sticky_drop_open[level] = True
+        return True
+
+    def _change_sticky_threshold(self, level, cycle, value):
+        low = min(item for item in (self.sticky_threshold[level], value) if item)
+        if cycle is not None:
+            recent = self.records[-1] if self.records else None
+            if recent is not None and recent.last >= cycle - SETTING_LAG:
+                if self._open_sticky_sets(recent, self.last_entries, level, low):
+                    self._replay(recent.number)
+            if self._in_current_window(cycle):
+                self.sticky_low[level] = min(low, self.sticky_low.get(level, low))
+            self.sticky_carry.append((cycle + SETTING_LAG, level, low))
+        self.sticky_threshold[level] = value
+        self.tables[level].sticky_threshold = value
+
+    def _sticky_drop(self, level, cycle):
+        # A drop within SETTING_LAG cycles after a clearing write may come before it
+        clear = self.sticky_clear_cycle[level]
+        self.sticky_drop[level] = 1
+        self.sticky_drop_cycle[level] = cycle
+        self.sticky_drop_open[level] = clear is not None and cycle <= clear + SETTING_LAG
+
+    def _write_sticky_drop(self, level, cycle, value):
+        # A clearing write within SETTING_LAG cycles after a drop may come before it
+        self.sticky_drop[level] = value
+        if value:
+            self.sticky_drop_open[level] = False
+            return
+        self.sticky_clear_cycle[level] = cycle
+        last = self.sticky_drop_cycle[level]
+        self.sticky_drop_open[level] = cycle is not None and last is not None and last >= cycle - SETTING_LAG
+
     def _change_rollup_setting(self, name, value, cycle):
         setattr(self, name, value)
         recent = self._recent_window(cycle)
@@ -644,6 +752,12 @@ class HhdModel:
             self.emit_drops[level] = data
         elif offset == SLICE_FORCED_CLEARS:
             self.forced_clears[level] = data
+        elif self.revision == "eco" and offset == SLICE_STICKY_THRESHOLD:
+            value = data & STICKY_MASK
+            if value != self.sticky_threshold[level]:
+                self._change_sticky_threshold(level, cycle, value)
+        elif self.revision == "eco" and offset == SLICE_STICKY_DROP:
+            self._write_sticky_drop(level, cycle, data & 1)
 
     def read(self, addr, cycle=None):
         """Register value at cycle (None: now), as a ring read returns it."""
@@ -701,6 +815,9 @@ class HhdModel:
             SLICE_EMIT_DROPS: self.emit_drops[level],
             SLICE_FORCED_CLEARS: self.forced_clears[level],
         }
+        if self.revision == "eco":
+            values[SLICE_STICKY_THRESHOLD] = self.sticky_threshold[level]
+            values[SLICE_STICKY_DROP] = self.sticky_drop[level]
         return values.get(offset, 0)
 
     def read_mask(self, addr):
@@ -711,6 +828,16 @@ class HhdModel:
         slice_status = addr >= SLICE_BASE and (addr - SLICE_BASE) % SLICE_STRIDE == SLICE_STATUS
         if addr == ROLLUP_BASE + ROLLUP_STATUS or slice_status:
             return 1 if ready else 0
+
+        # A drop flag is open after a threshold change that left a set open, or a drop and a clearing
+        # write close together, until it is written or set again, and for SETTING_LAG cycles after a drop
+        if self.revision == "eco" and addr >= SLICE_BASE and (addr - SLICE_BASE) % SLICE_STRIDE == SLICE_STICKY_DROP:
+            level = (addr - SLICE_BASE) // SLICE_STRIDE
+            if self.sticky_drop_open[level] or level in self.sticky_low:
+                return 0
+            last = self.sticky_drop_cycle[level]
+            if last is not None and self.now is not None and self.now < last + SETTING_LAG:
+                return 0
         return MASK32
 
     # Results
@@ -768,6 +895,202 @@ class HhdModel:
         if not 0 <= number < len(self.records):
             raise IndexError(f"window {number} is not closed")
         return self.records[number]
+
+
+# Candidate word fields
+CAND_PREFIX_LSB = 40
+CAND_COUNT_LSB = 16
+CAND_ERROR_LSB = 2
+CAND_MARKER_BIT = 1
+MARKER_DROPPED_BIT = 40
+MARKER_FORCED_BIT = 41
+
+
+def candidate_word(prefix, count, error):
+    return ((prefix & MASK32) << CAND_PREFIX_LSB) | ((count & MASK24) << CAND_COUNT_LSB) | (
+        (error & ERROR_MAX) << CAND_ERROR_LSB)
+
+
+def marker_word(dropped=False, forced=False, lost=0):
+    word = (1 << CAND_MARKER_BIT) | ((lost & MASK24) << CAND_COUNT_LSB)
+    if dropped:
+        word |= 1 << MARKER_DROPPED_BIT
+    if forced:
+        word |= 1 << MARKER_FORCED_BIT
+    return word
+
+
+class RollupWindow:
+    """One window as the roll-up processes it."""
+
+    def __init__(self, number):
+        self.number = number
+        self.candidates = [[] for _ in range(LEVELS)]
+        self.kept = [[] for _ in range(LEVELS)]
+        self.markers = [None] * LEVELS
+        self.details = None
+        self.hitters = None
+        self.exact = True
+        self.words = []
+
+
+class RollupModel:
+    """The roll-up partition alone: candidate and marker words in, report words out.
+
+    Each slice's words form a stream of windows closed by its markers. A window
+    is processed once every slice has closed it, with the settings of that time.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        """State right after the partition's reset."""
+        self.prefix_len = [8 * (level + 1) for level in range(LEVELS)]
+        self.threshold = [THRESHOLD_RESET] * LEVELS
+        self.alpha_shift = 3
+        self.growth_shift = 1
+        self.attack_margin = 1024
+        self.new_limit = COUNT_MAX
+        self.windows_done = 0
+        self.attacks = 0
+        self.region_drops = [0] * LEVELS
+        self.streams = [[RollupWindow(0)] for _ in range(LEVELS)]
+        self.next_number = 0
+        self.guess_rows = [[ROW_EMPTY] * SETS for _ in range(LEVELS)]
+        self.possible_rows = [[EMPTY_STATES] * SETS for _ in range(LEVELS)]
+        self.windows = []
+
+    def _params(self):
+        return (self.alpha_shift, self.growth_shift, self.attack_margin, self.new_limit)
+
+    # Registers
+
+    def answers(self, addr):
+        """True when the roll-up answers an access to addr."""
+        return ROLLUP_BASE <= addr < 0x100
+
+    def write(self, addr, data):
+        data &= MASK32
+        if addr >= SLICE_BASE:
+            level = (addr - SLICE_BASE) // SLICE_STRIDE
+            offset = (addr - SLICE_BASE) % SLICE_STRIDE
+            if offset == SLICE_PREFIX_LEN:
+                self.prefix_len[level] = min(32, data)
+            elif offset == SLICE_THRESHOLD:
+                self.threshold[level] = data & MASK24
+            return
+        if not self.answers(addr):
+            return
+        offset = addr - ROLLUP_BASE
+        if offset == ROLLUP_ALPHA_SHIFT:
+            self.alpha_shift = data & 0x7
+        elif offset == ROLLUP_GROWTH_SHIFT:
+            self.growth_shift = data & 0x7
+        elif offset == ROLLUP_ATTACK_MARGIN:
+            self.attack_margin = data & MASK24
+        elif offset == ROLLUP_NEW_LIMIT:
+            self.new_limit = data & MASK24
+        elif offset == ROLLUP_ATTACKS:
+            self.attacks = data
+        elif ROLLUP_REGION_DROPS <= offset < ROLLUP_REGION_DROPS + LEVELS:
+            self.region_drops[offset - ROLLUP_REGION_DROPS] = data
+
+    def status(self):
+        """STATUS once the clear is done and no window is being processed."""
+        markers = 0
+        for level in range(LEVELS):
+            if self.streams[level][0].markers[level] is not None:
+                markers |= 1 << level
+        return 1 | (markers << 4)
+
+    def read(self, addr):
+        """Register value while the roll-up is idle, None for an access it does not answer."""
+        if not self.answers(addr):
+            return None
+        offset = addr - ROLLUP_BASE
+        if ROLLUP_REGION_DROPS <= offset < ROLLUP_REGION_DROPS + LEVELS:
+            return self.region_drops[offset - ROLLUP_REGION_DROPS]
+        values = {
+            ROLLUP_STATUS: self.status(),
+            ROLLUP_ALPHA_SHIFT: self.alpha_shift,
+            ROLLUP_GROWTH_SHIFT: self.growth_shift,
+            ROLLUP_ATTACK_MARGIN: self.attack_margin,
+            ROLLUP_NEW_LIMIT: self.new_limit,
+            ROLLUP_WINDOWS_DONE: self.windows_done,
+            ROLLUP_ATTACKS: self.attacks,
+        }
+        return values.get(offset, 0)
+
+    # Candidates
+
+    def receive(self, level, word):
+        """Take one word from slice level. Returns the windows that this word lets the roll-up process."""
+        stream = self.streams[level]
+        window = stream[-1]
+        if (word >> CAND_MARKER_BIT) & 1:
+            window.markers[level] = (
+                bool((word >> MARKER_DROPPED_BIT) & 1),
+                bool((word >> MARKER_FORCED_BIT) & 1),
+                (word >> CAND_COUNT_LSB) & MASK24,
+            )
+            stream.append(RollupWindow(None))
+        else:
+            candidate = (
+                (word >> CAND_PREFIX_LSB) & MASK32,
+                (word >> CAND_COUNT_LSB) & MASK24,
+                (word >> CAND_ERROR_LSB) & ERROR_MAX,
+            )
+            window.candidates[level].append(candidate)
+            if len(window.candidates[level]) > REGION_SIZE:
+                self.region_drops[level] = _saturate(self.region_drops[level] + 1)
+            else:
+                window.kept[level].append(candidate)
+        closed = []
+        while all(len(self.streams[slice_number]) > 1 for slice_number in range(LEVELS)):
+            closed.append(self._process())
+        return closed
+
+    def _process(self):
+        window = RollupWindow(self.next_number)
+        for level in range(LEVELS):
+            part = self.streams[level].pop(0)
+            window.candidates[level] = part.candidates[level]
+            window.kept[level] = part.kept[level]
+            window.markers[level] = part.markers[level]
+        self.next_number += 1
+
+        # Discount, then the baselines level by level
+        window.details, window.hitters, heavy_count = discount(window.kept, self.prefix_len, self.threshold)
+        params = self._params()
+        words = []
+        for level in range(LEVELS):
+            rows = self.guess_rows[level]
+            by_row = {}
+            for hitter in window.hitters[level]:
+                by_row.setdefault(_row(hitter[0]), []).append(hitter)
+                row = _row(hitter[0])
+                attacked, rows[row] = baseline_step(rows[row], hitter[0], hitter[1], params)[0]
+                if attacked:
+                    words.append(hitter[2])
+            possible = list(self.possible_rows[level])
+            for row, hitters in by_row.items():
+                possible[row], determined = row_outcomes(possible[row], hitters, [params])
+                window.exact = window.exact and determined
+            self.possible_rows[level] = possible
+
+        # End word with the markers' flags
+        dropped = any(marker[0] for marker in window.markers)
+        forced = any(marker[1] for marker in window.markers)
+        lost = sum(marker[2] for marker in window.markers)
+        overflow = any(len(found) > REGION_SIZE for found in window.candidates)
+        words.sort()
+        words.append(end_word(window.number, heavy_count, len(words), overflow, dropped, forced, lost))
+        window.words = words
+        self.attacks = _saturate(self.attacks + len(words) - 1)
+        self.windows_done = _saturate(self.windows_done + 1)
+        self.windows.append(window)
+        return window
 
 
 def _saturate(value):

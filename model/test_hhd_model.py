@@ -12,8 +12,11 @@ from model.hhd_model import (
     ERROR_MAX,
     HhdModel,
     LevelTable,
+    RollupModel,
     attack_word,
+    candidate_word,
     end_word,
+    marker_word,
     prefix_hash,
     prefix_mask,
     prefix_unhash,
@@ -660,6 +663,129 @@ def test_declare_lost():
     assert model.window_exact(2)
 
 
+# Roll-up on its own
+
+
+def close_rollup(rollup, levels):
+    """Send each level's candidates and then the four markers; returns the closed windows."""
+    closed = []
+    for level, found in enumerate(levels):
+        for prefix, count, error in found:
+            closed += rollup.receive(level, candidate_word(prefix, count, error))
+    for level in range(4):
+        closed += rollup.receive(level, marker_word())
+    return closed
+
+
+def test_rollup_matches_whole_model():
+    model = HhdModel()
+    set_thresholds(model, 900)
+    model.write(NEW_LIMIT, 1500)
+    rollup = RollupModel()
+    for level in range(4):
+        rollup.write(slice_register(level, 1), 900)
+    rollup.write(NEW_LIMIT, 1500)
+    generator = random.Random(3)
+    hosts = [0x0A010100 | generator.getrandbits(8) for _ in range(6)] + [0x0B000001, 0x0C020304]
+    cycle = 0
+    for window in range(3):
+        cycle = max(cycle, window * 32768)
+        for index, host in enumerate(hosts):
+            cycle = send(model, cycle, host, 300 + 250 * index + 400 * window)
+    model.advance(3 * 32768)
+    words = []
+    for window in range(3):
+        closed = close_rollup(rollup, model.window_candidates(window))
+        assert [item.number for item in closed] == [window]
+        assert closed[0].exact
+        words.append(closed[0].words)
+    assert words == model.reports()
+    assert any(len(item) > 1 for item in words)
+    assert rollup.read(ATTACKS) == model.read(ATTACKS)
+
+
+def test_rollup_markers_and_lost_counts():
+    rollup = RollupModel()
+    closed = []
+    closed += rollup.receive(0, marker_word(dropped=True, lost=300))
+    closed += rollup.receive(1, marker_word(lost=300))
+    assert rollup.read(0x080) == 0x31
+    closed += rollup.receive(2, marker_word(forced=True, lost=300))
+    closed += rollup.receive(3, marker_word(lost=123))
+    assert closed[0].words == [end_word(0, 0, 0, dropped=True, forced=True, lost=1023)]
+    closed = close_rollup(rollup, [[]] * 4)
+    assert closed[0].words == [end_word(1, 0, 0)]
+    for level in range(4):
+        closed = rollup.receive(level, marker_word(lost=COUNT_MAX))
+    assert closed[0].words == [end_word(2, 0, 0, lost=1023)]
+    assert (closed[0].words[0] >> 48) & 0x3FF == 1023
+    assert rollup.read(0x085) == 3
+
+
+def test_rollup_windows_apart_in_each_stream():
+    rollup = RollupModel()
+    rollup.write(slice_register(3, 1), 10)
+    assert rollup.receive(3, candidate_word(0x01020304, 50, 0)) == []
+    assert rollup.receive(3, marker_word()) == []
+    assert rollup.receive(3, candidate_word(0x05060708, 60, 0)) == []
+    closed = []
+    for level in range(3):
+        closed += rollup.receive(level, marker_word())
+    assert [item.number for item in closed] == [0]
+    assert closed[0].words == [end_word(0, 1, 0)]
+    closed = []
+    for level in range(4):
+        closed += rollup.receive(level, marker_word())
+    assert [item.number for item in closed] == [1]
+    assert [item["prefix"] for item in closed[0].details[3]] == [0x05060708]
+
+
+def test_rollup_region_limit_keeps_first_arrivals():
+    rollup = RollupModel()
+    rollup.write(slice_register(3, 1), 1)
+    rollup.write(REGION_DROPS + 3, 0xFFFFFFF0)
+    hosts = [0x30000000 + index for index in range(140)]
+    closed = close_rollup(rollup, [[], [], [], [(host, 5, 0) for host in hosts]])
+    assert [item["prefix"] for item in closed[0].details[3]] == hosts[:128]
+    assert rollup.read(REGION_DROPS + 3) == 0xFFFFFFFC
+    assert closed[0].words[-1] == end_word(0, 128, 0, overflow=True)
+    closed = close_rollup(rollup, [[], [], [], [(host, 5, 0) for host in hosts[:128]]])
+    assert closed[0].words[-1] == end_word(1, 128, 0)
+    closed = close_rollup(rollup, [[], [], [], [(host, 5, 0) for host in hosts]])
+    assert rollup.read(REGION_DROPS + 3) == 0xFFFFFFFF
+
+
+def test_rollup_copies_and_answers():
+    rollup = RollupModel()
+    rollup.write(slice_register(2, 0), 0x40)
+    rollup.write(slice_register(1, 0), 20)
+    rollup.write(slice_register(0, 1), 0x01000005)
+    assert rollup.prefix_len == [8, 20, 32, 32]
+    assert rollup.threshold[0] == 5
+    assert rollup.read(slice_register(1, 0)) is None
+    assert rollup.read(0x07F) is None and rollup.read(0x100) is None
+    assert rollup.read(0x087) == 0 and rollup.read(0x0FF) == 0
+    rollup.write(0x085, 77)
+    rollup.write(0x080, 77)
+    assert rollup.read(0x085) == 0 and rollup.read(0x080) == 1
+
+
+def test_rollup_sums_beyond_count_width():
+    # 128 hosts at the count limit under one /24, which the /16 telescopes through
+    rollup = RollupModel()
+    for level, value in enumerate([1, 100, 0, 1]):
+        rollup.write(slice_register(level, 1), value)
+    rollup.write(NEW_LIMIT, COUNT_MAX - 1)
+    hosts = [(0x0A0B0C00 | index, COUNT_MAX, 0) for index in range(128)]
+    closed = close_rollup(rollup, [[], [(0x0A0B0000, 1000, 16383)], [(0x0A0B0C00, 70, 0)], hosts])
+    parent = closed[0].details[2][0]
+    assert parent["below"] == 128 * COUNT_MAX and parent["discounted"] == 0 and parent["heavy"]
+    grandparent = closed[0].details[1][0]
+    assert grandparent["below"] == 70 and grandparent["discounted"] == 930
+    assert len(closed[0].words) == 129
+    assert closed[0].words[0] == attack_word(3, 0x0A0B0C00, COUNT_MAX)
+
+
 # Registers
 
 
@@ -757,3 +883,508 @@ def test_emitted_counts_candidates():
 def test_selftest_passes(capsys):
     assert hhd_model.main(["--selftest"]) == 0
     assert "selftest: pass" in capsys.readouterr().out
+
+
+# ECO revision
+
+STICKY_THRESHOLD = 0x06
+STICKY_DROP = 0x07
+STICKY_UNIT = 1 << 18
+
+
+def load_set(model, level, hosts, counts, errors=None):
+    """Place hosts with the given counts in the ways of their set, way 0 first."""
+    table = model.tables[level]
+    index = slot(hosts[0])
+    for way, (host, count) in enumerate(zip(hosts, counts)):
+        assert slot(host) == index
+        table.tags[index][way] = prefix_hash(host) >> 7
+        table.counts[index][way] = count
+        table.errors[index][way] = errors[way] if errors else 0
+    table.dirty = True
+    return index
+
+
+def set_of(model, level, index):
+    table = model.tables[level]
+    return (list(table.tags[index]), list(table.counts[index]), list(table.errors[index]))
+
+
+def eco_model(sticky=None, threshold=None):
+    model = HhdModel(revision="eco")
+    if threshold is not None:
+        set_thresholds(model, threshold)
+    if sticky is not None:
+        for level in range(4):
+            model.write(slice_register(level, STICKY_THRESHOLD), sticky)
+    return model
+
+
+def test_revision_is_checked():
+    assert HhdModel().revision == "base"
+    with pytest.raises(ValueError):
+        HhdModel(revision="eco2")
+
+
+def test_base_revision_has_no_sticky_registers():
+    model = HhdModel()
+    for level in range(4):
+        model.write(slice_register(level, STICKY_THRESHOLD), 5)
+        model.write(slice_register(level, STICKY_DROP), 1)
+        assert model.read(slice_register(level, STICKY_THRESHOLD)) == 0
+        assert model.read(slice_register(level, STICKY_DROP)) == 0
+
+    # A miss on eight saturated ways replaces way 0
+    hosts = hosts_in_set(12, 9, range(1, 255))
+    index = load_set(model, 3, hosts[:8], [COUNT_MAX] * 8)
+    send(model, 0, hosts[8], 1)
+    assert model.entry(3, hosts[8]) == (0, COUNT_MAX, ERROR_MAX)
+    assert model.read(slice_register(3, STICKY_DROP)) == 0
+    assert set_of(model, 3, index)[1] == [COUNT_MAX] * 8
+
+
+def test_sticky_register_reset_widths_and_writes():
+    model = eco_model()
+    for level in range(4):
+        assert model.read(slice_register(level, STICKY_THRESHOLD)) == 0
+        assert model.read(slice_register(level, STICKY_DROP)) == 0
+        assert model.read_mask(slice_register(level, STICKY_DROP)) == 0xFFFFFFFF
+    model.write(slice_register(1, STICKY_THRESHOLD), 0xFFFFFFC5)
+    assert model.read(slice_register(1, STICKY_THRESHOLD)) == 5
+    assert model.read(slice_register(0, STICKY_THRESHOLD)) == 0
+
+    # The flag takes bit 0 of the written data
+    model.write(slice_register(2, STICKY_DROP), 0xFFFFFFFF)
+    assert model.read(slice_register(2, STICKY_DROP)) == 1
+    model.write(slice_register(2, STICKY_DROP), 2)
+    assert model.read(slice_register(2, STICKY_DROP)) == 0
+
+
+def test_sticky_threshold_zero_matches_base():
+    generator = random.Random(3)
+    base = HhdModel()
+    eco = eco_model(sticky=0)
+    hosts = hosts_in_set(40, 12, range(1, 255))
+    for model in (base, eco):
+        set_thresholds(model, 2)
+        load_set(model, 3, hosts[:8], [COUNT_MAX] * 4 + [STICKY_UNIT * 63] * 4)
+    cycle = 0
+    for _ in range(3000):
+        key = generator.choice(hosts + [generator.getrandbits(32)])
+        base.offer_key(cycle, key)
+        eco.offer_key(cycle, key)
+        cycle += 2
+    base.advance(65536)
+    eco.advance(65536)
+    assert eco.reports() == base.reports()
+    assert [eco.window_candidates(number) for number in (0, 1)] == [base.window_candidates(number) for number in (0, 1)]
+    assert all(eco.read(slice_register(level, STICKY_DROP)) == 0 for level in range(4))
+
+
+def base_select(counts):
+    least = min(counts)
+    return counts.index(least)
+
+
+@pytest.mark.parametrize("seed", range(20))
+def test_sticky_mask_changes_only_all_sticky_sets(seed):
+    generator = random.Random(seed)
+    for _ in range(500):
+        sticky = generator.randint(1, 63)
+        edge = sticky * STICKY_UNIT
+        table = LevelTable(8)
+        table.sticky_threshold = sticky
+        counts = [generator.choice([0, 1, edge - 1, edge, edge + 1, COUNT_MAX, generator.randrange(COUNT_MAX + 1)])
+                  for _ in range(8)]
+        table.counts[0] = list(counts)
+        table.tags[0] = [way + 1 for way in range(8)]
+        before = set_of_table(table)
+        kept = table.update(prefix_hash(prefix_unhash(100 << 7)))
+        if all(count >= edge for count in counts):
+            assert not kept
+            assert set_of_table(table) == before
+        else:
+            assert kept
+            way = base_select(counts)
+            assert table.tags[0][way] == 100
+            assert table.counts[0][way] == min(counts[way] + 1, COUNT_MAX)
+
+
+def set_of_table(table):
+    return (list(table.tags[0]), list(table.counts[0]), list(table.errors[0]))
+
+
+def test_all_sticky_miss_is_dropped():
+    model = eco_model(sticky=4, threshold=2)
+    hosts = hosts_in_set(21, 9, range(1, 255))
+    counts = [4 * STICKY_UNIT + way for way in range(8)]
+    index = load_set(model, 3, hosts[:8], counts, errors=list(range(8)))
+    before = set_of(model, 3, index)
+    other = 0xC8000001
+    send(model, 0, hosts[8], 1)
+    send(model, 10, other, 2)
+
+    # The set is untouched, the flag is set at level 3 alone, and the key counts elsewhere
+    assert set_of(model, 3, index) == before
+    assert model.entry(3, hosts[8]) is None
+    assert [model.read(slice_register(level, STICKY_DROP)) for level in range(4)] == [0, 0, 0, 1]
+    assert model.read(KEYS) == 3
+    assert model.entry(2, hosts[8]) is not None
+    assert model.entry(3, other)[1] == 2
+
+    # The window's candidates are the sticky ways and the other host, and no counter counts the drop
+    model.advance(32768)
+    found = sorted(model.window_candidates(0)[3])
+    expected = sorted([(host, count, error) for host, count, error in zip(hosts[:8], counts, range(8))]
+                      + [(other, 2, 0)])
+    assert found == expected
+    assert model.read(slice_register(3, 3)) == 9
+    assert model.read(slice_register(3, 4)) == 0
+    assert model.read(slice_register(3, 5)) == 0
+    assert model.read(slice_register(3, STICKY_DROP)) == 1
+
+    # Writing 0 clears the flag
+    model.write(slice_register(3, STICKY_DROP), 0)
+    assert model.read(slice_register(3, STICKY_DROP)) == 0
+
+
+def test_hit_on_sticky_way_counts():
+    model = eco_model(sticky=1)
+    hosts = hosts_in_set(33, 8, range(1, 255))
+    index = load_set(model, 3, hosts, [STICKY_UNIT] * 7 + [COUNT_MAX])
+    send(model, 0, hosts[2], 3)
+    send(model, 100, hosts[7], 1)
+    assert set_of(model, 3, index)[1] == [STICKY_UNIT] * 2 + [STICKY_UNIT + 3] + [STICKY_UNIT] * 4 + [COUNT_MAX]
+    assert model.read(slice_register(3, STICKY_DROP)) == 0
+
+
+def test_miss_skips_sticky_ways():
+    model = eco_model(sticky=2)
+    hosts = hosts_in_set(34, 9, range(1, 255))
+    counts = [2 * STICKY_UNIT] * 3 + [2 * STICKY_UNIT - 1] + [2 * STICKY_UNIT] * 4
+    index = load_set(model, 3, hosts[:8], counts)
+    send(model, 0, hosts[8], 1)
+    assert model.entry(3, hosts[8]) == (3, 2 * STICKY_UNIT, ERROR_MAX)
+    assert model.read(slice_register(3, STICKY_DROP)) == 0
+
+    # The new entry is sticky, so the next missing key is dropped
+    send(model, 2, hosts[3], 1)
+    assert model.entry(3, hosts[3]) is None
+    assert model.read(slice_register(3, STICKY_DROP)) == 1
+    assert set_of(model, 3, index)[1] == [2 * STICKY_UNIT] * 8
+
+
+@pytest.mark.parametrize("start, dropped", [(3 * STICKY_UNIT - 1, True), (3 * STICKY_UNIT - 2, False)])
+def test_key_two_cycles_behind_sees_sticky_count(start, dropped):
+    model = eco_model(sticky=3)
+    hosts = hosts_in_set(35, 9, range(1, 255))
+    load_set(model, 3, hosts[:8], [3 * STICKY_UNIT] * 7 + [start])
+
+    # The hit takes way 7 to the sticky count or one short of it
+    model.offer_key(0, hosts[7])
+    model.offer_key(2, hosts[8])
+    assert model.read(slice_register(3, STICKY_DROP)) == int(dropped)
+    if dropped:
+        assert model.entry(3, hosts[8]) is None
+        assert model.entry(3, hosts[7]) == (7, 3 * STICKY_UNIT, 0)
+    else:
+        assert model.entry(3, hosts[8]) == (7, start + 2, ERROR_MAX)
+
+
+def test_saturated_ways_are_sticky_at_any_threshold():
+    for sticky in (1, 63):
+        model = eco_model(sticky=sticky)
+        hosts = hosts_in_set(36, 9, range(1, 255))
+        load_set(model, 3, hosts[:8], [COUNT_MAX] * 8)
+        send(model, 0, hosts[8], 1)
+        assert model.entry(3, hosts[8]) is None
+        assert model.read(slice_register(3, STICKY_DROP)) == 1
+
+
+def test_stale_sticky_ways_are_swept():
+    model = eco_model(sticky=1, threshold=100)
+    hosts = hosts_in_set(37, 9, range(1, 255))
+    counts = [STICKY_UNIT + way for way in range(8)]
+    load_set(model, 3, hosts[:8], counts)
+
+    # In the next window the old ways are stale, so a missing key takes way 0
+    model.advance(32768)
+    send(model, 32768, hosts[8], 1)
+    assert model.entry(3, hosts[8]) == (0, 1, 0)
+    assert model.read(slice_register(3, STICKY_DROP)) == 0
+    found = sorted(model.window_candidates(0)[3])
+    assert found == sorted((host, count, 0) for host, count in zip(hosts[:8], counts))
+
+
+class StickyEpochSlice(EpochSlice):
+    """The epoch slice of the interface with the sticky rule of the ECO revision."""
+
+    def __init__(self, threshold, sticky):
+        super().__init__(threshold)
+        self.sticky = sticky
+        self.drops = 0
+
+    def key(self, prefix, epoch):
+        hashed = prefix_hash(prefix)
+        ways = self.sets[hashed & 127]
+        hit = any(way[3] == epoch and way[0] == hashed >> 7 for way in ways)
+        live = [way[1] if way[3] == epoch else 0 for way in ways]
+        if not hit and all(count >> 18 >= self.sticky for count in live):
+            self.drops += 1
+            return
+        super().key(prefix, epoch)
+
+
+@pytest.mark.parametrize("seed", range(20))
+def test_sticky_with_stale_ways_matches_empty_table(seed):
+    generator = random.Random(100 + seed)
+    sticky = generator.randint(1, 63)
+    sets = generator.sample(range(128), 3)
+    pool = [prefix_unhash((generator.getrandbits(25) << 7) | generator.choice(sets)) for _ in range(24)]
+    model = eco_model(sticky=sticky, threshold=1)
+    literal = StickyEpochSlice(1, sticky)
+
+    # Start window 0 with one set of seven sticky ways and one just below
+    index = sets[0]
+    hosts = [prefix_unhash((tag << 7) | index) for tag in range(300, 308)]
+    counts = [sticky * STICKY_UNIT + generator.randrange(1000) for _ in range(7)] + [sticky * STICKY_UNIT - 2]
+    load_set(model, 3, hosts, counts)
+    for way, (host, count) in enumerate(zip(hosts, counts)):
+        literal.sets[index][way] = [prefix_hash(host) >> 7, count, 0, 0]
+    pool += hosts[7:] * 6
+    emitted = []
+    drops = 0
+    for window in range(4):
+        epoch = window & 1
+        pending = list(range(128)) if window else []
+        for number in range(generator.randint(50, 300)):
+            while pending and generator.random() < 0.3:
+                literal.sweep(pending.pop(0), epoch)
+            key = generator.choice(pool)
+            literal.key(key, epoch)
+            model.offer_key(32768 * window + 2 * number, key)
+        while pending:
+            literal.sweep(pending.pop(0), epoch)
+        if window:
+            emitted.append(sorted(literal.emitted))
+            literal.emitted = []
+        if window == 0:
+            drops = literal.drops
+    model.advance(32768 * 4)
+    for index in range(128):
+        literal.sweep(index, 0)
+    emitted.append(sorted(literal.emitted))
+    assert [sorted(model.window_candidates(window)[3]) for window in range(4)] == emitted
+    assert model.read(slice_register(3, STICKY_DROP)) == int(literal.drops > 0)
+    assert literal.drops == drops
+
+
+def test_sticky_threshold_change_opens_sticky_sets_only():
+    model = eco_model(threshold=COUNT_MAX)
+    hosts = hosts_in_set(39, 8, range(1, 255))
+    flag = slice_register(3, STICKY_DROP)
+
+    # No set is all sticky, so the change cannot act
+    send(model, 0, 0x31000001, 2000)
+    model.write(slice_register(3, STICKY_THRESHOLD), 9, cycle=20000)
+    model.advance(32768)
+    assert model.window_exact(0)
+
+    # A set all sticky at the lower value leaves the window and the flag open until the flag is written
+    load_set(model, 3, hosts, [9 * STICKY_UNIT] * 8)
+    model.write(slice_register(3, STICKY_THRESHOLD), 20, cycle=40000)
+    assert model.read_mask(flag) == 0
+    model.advance(65536)
+    assert not model.window_exact(1)
+    assert model.read_mask(flag) == 0
+    model.write(flag, 0)
+    assert model.read_mask(flag) == 0xFFFFFFFF
+
+    # A key 16 cycles before the write, in the window before, is open too
+    load_set(model, 3, hosts, [20 * STICKY_UNIT] * 8)
+    model.advance(98304)
+    assert model.window_exact(2)
+    model.write(slice_register(3, STICKY_THRESHOLD), 21, cycle=98304 + 15)
+    assert not model.window_exact(2)
+    model.advance(131072)
+    assert model.window_exact(3)
+
+    # A key 16 cycles after the write, in the next window, is open too
+    load_set(model, 3, hosts, [21 * STICKY_UNIT] * 8)
+    model.write(slice_register(3, STICKY_THRESHOLD), 22, cycle=163840 - 16)
+    model.advance(163840)
+    assert not model.window_exact(4)
+    load_set(model, 3, hosts, [21 * STICKY_UNIT] * 8)
+    model.advance(196608)
+    assert not model.window_exact(5)
+
+
+def test_sticky_threshold_change_beyond_16_cycles():
+    model = eco_model(sticky=5, threshold=COUNT_MAX)
+    hosts = hosts_in_set(41, 8, range(1, 255))
+    load_set(model, 3, hosts, [5 * STICKY_UNIT] * 8)
+    model.advance(32768)
+    model.write(slice_register(3, STICKY_THRESHOLD), 6, cycle=32768 + 16)
+    assert model.window_exact(0)
+    model.write(slice_register(3, STICKY_THRESHOLD), 5, cycle=65536 - 17)
+    model.advance(65536)
+    assert model.window_exact(1)
+    load_set(model, 3, hosts, [5 * STICKY_UNIT] * 8)
+    model.advance(98304)
+    assert model.window_exact(2)
+
+
+def test_core_reset_clears_sticky_registers():
+    model = eco_model(sticky=1)
+    hosts = hosts_in_set(38, 9, range(1, 255))
+    load_set(model, 3, hosts[:8], [COUNT_MAX] * 8)
+    send(model, 0, hosts[8], 1)
+    assert model.read(slice_register(3, STICKY_DROP)) == 1
+    model.reset()
+    assert model.revision == "eco"
+    for level in range(4):
+        assert model.read(slice_register(level, STICKY_THRESHOLD)) == 0
+        assert model.read(slice_register(level, STICKY_DROP)) == 0
+    load_set(model, 3, hosts[:8], [COUNT_MAX] * 8)
+    send(model, 0, hosts[8], 1)
+    assert model.entry(3, hosts[8]) == (0, COUNT_MAX, ERROR_MAX)
+    assert model.read(slice_register(3, STICKY_DROP)) == 0
+
+
+# ECO review
+
+@pytest.mark.parametrize("seed", range(10))
+def test_review_e1_each_key_adds_one_to_its_set(seed):
+    generator = random.Random(200 + seed)
+    table = LevelTable(8)
+    table.sticky_threshold = generator.choice([0, 1, 2])
+    table.counts[5] = [generator.choice([0, STICKY_UNIT - 3, 2 * STICKY_UNIT, COUNT_MAX]) for _ in range(8)]
+    table.tags[5] = list(range(1, 9))
+    for _ in range(3000):
+        before = sum(table.counts[5])
+        saturated = [tag for tag, count in zip(table.tags[5], table.counts[5]) if count == COUNT_MAX]
+        tag = generator.randrange(1, 14)
+        kept = table.update((tag << 7) | 5)
+        after = sum(table.counts[5])
+        if not kept:
+            assert after == before
+            assert before >= 8 * table.sticky_threshold * STICKY_UNIT
+        elif tag in saturated:
+            assert after == before
+        else:
+            assert after == before + 1
+
+
+def test_review_e1_first_drop_at_threshold_bound():
+    table = LevelTable(8)
+    table.sticky_threshold = 1
+
+    # Bring seven ways to the sticky count and the eighth one short, one key at a time
+    for _ in range(STICKY_UNIT - 1):
+        for tag in range(1, 9):
+            assert table.update((tag << 7) | 9)
+    for tag in range(1, 8):
+        assert table.update((tag << 7) | 9)
+    keys = 8 * (STICKY_UNIT - 1) + 7
+
+    # The next miss replaces the eighth way and makes the set sticky, the one after is dropped
+    assert table.update((20 << 7) | 9)
+    assert table.counts[9] == [STICKY_UNIT] * 8
+    assert not table.update((21 << 7) | 9)
+    keys += 2
+    assert keys == 2_097_152 + 1
+
+    # At one key every two cycles that takes a window of at least 4,194,305 cycles
+    assert 2 * (keys - 1) + 1 == 4_194_305
+
+
+def test_review_e2_dropped_key_then_same_tag():
+    model = eco_model(sticky=1)
+    hosts = hosts_in_set(42, 9, range(1, 255))
+    index = load_set(model, 3, hosts[:8], [STICKY_UNIT + 10 * way for way in range(8)])
+    before = set_of(model, 3, index)
+
+    # Both keys miss, since the first one wrote nothing
+    model.offer_key(0, hosts[8])
+    model.offer_key(2, hosts[8])
+    model.offer_key(6, hosts[8])
+    assert set_of(model, 3, index) == before
+    assert model.entry(3, hosts[8]) is None
+    assert model.read(slice_register(3, STICKY_DROP)) == 1
+    assert model.read(KEYS) == 3
+
+
+def test_review_e2_unswept_sticky_set_meets_new_window():
+    model = eco_model(sticky=1, threshold=100)
+    literal = StickyEpochSlice(100, 1)
+    hosts = hosts_in_set(43, 9, range(1, 255))
+    counts = [STICKY_UNIT + 100 * way for way in range(8)]
+    index = load_set(model, 3, hosts[:8], counts, errors=list(range(8)))
+    for way, (host, count) in enumerate(zip(hosts[:8], counts)):
+        literal.sets[index][way] = [prefix_hash(host) >> 7, count, way, 0]
+
+    # The new window's key comes before the sweep of its set: it replaces way 0 and emits it
+    literal.key(hosts[8], 1)
+    assert literal.drops == 0
+    assert literal.emitted == [(hosts[0], counts[0], 0)]
+    literal.sweep(index, 1)
+    send(model, 32768, hosts[8], 1)
+    assert model.entry(3, hosts[8]) == (0, 1, 0)
+    assert model.read(slice_register(3, STICKY_DROP)) == 0
+    assert sorted(model.window_candidates(0)[3]) == sorted(literal.emitted)
+    assert len(literal.emitted) == 8
+
+
+def test_review_e4_flag_near_a_clearing_write():
+    model = eco_model(sticky=1)
+    hosts = hosts_in_set(44, 9, range(1, 255))
+    flag = slice_register(3, STICKY_DROP)
+    load_set(model, 3, hosts[:8], [STICKY_UNIT] * 8)
+
+    # A read less than 16 cycles after the drop is free, one 16 cycles after reads 1
+    model.offer_key(100, hosts[8])
+    model.advance(115)
+    assert model.read_mask(flag) == 0
+    model.advance(116)
+    assert model.read_mask(flag) == 0xFFFFFFFF
+    assert model.read(flag) == 1
+
+    # A clearing write more than 16 cycles after a drop clears the flag, one within 16 cycles is free
+    model.write(flag, 0, cycle=117)
+    assert model.read_mask(flag) == 0xFFFFFFFF
+    assert model.read(flag) == 0
+    model.offer_key(200, hosts[8])
+    model.write(flag, 0, cycle=210)
+    assert model.read_mask(flag) == 0
+
+    # A drop more than 16 cycles after a clearing write sets the flag, one within 16 cycles is free
+    model.offer_key(300, hosts[8])
+    model.advance(316)
+    assert model.read_mask(flag) == 0xFFFFFFFF
+    assert model.read(flag) == 1
+    model.write(flag, 0, cycle=400)
+    model.offer_key(410, hosts[8])
+    model.advance(500)
+    assert model.read_mask(flag) == 0
+
+
+def test_review_e5_revision_identified_by_the_flag():
+    generator = random.Random(5)
+    keys = [generator.getrandbits(32) for _ in range(2000)]
+    found = {}
+    for revision in ("base", "eco"):
+        model = HhdModel(revision=revision)
+        for level in range(4):
+            model.write(slice_register(level, 1), 2)
+        flag = slice_register(2, STICKY_DROP)
+        model.write(flag, 1)
+        found[revision] = model.read(flag)
+        model.write(flag, 0)
+        for number, key in enumerate(keys):
+            model.offer_key(2 * number, key)
+        model.advance(32768)
+        assert model.read(flag) == 0
+        found[revision + " reports"] = model.reports()
+    assert found["base"] == 0
+    assert found["eco"] == 1
+    assert found["eco reports"] == found["base reports"]

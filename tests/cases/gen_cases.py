@@ -10,7 +10,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.hhd_model import HhdModel, prefix_hash, prefix_mask  # noqa: E402
+from model.hhd_model import REVISIONS, HhdModel, prefix_hash, prefix_mask  # noqa: E402
 
 MASK32 = 0xFFFFFFFF
 OUTPUT = pathlib.Path(__file__).resolve().parent
@@ -50,6 +50,8 @@ THRESHOLD = 1
 EMITTED = 3
 EMIT_DROPS = 4
 FORCED_CLEARS = 5
+STICKY_THRESHOLD = 6
+STICKY_DROP = 7
 
 # Run parameters (tb/hhd_tb_pkg.sv)
 PARAM_RESET_CYCLE = 1
@@ -179,6 +181,7 @@ class Case:
         self.emitted = {}
         self.probes = []
         self.focus = {}
+        self.revision = "base"
 
     def set(self, addr, data, phase=0):
         self.config.append((phase, addr, data))
@@ -210,7 +213,7 @@ def accepted_keys(keys):
 
 def run_model(case, phase, settings, windows, stop=None, emitted=False):
     """Feed one phase to a fresh model and collect the windows it closes."""
-    model = HhdModel(ways=8)
+    model = HhdModel(ways=8, revision=case.revision)
     keys = case.all_keys(phase)
     if stop is not None:
         keys = [item for item in keys if item[0] < stop]
@@ -268,6 +271,10 @@ def final_checks(model, skip=()):
     for level in range(4):
         addrs += [slice_register(level, offset) for offset in (PREFIX_LEN, THRESHOLD, EMITTED, EMIT_DROPS,
                                                                 FORCED_CLEARS)]
+    if model.revision == "eco":
+        for level in range(4):
+            addrs += [slice_register(level, offset) for offset in (STICKY_THRESHOLD, STICKY_DROP)
+                      if model.read_mask(slice_register(level, offset)) == MASK32]
     return [(addr, model.read(addr)) for addr in addrs if addr not in skip]
 
 
@@ -867,9 +874,12 @@ def settle_checks(case, model, skip=()):
     case.checks = final_checks(model, skip)
 
 
-def build(builder, seed):
+def build(builder, seed, revision="base"):
     case, settings = builder(seed)
+    case.revision = revision
     notes = [f"run {case.name}, traffic seed {seed}"]
+    if revision != "base":
+        notes.append(f"revision {revision}")
 
     if case.name == "core_reset":
         before, keys_before, _ = run_model(case, 0, case.focus["first"], 1, stop=case.reset_cycle)
@@ -1005,15 +1015,24 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench case files")
     parser.add_argument("--seed", type=int, default=1, help="seed of the traffic choices")
     parser.add_argument("--only", help="write one run")
-    parser.add_argument("--out", type=pathlib.Path, default=OUTPUT, help="folder for the case files")
+    parser.add_argument("--out", type=pathlib.Path, help="folder for the case files")
+    parser.add_argument("--revision", choices=REVISIONS, default="base", help="design revision that the model follows")
     arguments = parser.parse_args(argv)
+
+    # Keep the revisions' case files apart, since the bench finds a run's files by its name
+    if arguments.out is None:
+        arguments.out = OUTPUT if arguments.revision == "base" else OUTPUT / arguments.revision
+    if arguments.revision != "base" and arguments.out.resolve() == OUTPUT:
+        print(f"gen_cases: the {arguments.revision} revision's case files would replace the base files in {OUTPUT}")
+        return 1
+    arguments.out.mkdir(parents=True, exist_ok=True)
     failed = False
     for builder in BUILDERS:
         name = builder.__name__[len("case_"):]
         if arguments.only and arguments.only != name:
             continue
         print(f"gen_cases: {name}", flush=True)
-        case, notes, model = build(builder, arguments.seed)
+        case, notes, model = build(builder, arguments.seed, arguments.revision)
         problems = verify(case, model)
         for line in summary(case):
             print(f"gen_cases:   {line}")
