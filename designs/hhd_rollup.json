@@ -28,41 +28,27 @@
     "sync": true
   },
   "bench": {
-    "top": "hhd_tb",
+    "top": "hhd_rollup_tb",
     "files": [
-      "rtl/hhd_sync.sv",
-      "rtl/hhd_reset_sync.sv",
-      "rtl/hhd_way_ram.sv",
-      "rtl/hhd_slice_min_select.sv",
-      "rtl/hhd_slice_way.sv",
-      "rtl/hhd_slice_queue.sv",
-      "rtl/hhd_slice.sv",
-      "rtl/hhd_top_bus_stage.sv",
-      "rtl/hhd_top_key.sv",
-      "rtl/hhd_top_regbus.sv",
-      "rtl/hhd_top_report.sv",
-      "rtl/hhd_top_ring.sv",
-      "rtl/hhd_top.sv",
-      "tb/hhd_tb_pkg.sv",
-      "tb/hhd_tb.sv"
+      "tb/hhd_rollup_tb_pkg.sv",
+      "tb/hhd_rollup_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_rollup",
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=stalls",
-      "+test=long_stall",
-      "+test=stale_flood",
-      "+test=negative_discount",
-      "+test=last_key",
-      "+test=overrun_regions",
-      "+test=bus_and_registers"
+      "+test=registers",
+      "+test=counts",
+      "+test=sums",
+      "+test=baseline",
+      "+test=regions",
+      "+test=markers",
+      "+test=copies",
+      "+test=credits",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",
