@@ -10,8 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
-  -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing [expr {$strap_pair_step - $strap_width}] \
+  -pitch $strap_pitch -offset [expr {$strap_pitch * 3 / 4 - $strap_pair_step}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 
@@ -22,3 +22,6 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {hhd_slice 
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# More M7 over the partitions
+source flow/top/partition_straps.tcl

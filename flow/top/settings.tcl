@@ -21,9 +21,11 @@ set pin_layer_west_east M4
 set pin_layer_north_south M5
 
 # Power grid: M7 straps over the whole die. Each supply has a strap every 5.4 um, so that the
-# short rows of every vertical channel meet both.
+# short rows of every vertical channel meet both. The two supplies' straps stand 1.35 um apart,
+# which leaves room over the partitions for one more strap of each midway.
 set strap_width 0.288
 set strap_pitch 5.4
+set strap_pair_step 1.35
 
 # Bus relays: the upper half of the bits in the north channel, relay stations at most 100 um
 # apart from 5 um inside the slices' outer edges, relays of one station 0.9 um apart in a row.
