@@ -53,7 +53,7 @@ top_picture_command = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/$(1).de
   $(PICTURE_TOOL) -no_init -no_splash -exit flow/top/picture.tcl
 
 TOP_FLOOR_SCRIPTS := flow/top/settings.tcl flow/top/read.tcl flow/top/floorplan.tcl flow/top/pins.tcl \
-  flow/top/pin_slots.tcl flow/top/pdn.tcl flow/top/picture.tcl flow/interface.tcl flow/scan_swap.tcl tools/top.mk
+  flow/top/pin_slots.tcl flow/top/pdn.tcl flow/top/partition_straps.tcl flow/top/picture.tcl flow/interface.tcl flow/scan_swap.tcl tools/top.mk
 TOP_PLACE_SCRIPTS := flow/top/settings.tcl flow/top/read.tcl flow/top/place.tcl flow/top/scan_stitch.tcl \
   flow/top/pin_slots.tcl flow/top/bus_relays.tcl flow/top/relays.tcl flow/top/stage_procs.tcl \
   flow/top/picture.tcl tools/top_place_hook.tcl tools/top_layout_hook.tcl tools/top.mk
