@@ -57,6 +57,48 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
+# Put delay cells in front of a clock pin, the best of them at each step, while that brings the
+# late arrival plus the insertion behind the pin nearer the target
+proc delay_clock_pin {pin_name inside target} {
+  global tree_delay_cells pin_delay_tolerance
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [split $pin_name /] inst_name term_name
+  set iterm [[$block findInst $inst_name] findITerm $term_name]
+  while {1} {
+    lassign [clock_pin_arrival $pin_name slow] early late
+    set offset [expr {$late + $inside - $target}]
+    if {$offset >= -$pin_delay_tolerance} return
+    set net_name [[$iterm getNet] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    set stem [regsub -all {[^A-Za-z0-9]+} $inst_name _]
+    set best_cell {}
+    set best_error [expr {abs($offset)}]
+    foreach cell $tree_delay_cells {
+      set trial [insert_buffer -net $net_name -load_pins [get_pins $pin_name] -buffer_cell $cell \
+        -location $location -buffer_name ${stem}_clk_trial -net_name ${stem}_clk_trial]
+      if {$trial eq ""} {
+        error "cts: no delay cell inserted in front of $pin_name"
+      }
+      estimate_parasitics -placement
+      lassign [clock_pin_arrival $pin_name slow] early late
+      set error [expr {abs($late + $inside - $target)}]
+      remove_buffers [list $trial]
+      estimate_parasitics -placement
+      if {$error < $best_error} {
+        set best_cell $cell
+        set best_error $error
+      }
+    }
+    if {$best_cell eq {}} return
+    insert_buffer -net $net_name -load_pins [get_pins $pin_name] -buffer_cell $best_cell \
+      -location $location -buffer_name ${stem}_clk_delay -net_name ${stem}_clk_delay
+    estimate_parasitics -placement
+    puts "cts: $best_cell in front of $pin_name"
+  }
+}
+
 # Hang each partition's clock pin higher in the tree while that brings the registers inside it
 # nearer the top's mean arrival at the slow corner. The tree builder balanced the pins coarsely,
 # and left the partitions' registers 25 to 45 ps after the top's, which used up the -40 ps hold
@@ -107,43 +149,45 @@ foreach inst [$block getInsts] {
   }
 
   # A partition whose registers come before the top's mean gets delay cells in front of its
-  # clock pin, the best of them at each step, while that brings it nearer. The east slices sat
-  # 20 ps early in flat timing, which put the port registers' spread past the 40 ps budget.
-  while {1} {
-    lassign [clock_pin_arrival "$name/clk" slow] early late
-    set offset [expr {$late + $inside - $top_mean}]
-    if {$offset >= -$pin_delay_tolerance} break
-    set net_name [[$clock_pin getNet] getName]
-    lassign [$clock_pin getAvgXY] found pin_x pin_y
-    set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-    set best_cell {}
-    set best_error [expr {abs($offset)}]
-    foreach cell $tree_delay_cells {
-      set trial [insert_buffer -net $net_name -load_pins [get_pins $name/clk] -buffer_cell $cell \
-        -location $location -buffer_name ${name}_clk_trial -net_name ${name}_clk_trial]
-      if {$trial eq ""} {
-        error "cts: no delay cell inserted in front of $name/clk"
-      }
-      estimate_parasitics -placement
-      lassign [clock_pin_arrival "$name/clk" slow] early late
-      set error [expr {abs($late + $inside - $top_mean)}]
-      remove_buffers [list $trial]
-      estimate_parasitics -placement
-      if {$error < $best_error} {
-        set best_cell $cell
-        set best_error $error
-      }
-    }
-    if {$best_cell eq {}} break
-    insert_buffer -net $net_name -load_pins [get_pins $name/clk] -buffer_cell $best_cell \
-      -location $location -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay
-    estimate_parasitics -placement
-    puts "cts: $best_cell in front of $name/clk"
-  }
+  # clock pin. The east slices sat 20 ps early in flat timing, which put the port registers'
+  # spread past the 40 ps budget.
+  delay_clock_pin $name/clk $inside $top_mean
   lassign [clock_pin_arrival "$name/clk" slow] early late
   puts [format "cts: %s clock on %s, registers inside %.1f ps against the top's mean %.1f ps" $name \
     [[$clock_pin getNet] getName] [expr {$late + $inside}] $top_mean]
 }
+# A top register that faces a partition and comes far before the others gets delay cells too.
+# The tree left u_key's win_warn register 38 ps before every other, alone on a short branch.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set port [regsub {\[.*} [[$iterm getMTerm] getName] {}]
+    if {[$iterm getNet] eq "NULL" || $port in {clk scan_en scan_mode scan_in scan_out slice_id VDD VSS}} continue
+    lappend partition_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set facing {}
+foreach pin [concat [get_fanin -to $partition_pins -startpoints_only] [get_fanout -from $partition_pins -endpoints_only]] {
+  if {[get_property $pin is_port] || [regexp {^u_(slice[0-3]|rollup)/} [get_full_name $pin]]} continue
+  set cell [get_property $pin instance]
+  if {[get_property $cell is_sequential]} {
+    dict set facing [get_full_name $cell]/CLK 1
+  }
+}
+set arrivals [dict create]
+foreach clock_pin [dict keys $facing] {
+  dict set arrivals $clock_pin [lindex [clock_pin_arrival $clock_pin slow] 1]
+}
+set facing_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+puts [format "cts: %d top registers face the partitions, mean late arrival %.1f ps" [dict size $arrivals] $facing_mean]
+dict for {clock_pin arrival} $arrivals {
+  if {$arrival < $facing_mean - $tree_max_skew} {
+    puts [format "cts: %s at %.1f ps" $clock_pin $arrival]
+    delay_clock_pin $clock_pin 0 [expr {$facing_mean - $tree_max_skew / 2.0}]
+  }
+}
+
 report_stage cts "tree built"
 report_tree_latency
 
