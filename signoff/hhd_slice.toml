@@ -1,11 +1,9 @@
-# hhd_slice sign-off configuration
-include = "signoff/hhd_slice.limits.toml"
-design = "designs/hhd_slice.json"
+# hhd_slice sign-off configuration, of the base revision or, with -D variant=eco, of the ECO
+# revision
+include = ["signoff/hhd_slice.limits.toml", "signoff/hhd_slice.$variant.toml"]
 
-[files]
-synth = "build/hhd_slice/synth/synth.v"
-def = "build/hhd_slice/6_final.def"
-gds = "build/hhd_slice/6_final.gds"
+[vars]
+variant = "base"
 
 # Macros, with the project's own simulation models
 [[macro]]
