@@ -1,12 +1,10 @@
-# hhd_top sign-off configuration
-include = "signoff/hhd_top.limits.toml"
-design = "designs/hhd_top.json"
+# hhd_top sign-off configuration, of the base revision or, with -D variant=eco, of the ECO
+# revision
+include = ["signoff/hhd_top.limits.toml", "signoff/hhd_top.$variant.toml"]
 patience = 3
 
-[files]
-synth = "build/hhd_top/synth/synth.v"
-def = "build/hhd_top/7_eco.def"
-gds = "build/hhd_top/7_eco.gds"
+[vars]
+variant = "base"
 
 # Macros, with the project's own simulation models
 [[macro]]
@@ -18,12 +16,6 @@ name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
 # Hardened partitions
-[[macro]]
-name = "hhd_slice"
-lef = "build/hhd_slice/views/hhd_slice.lef"
-gds = "build/hhd_slice/6_final.gds"
-lib = { slow = "build/hhd_slice/views/hhd_slice_slow.lib", typical = "build/hhd_slice/views/hhd_slice_typical.lib", fast = "build/hhd_slice/views/hhd_slice_fast.lib" }
-
 [[macro]]
 name = "hhd_rollup"
 lef = "build/hhd_rollup/views/hhd_rollup.lef"
