@@ -193,3 +193,5 @@ pin-tables:
 # Hand-off folders of each revision
 include flow/handoff.mk
 
+# ECO revision RTL
+include eco/eco.mk

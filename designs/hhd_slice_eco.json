@@ -25,26 +25,26 @@
   "bench": {
     "top": "hhd_tb",
     "files": [
-      "rtl/hhd_sync.sv",
-      "rtl/hhd_reset_sync.sv",
-      "rtl/hhd_sp_ram.sv",
-      "rtl/hhd_rollup_baseline.sv",
-      "rtl/hhd_rollup_buffer.sv",
-      "rtl/hhd_rollup_cell.sv",
-      "rtl/hhd_rollup_collect.sv",
-      "rtl/hhd_rollup_regs.sv",
-      "rtl/hhd_rollup_report.sv",
-      "rtl/hhd_rollup_result.sv",
-      "rtl/hhd_rollup_sequencer.sv",
-      "rtl/hhd_rollup.sv",
-      "rtl/hhd_top_bus_stage.sv",
-      "rtl/hhd_top_key.sv",
-      "rtl/hhd_top_regbus.sv",
-      "rtl/hhd_top_report.sv",
-      "rtl/hhd_top_ring.sv",
-      "rtl/hhd_top.sv",
-      "tb/hhd_tb_pkg.sv",
-      "tb/hhd_tb.sv"
+      "build/eco/rtl/hhd_sync.sv",
+      "build/eco/rtl/hhd_reset_sync.sv",
+      "build/eco/rtl/hhd_sp_ram.sv",
+      "build/eco/rtl/hhd_rollup_baseline.sv",
+      "build/eco/rtl/hhd_rollup_buffer.sv",
+      "build/eco/rtl/hhd_rollup_cell.sv",
+      "build/eco/rtl/hhd_rollup_collect.sv",
+      "build/eco/rtl/hhd_rollup_regs.sv",
+      "build/eco/rtl/hhd_rollup_report.sv",
+      "build/eco/rtl/hhd_rollup_result.sv",
+      "build/eco/rtl/hhd_rollup_sequencer.sv",
+      "build/eco/rtl/hhd_rollup.sv",
+      "build/eco/rtl/hhd_top_bus_stage.sv",
+      "build/eco/rtl/hhd_top_key.sv",
+      "build/eco/rtl/hhd_top_regbus.sv",
+      "build/eco/rtl/hhd_top_report.sv",
+      "build/eco/rtl/hhd_top_ring.sv",
+      "build/eco/rtl/hhd_top.sv",
+      "build/eco/tb/hhd_tb_pkg.sv",
+      "build/eco/tb/hhd_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -53,16 +53,17 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=stalls",
-      "+test=long_stall",
-      "+test=stale_flood",
-      "+test=negative_discount",
-      "+test=last_key",
-      "+test=overrun_regions",
-      "+test=bus_and_registers"
+      "+test=workload +cases=tests/cases/eco",
+      "+test=core_reset +cases=tests/cases/eco",
+      "+test=ring_reset +cases=tests/cases/eco",
+      "+test=stalls +cases=tests/cases/eco",
+      "+test=long_stall +cases=tests/cases/eco",
+      "+test=stale_flood +cases=tests/cases/eco",
+      "+test=negative_discount +cases=tests/cases/eco",
+      "+test=last_key +cases=tests/cases/eco",
+      "+test=overrun_regions +cases=tests/cases/eco",
+      "+test=bus_and_registers +cases=tests/cases/eco",
+      "+test=sticky_registers +cases=tests/cases/eco"
     ]
   },
   "spec": "doc/interface.rst",

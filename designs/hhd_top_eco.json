@@ -48,8 +48,8 @@
   "bench": {
     "top": "hhd_tb",
     "files": [
-      "tb/hhd_tb_pkg.sv",
-      "tb/hhd_tb.sv"
+      "build/eco/tb/hhd_tb_pkg.sv",
+      "build/eco/tb/hhd_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -57,16 +57,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=stalls",
-      "+test=long_stall",
-      "+test=stale_flood",
-      "+test=negative_discount",
-      "+test=last_key",
-      "+test=overrun_regions",
-      "+test=bus_and_registers"
+      "+test=workload +cases=tests/cases/eco",
+      "+test=core_reset +cases=tests/cases/eco",
+      "+test=ring_reset +cases=tests/cases/eco",
+      "+test=stalls +cases=tests/cases/eco",
+      "+test=long_stall +cases=tests/cases/eco",
+      "+test=stale_flood +cases=tests/cases/eco",
+      "+test=negative_discount +cases=tests/cases/eco",
+      "+test=last_key +cases=tests/cases/eco",
+      "+test=overrun_regions +cases=tests/cases/eco",
+      "+test=bus_and_registers +cases=tests/cases/eco",
+      "+test=sticky_registers +cases=tests/cases/eco"
     ]
   },
   "spec": "doc/interface.rst",
