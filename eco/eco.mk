@@ -32,3 +32,6 @@ eco-tb:
 	@cp eco/tb/*.sv $(ECO_TB_DIR)/
 	@echo "eco-tb: ECO revision benches in $(ECO_TB_DIR)"
 
+# Layout of the ECO revision
+include eco/layout.mk
+include eco/top.mk

@@ -7,11 +7,19 @@ synth = "build/eco/hhd_slice/synth/synth.v"
 def = "build/eco/hhd_slice/8_eco.def"
 gds = "build/eco/hhd_slice/8_eco.gds"
 
+# The slice alone, for the all-sticky set, which needs 4.2 million cycles: past the top
+# bench's time
+[[extra_bench]]
+top = "hhd_slice_eco_tb"
+files = ["build/eco/tb/hhd_slice_eco_tb.sv"]
+plusargs = ["+test=sticky +cases=tests/cases/eco"]
+
 # Macros, grid, clock tree, pins and outline stay as the routed base database has them
 [frozen]
 start = "build/hhd_slice/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the ECO revision adds the sticky rule by a script on the routed base database and changes nothing else"
+except = ["sticky_threshold*", "sticky_drop_flag*"]
+reason = "the ECO revision adds the sticky rule by a script on the routed base database and changes nothing else; its seven new flops hang on existing leaves of the clock tree, as new sinks"
 
 # Disturbance: at most 3% of the slice's placed instances move; the changed cells are recorded
 [[goal]]
