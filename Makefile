@@ -132,32 +132,42 @@ ci:
 	-@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS))
 	@$(ci_summary)
 
-# Every level from a clean build to GDS, then the whole sign-off of each level and the
-# project's own checks. Outside CI: it takes about two hours.
+# Both revisions of every level from a clean build to GDS, then the whole sign-off of each
+# level and revision and the project's own checks. Outside CI.
 SIGNOFF_LEVELS := hhd_slice hhd_rollup hhd_top
-PROJECT_CHECKS := fourstate scan-shift-all flat-timing check-targets check-floorplan
+ECO_LEVELS := hhd_slice hhd_top
+PROJECT_CHECKS := fourstate scan-shift-all flat-timing check-targets check-floorplan \
+  equiv-eco-hhd_slice scan-shift-eco-hhd_slice
 
-.PHONY: signoff clean-levels scan-shift-all check-floorplan $(addprefix signoff-,$(SIGNOFF_LEVELS))
+.PHONY: signoff signoff-base signoff-eco clean-levels scan-shift-all check-floorplan \
+  $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-eco-,$(ECO_LEVELS))
 
 clean-levels:
-	rm -rf $(addprefix $(BUILD)/,$(SIGNOFF_LEVELS))
+	rm -rf $(addprefix $(BUILD)/,$(SIGNOFF_LEVELS) eco)
 
 signoff: clean-levels
 	$(MAKE) --no-print-directory gds-hhd_slice gds-hhd_rollup views-hhd_slice views-hhd_rollup
 	$(MAKE) --no-print-directory gds-hhd_top
+	$(MAKE) --no-print-directory eco-tb eco-hhd_slice eco-gds-hhd_top
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
+	for level in $(ECO_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-eco-$$level || status=1; \
 	done; \
 	for check in $(PROJECT_CHECKS); do \
 	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
-# A static pattern, since make applies no implicit rule to a phony target.
+# Static patterns, since make applies no implicit rule to a phony target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	signoff run signoff/$*.toml $(SIGNOFF_ARGS)
+
+$(addprefix signoff-eco-,$(ECO_LEVELS)): signoff-eco-%:
+	signoff run signoff/$*.toml -D variant=eco $(SIGNOFF_ARGS)
 
 scan-shift-all:
 	@status=0; \
