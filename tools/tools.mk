@@ -76,7 +76,7 @@ CI_JOBS ?= 4
 CI_DIR = $(BUILD)/ci
 CI_TOP_LAYOUT ?= $(BUILD)/hhd_top/2_place.def
 CI_STEPS ?= flow-hhd_slice flow-hhd_rollup \
-  function-hhd_top function-hhd_slice function-hhd_rollup model \
+  function-hhd_top function-hhd_slice function-hhd_rollup function-eco model \
   equiv-hhd_slice early-hhd_slice floorplan-hhd_slice \
   equiv-hhd_rollup early-hhd_rollup floorplan-hhd_rollup \
   flow-hhd_top early-hhd_top floorplan-hhd_top
@@ -90,6 +90,8 @@ ci_model = python3 -m pytest -q -p no:cacheprovider model
 ci_function-hhd_top = $(call ci_function,hhd_top)
 ci_function-hhd_slice = $(call ci_function,hhd_slice)
 ci_function-hhd_rollup = $(call ci_function,hhd_rollup)
+ci_function-eco = $(MAKE) --no-print-directory eco-rtl eco-tb && \
+  signoff run signoff/hhd_slice.toml -D variant=eco --only lock,design,bench --out $(CI_DIR)/hhd_slice-eco-function
 ci_flow-hhd_slice = $(MAKE) --no-print-directory place-hhd_slice
 ci_flow-hhd_rollup = $(MAKE) --no-print-directory place-hhd_rollup
 ci_flow-hhd_top = $(MAKE) --no-print-directory -o place-hhd_slice -o place-hhd_rollup \
