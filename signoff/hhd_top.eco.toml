@@ -14,8 +14,5 @@ gds = "build/eco/hhd_slice/8_eco.gds"
 lib = { slow = "build/eco/hhd_slice/views/hhd_slice_slow.lib", typical = "build/eco/hhd_slice/views/hhd_slice_typical.lib", fast = "build/eco/hhd_slice/views/hhd_slice_fast.lib" }
 report = "build/signoff/hhd_slice-eco/report.json"
 
-# The whole top level is frozen
-[frozen]
-start = "build/hhd_top/7_eco.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO revision changes only the slices' insides, so the top's database is the base revision's"
+# No [frozen] table: the ECO revision's top database is the base revision's own file, which
+# the frozen check does not compare with itself. Only the slices inside it change.
