@@ -63,8 +63,8 @@ proc delay_clock_pin {pin_name inside target} {
   global tree_delay_cells pin_delay_tolerance
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign [split $pin_name /] inst_name term_name
-  set iterm [[$block findInst $inst_name] findITerm $term_name]
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set inst_name [[$iterm getInst] getName]
   while {1} {
     lassign [clock_pin_arrival $pin_name slow] early late
     set offset [expr {$late + $inside - $target}]
@@ -156,8 +156,10 @@ foreach inst [$block getInsts] {
   puts [format "cts: %s clock on %s, registers inside %.1f ps against the top's mean %.1f ps" $name \
     [[$clock_pin getNet] getName] [expr {$late + $inside}] $top_mean]
 }
-# A top register that faces a partition and comes far before the others gets delay cells too.
-# The tree left u_key's win_warn register 38 ps before every other, alone on a short branch.
+# The top's port registers, those at the chip's data ports and those facing a partition, that
+# the tree left far before the others get delay cells: in front of their clock gate where all
+# of a gate's port registers are early, else each at its own clock pin. The tree left u_key's
+# win_warn register 38 ps before the rest, and the east bus stage's lanes 40 ps early.
 set partition_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -167,24 +169,72 @@ foreach inst [$block getInsts] {
     lappend partition_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   }
 }
-set facing {}
-foreach pin [concat [get_fanin -to $partition_pins -startpoints_only] [get_fanout -from $partition_pins -endpoints_only]] {
+set chip_ports [get_ports [lsearch -all -inline -not -regexp \
+  [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_name $port}] {^(scan_|ring_|rst_n)}]]
+set port_registers {}
+foreach pin [concat [get_fanin -to $partition_pins -startpoints_only] [get_fanout -from $partition_pins -endpoints_only] \
+    [get_fanout -from $chip_ports -endpoints_only] [get_fanin -to $chip_ports -startpoints_only]] {
   if {[get_property $pin is_port] || [regexp {^u_(slice[0-3]|rollup)/} [get_full_name $pin]]} continue
   set cell [get_property $pin instance]
-  if {[get_property $cell is_sequential]} {
-    dict set facing [get_full_name $cell]/CLK 1
+  if {[get_property $cell is_sequential] && ![string match ICG* [get_property $cell ref_name]]} {
+    dict set port_registers [get_full_name $cell]/CLK 1
   }
 }
-set arrivals [dict create]
-foreach clock_pin [dict keys $facing] {
-  dict set arrivals $clock_pin [lindex [clock_pin_arrival $clock_pin slow] 1]
+
+# Clock gate above a clock pin, through the tree's buffers and inverters, or none
+proc clock_gate_of {clock_pin} {
+  set net [[sta::sta_to_db_pin [get_pins $clock_pin]] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [get_full_name [sta::db_inst_to_sta $cell]]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
+    set net [[$cell findITerm A] getNet]
+  }
+  return {}
 }
-set facing_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-puts [format "cts: %d top registers face the partitions, mean late arrival %.1f ps" [dict size $arrivals] $facing_mean]
+
+proc port_register_arrivals {clock_pins} {
+  set arrivals [dict create]
+  foreach clock_pin $clock_pins {
+    dict set arrivals $clock_pin [lindex [clock_pin_arrival $clock_pin slow] 1]
+  }
+  return $arrivals
+}
+
+set arrivals [port_register_arrivals [dict keys $port_registers]]
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set floor [expr {$port_mean - $tree_max_skew}]
+set target [expr {$port_mean - $tree_max_skew / 2.0}]
+puts [format "cts: %d top port registers, mean late arrival %.1f ps" [dict size $arrivals] $port_mean]
+
+# Gates whose port registers are early on average
+set gated [dict create]
 dict for {clock_pin arrival} $arrivals {
-  if {$arrival < $facing_mean - $tree_max_skew} {
+  if {$arrival >= $floor} continue
+  set gate [clock_gate_of $clock_pin]
+  if {$gate ne {}} {
+    dict set gated $gate 1
+  }
+}
+dict for {gate unused} $gated {
+  set behind [dict filter $arrivals script {clock_pin arrival} {expr {[clock_gate_of $clock_pin] eq $gate}}]
+  set gate_mean [expr {[tcl::mathop::+ {*}[dict values $behind]] / [dict size $behind]}]
+  if {$gate_mean >= $floor} continue
+  set inside [expr {$gate_mean - [lindex [clock_pin_arrival $gate/CLK slow] 1]}]
+  puts [format "cts: %s gates %d port registers at %.1f ps on average" $gate [dict size $behind] $gate_mean]
+  delay_clock_pin $gate/CLK $inside $target
+}
+
+# Registers still early, each at its own pin
+dict for {clock_pin arrival} [port_register_arrivals [dict keys $arrivals]] {
+  if {$arrival < $floor} {
     puts [format "cts: %s at %.1f ps" $clock_pin $arrival]
-    delay_clock_pin $clock_pin 0 [expr {$facing_mean - $tree_max_skew / 2.0}]
+    delay_clock_pin $clock_pin 0 $target
   }
 }
 
