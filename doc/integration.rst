@@ -78,7 +78,7 @@ TT and 0.77 V at FF. Its supply pins are the top's M7 straps, which run south
 to north over the whole die and over the partitions. Join them from your M8
 grid. The partitions take their supply on their own M6 straps, which run west
 to east, and the top's M7 straps meet them with vias at every crossing. These
-grids are set in the flow's power grid scripts and were built so in run r05:
+grids are set in the flow's power grid scripts and were built so in run r06:
 
 .. list-table::
    :header-rows: 1
@@ -91,10 +91,18 @@ grids are set in the flow's power grid scripts and were built so in run r05:
      - Placement
    * - Top
      - M7
-     - Supply pins, 72 straps of each supply
+     - Supply pins, 72 straps of each supply over the whole die
      - 0.288 um
      - 5.4 um
-     - VSS centred at x = 1.35 um, VDD 2.7 um east of each VSS strap
+     - VDD centred at x = 4.05 um, VSS 1.35 um west of each VDD strap
+   * - Top
+     - M7
+     - Supply pins over the partitions only, 111 straps of each supply,
+       joined to the partitions' M6 straps
+     - 0.288 um
+     - 5.4 um
+     - Midway between two die straps of the same supply, so that each
+       supply has a strap every 2.7 um over a partition
    * - Top
      - M1, M2
      - Rails in the channels
