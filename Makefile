@@ -169,6 +169,19 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 $(addprefix signoff-eco-,$(ECO_LEVELS)): signoff-eco-%:
 	signoff run signoff/$*.toml -D variant=eco $(SIGNOFF_ARGS)
 
+# The release bars on each level and revision, after a make signoff whose figures were
+# recorded. A release run compares with the record and cannot write it.
+.PHONY: signoff-release
+signoff-release:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --release --out $(BUILD)/signoff/release-$$level || status=1; \
+	done; \
+	for level in $(ECO_LEVELS); do \
+	  signoff run signoff/$$level.toml -D variant=eco --release --out $(BUILD)/signoff/release-$$level-eco || status=1; \
+	done; \
+	exit $$status
+
 scan-shift-all:
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory scan-shift LEVEL=$$level || status=1; done; \
@@ -189,6 +202,7 @@ doc-images:
 	convert $(BUILD)/hhd_top/7_eco.png -resize 1000x doc/images/hhd_top.png
 	convert $(BUILD)/hhd_slice/6_final.png -resize 800x doc/images/hhd_slice.png
 	convert $(BUILD)/hhd_rollup/6_final.png -resize 400x doc/images/hhd_rollup.png
+	convert $(BUILD)/eco/hhd_slice/8_eco.png -resize 800x doc/images/hhd_slice_eco.png
 
 # Pin tables of the routed levels for the documents
 PIN_TABLE_DEFS := hhd_slice:$(BUILD)/hhd_slice/6_final.def hhd_rollup:$(BUILD)/hhd_rollup/6_final.def \

@@ -10,14 +10,14 @@ in :doc:`interface`, and the floorplan and clocking behind them in
 :doc:`plan`. Figures name the run that made them, and every run is recorded in
 :doc:`../runs/index`.
 
-The design is not signed off yet. What stays open is listed at the end of this
-page.
+Release 1.0 (run r07) signs off the base revision at every level. The ECO
+revision's status and what stays open are listed at the end of this page.
 
 Placing the block
 -----------------
 
 The block is a rectangle twice as wide as it is tall, 388.8 x 194.4 um (run
-r05). Place it with its long side west-east. The key and the pass-through input
+r07). Place it with its long side west-east. The key and the pass-through input
 arrive on the west edge, the pass-through output leaves on the east edge, the
 report stream on the north edge, and the ring, scan, clocks and resets on the
 south edge, with the clocks and resets near the middle. West and east pins are
@@ -28,7 +28,7 @@ Pin order
 ^^^^^^^^^
 
 Each level's pins, in order along each edge with their layer and position, are
-in these tables, generated from the routed DEF of run r05 by ``make
+in these tables, generated from the routed DEF of run r07 by ``make
 pin-tables``:
 
 * :doc:`pins_hhd_top`, the block's own pins
@@ -37,7 +37,7 @@ pin-tables``:
 
 The tables group the bits of a bus that follow each other on one edge and
 layer, and give the first and last bit's position. The block's 1,459 signal
-pins sit as follows (run r05):
+pins sit as follows (run r07):
 
 .. list-table::
    :header-rows: 1
@@ -155,17 +155,17 @@ drop in your grid above M7 comes on top of these figures:
    * - ``hhd_slice``
      - 1.2%
      - 0.96%
-     - r05
+     - r07
    * - ``hhd_rollup``
      - 1.2%
      - 0.47%
-     - r05
+     - r07
    * - ``hhd_top``
      - 1.8%
-     - 2.27% (VDD), 2.26% (VSS)
-     - r05
+     - 1.25% (VDD), 0.86% (VSS)
+     - r07
 
-The whole block drew 409 mW at TT under the testbench workload (run r05).
+The whole block drew 409 mW at TT under the testbench workload (run r07).
 
 Clocks
 ------
@@ -198,11 +198,13 @@ registers on both sides of a partition port see nearly the same edge:
      - r05
 
 The top balances its own interface registers to the insertion that each
-partition's timing view gives. Flat timing of the whole block first put the
-top's own registers at a mean of 452 ps after the ``clk`` pin at SS and the
-partitions' registers at 471 to 492 ps. The clock stage then hung each
-partition's clock pin higher in the tree, after which the clock arrival over
-all port registers spreads by 45.7 ps at SS and 33.5 ps at FF (run r05).
+partition's timing view gives. Its clock stage hangs a late partition's clock
+pin higher in the tree, and puts delay cells in front of an early partition's
+clock pin, or of a clock gate or register of the top whose port registers come
+far before the others. Flat timing of the whole block then puts the partitions'
+port registers at means of 448 to 466 ps after the ``clk`` pin at SS and the
+top's at 462 ps, and the clock arrival over all port registers spreads by 33.0
+ps at SS and 34.5 ps at FF (run r07).
 
 Your registers that meet the block's ports must be clocked at about the
 block's own insertion, because the port budgets below count from the mean
@@ -320,7 +322,7 @@ Scan
 ----
 
 The block has 68 chains, and no chain mixes clocks or holds more than 400
-flops. The chains hold 21,913 flops in all (run r05), of which the top's own
+flops. The chains hold 21,913 flops in all (run r07), of which the top's own
 2,182 are what remains after four slices and the roll-up.
 
 .. list-table::
@@ -329,7 +331,7 @@ flops. The chains hold 21,913 flops in all (run r05), of which the top's own
    * - Chains
      - Owner
      - Clock
-     - Flops (run r05)
+     - Flops (run r07)
    * - 0 to 39
      - Slices 0 to 3, ten each, slice 0 first
      - ``clk``
@@ -355,7 +357,7 @@ Revisions
 ---------
 
 The block is handed off in two revisions. The base revision holds the levels
-as routed in run r05. The ECO revision adds the sticky rule to the slice. The
+as routed in run r07. The ECO revision adds the sticky rule to the slice. The
 rule and the slice registers that go with it are given in :doc:`interface`,
 section "ECO revision". Only the slice changes. The top's database is the same
 in both revisions, so the ECO slice keeps the base slice's outline, pins and
@@ -395,8 +397,7 @@ The revisions' sources are variables at the top of the hand-off make include
 
 The logs of the view sessions are kept in ``build/handoff/work/``. A revision
 whose sources are missing fails before any of its levels is written, and names
-each missing file. Until the ECO stage exists,
-``make handoff-eco`` and ``make handoff`` fail so.
+each missing file.
 
 Each folder holds these files:
 
@@ -439,17 +440,11 @@ read them.
 Open items
 ----------
 
-These items are open for the base revision of run r05:
+These items stay open at release 1.0 (run r07):
 
-* The roll-up's mutant check catches 25 of 30 (at least 26), so its sign-off is
-  open, and the top's ``levels`` check stays open with it.
-* The top's static drop is 2.27% against its 1.8% share, and 3.23% with a
-  slice's own drop added, against 3%. The analysis draws each slice's whole
-  current from one node near its centre, where the drop peaks. The drop with
-  that current spread over the slice's M6 pins is not yet measured.
-* The clock arrival over all port registers spreads by 45.7 ps at SS, more than
-  the 40 ps that the partition inputs' hold budget allows, although flat timing
-  meets hold on every path across a boundary (+8.4 ps at FF).
+* The ECO revision's all-sticky set is tested only by the slice's own bench,
+  which the sign-off does not count at a release. Only sticky thresholds 1 to
+  3 can drop a key.
 * The top's M7 supply straps reach 9 nm (VDD) and 16 nm (VSS) past the north
   and south edges of the die in the routed DEF and in the abstract. Sign-off
   checks only signal wires and pins against the die, so this is unjudged. Keep
@@ -458,4 +453,6 @@ These items are open for the base revision of run r05:
   ``-through``: the reset bounds, the clock crossing bounds and the partition
   chains' false setup paths. Its arcs on those ports are therefore tighter than
   the top's own constraints.
-* The ECO revision has no sources yet, so its folders have not been written.
+* The static drop figures draw each partition's current from its pins at the
+  partition's centre. Your own analysis of the chip grid should spread it over
+  the partitions' supply pins.

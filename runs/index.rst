@@ -130,3 +130,33 @@ cause and fix where a run decided something.
      - 0
      - 14,459 cells
      - :doc:`r05_first_full_pass`
+   * - r06
+     - hhd_slice
+     - routed, whole sign-off PASS
+     - +12.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 18,618 cells, 2,851 um2
+     - :doc:`r06_closure`
+   * - r06
+     - hhd_rollup
+     - routed, whole sign-off PASS
+     - +11.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 26,017 cells, 4,491 um2
+     - :doc:`r06_closure`
+   * - r06
+     - hhd_top
+     - routed, whole sign-off FAIL (clocks)
+     - +18.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 14,739 cells, 2,019 um2
+     - :doc:`r06_closure`
