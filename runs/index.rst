@@ -160,3 +160,53 @@ cause and fix where a run decided something.
      - 0
      - 14,739 cells, 2,019 um2
      - :doc:`r06_closure`
+   * - r07
+     - hhd_slice
+     - routed, whole sign-off PASS
+     - +12.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 18,618 cells, 2,851 um2
+     - :doc:`r07_release`
+   * - r07
+     - hhd_rollup
+     - routed, whole sign-off PASS
+     - +11.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 26,017 cells, 4,491 um2
+     - :doc:`r07_release`
+   * - r07
+     - hhd_top
+     - routed, whole sign-off PASS
+     - +11.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 14,175 cells, 1,998 um2
+     - :doc:`r07_release`
+   * - r07
+     - hhd_slice, ECO
+     - ECO stage, whole sign-off PASS
+     - +12.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 18,669 cells, 2,860 um2
+     - :doc:`r07_release`
+   * - r07
+     - hhd_top, ECO
+     - base top with ECO slices, whole sign-off PASS
+     - +11.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 14,175 cells, 1,998 um2
+     - :doc:`r07_release`
