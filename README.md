@@ -39,28 +39,28 @@ hold at FF, in `func` and `shift`.
 
 ### Base revision
 
-| Item | Target | hhd_slice | hhd_rollup | hhd_top | Run |
+| Item | Target | hhd_slice | hhd_rollup | hhd_top | Commit and run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | r07: `signoff run` of each level |
-| Setup slack at SS | 840 ps period, 5% OCV | +12.7 ps | +11.7 ps | +11.0 ps | r07: sign-off slack |
-| Hold slack at FF | 8 ps uncertainty | +6.5 ps | +4.9 ps | +9.0 ps | r07: sign-off slack |
-| Throughput (top bench) | 2 cycles a key | 2.00 | own bench | 2.00 | r07: sign-off bench |
-| Window end to its end word (top bench, worst) | 20,000 cycles | 1,563 | own bench | 1,563 | r07: sign-off bench |
-| Cells at synthesis | 117,000 placed in all (plan) | 15,275 | 22,018 | 6,793 | r07: sign-off size |
-| Cells placed (with taps, scan, buffers) | | 18,618 | 26,017 | 14,175 | r07: sign-off placement |
-| Die area | 10,800 / 14,750 / 76,300 um2 | 10,702.9 um2 | 14,448.4 um2 | 75,582.7 um2 | r07: sign-off goals |
-| Utilization of the core | 52% / 54% | 52.2% | 55.2% | | r07: `make check-targets` |
-| Top outline and channels | 2:1, channels at most 12 um | | | 2.000:1, 11.9 um widest | r07: `make check-targets` |
-| SLVT share | at most 28% | 10.2% | 6.1% | 8.7% (9.1% with four slices) | r07: `make check-targets` |
-| Static IR drop (level's share) | 1.2% / 1.2% / 1.8% | 0.96% | 0.47% | 1.25% | r07: sign-off ir |
-| Static IR drop, level with the top | 3% per rail | 2.21% | 1.71% | | r07: `make check-targets` |
-| Power (TT, bench workload) | | 91.1 mW | 32.4 mW (own bench) | 409.3 mW (whole block) | r07: sign-off power |
-| DRC and LVS | clean | clean | clean | clean | r07: sign-off drc, lvs |
-| Line and branch coverage | 90% | 100% / 97.9% | 99.2% / 99.1% | 99.1% / 98.1% | r07: sign-off coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 26 / 17 | 29 / 16 | r07: sign-off mutants |
-| Flat timing across the hierarchy | met | func SS setup +15.0 ps, FF hold +8.4 ps; shift met | | | r07: `make flat-timing` |
-| Clock spread over all port registers (flat) | 40 ps | 33.0 ps at SS, 34.5 ps at FF | | | r07: `make flat-timing`, `make check-targets` |
-| Four-state reset, scan shift, floorplan | pass | pass (10, 20 and 68 chains) | | | r07: `make fourstate`, `scan-shift-all`, `check-floorplan` |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | `91dd1e0`, r07: `signoff run` of each level |
+| Setup slack at SS | 840 ps period, 5% OCV | +12.7 ps | +11.7 ps | +11.0 ps | `91dd1e0`, r07: sign-off slack |
+| Hold slack at FF | 8 ps uncertainty | +6.5 ps | +4.9 ps | +9.0 ps | `91dd1e0`, r07: sign-off slack |
+| Throughput (top bench) | 2 cycles a key | 2.00 | own bench | 2.00 | `91dd1e0`, r07: sign-off bench |
+| Window end to its end word (top bench, worst) | 20,000 cycles | 1,563 | own bench | 1,563 | `91dd1e0`, r07: sign-off bench |
+| Cells at synthesis | 117,000 placed in all (plan) | 15,275 | 22,018 | 6,793 | `91dd1e0`, r07: sign-off size |
+| Cells placed (with taps, scan, buffers) | | 18,618 | 26,017 | 14,175 | `91dd1e0`, r07: sign-off placement |
+| Die area | 10,800 / 14,750 / 76,300 um2 | 10,702.9 um2 | 14,448.4 um2 | 75,582.7 um2 | `91dd1e0`, r07: sign-off goals |
+| Utilization of the core | 52% / 54% | 52.2% | 55.2% | | `91dd1e0`, r07: `make check-targets` |
+| Top outline and channels | 2:1, channels at most 12 um | | | 2.000:1, 11.9 um widest | `91dd1e0`, r07: `make check-targets` |
+| SLVT share | at most 28% | 10.2% | 6.1% | 8.7% (9.1% with four slices) | `91dd1e0`, r07: `make check-targets` |
+| Static IR drop (level's share) | 1.2% / 1.2% / 1.8% | 0.96% | 0.47% | 1.25% | `91dd1e0`, r07: sign-off ir |
+| Static IR drop, level with the top | 3% per rail | 2.21% | 1.71% | | `91dd1e0`, r07: `make check-targets` |
+| Power (TT, bench workload) | | 91.1 mW | 32.4 mW (own bench) | 409.3 mW (whole block) | `91dd1e0`, r07: sign-off power |
+| DRC and LVS | clean | clean | clean | clean | `91dd1e0`, r07: sign-off drc, lvs |
+| Line and branch coverage | 90% | 100% / 97.9% | 99.2% / 99.1% | 99.1% / 98.1% | `91dd1e0`, r07: sign-off coverage |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 26 / 17 | 29 / 16 | `91dd1e0`, r07: sign-off mutants |
+| Flat timing across the hierarchy | met | func SS setup +15.0 ps, FF hold +8.4 ps; shift met | | | `91dd1e0`, r07: `make flat-timing` |
+| Clock spread over all port registers (flat) | 40 ps | 33.0 ps at SS, 34.5 ps at FF | | | `91dd1e0`, r07: `make flat-timing`, `make check-targets` |
+| Four-state reset, scan shift, floorplan | pass | pass (10, 20 and 68 chains) | | | `91dd1e0`, r07: `make fourstate`, `scan-shift-all`, `check-floorplan` |
 
 The cell count is 15,275 x 4 + 22,018 + 6,793 = 89,911 at synthesis and
 114,664 placed, against the plan's 117,000, with `WAYS` at the top of its
@@ -77,20 +77,20 @@ by the ECO stage (`make eco-hhd_slice`). Its top is the base revision's top
 database with the ECO slices' views and GDS. The roll-up is the same in both
 revisions and passes as above.
 
-| Item | Target | hhd_slice, ECO | hhd_top, ECO | Run |
+| Item | Target | hhd_slice, ECO | hhd_top, ECO | Commit and run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | r07: `signoff run -D variant=eco` |
-| Setup slack at SS | 840 ps | +12.3 ps | +11.0 ps | r07: sign-off slack |
-| Hold slack at FF | 8 ps uncertainty | +6.5 ps | +9.0 ps | r07: sign-off slack |
-| Static IR drop (level's share) | 1.2% / 1.8% | 0.96% | 1.25% | r07: sign-off ir |
-| Line and branch coverage (ECO RTL) | 90% | 100% / 98.0% | 99.2% / 98.1% | r07: sign-off coverage |
-| Mutants caught, all / control (ECO RTL) | 26 of 30 / 14 of 20 | 29 / 19 | 29 / 16 | r07: sign-off mutants |
-| Instances moved | at most 3% | 38, 0.20% of 18,669 | top unchanged | r07: sign-off frozen and goals |
-| Cells added, removed, resized | about 140 gates and 7 flops | 172 (7 flops), 121, 89 | | r07: sign-off frozen |
-| Nets rerouted | | 741 | | r07: sign-off frozen |
-| Equivalence with the patched RTL | proved | proved | | r07: `make equiv-eco-hhd_slice` |
-| Scan shift of the ECO netlist | pass | pass, 10 chains, 3,153 flops | | r07: `make scan-shift-eco-hhd_slice` |
-| Frozen macros, grid, clock tree (new sinks aside), pins, outline | unchanged | unchanged | top database unchanged | r07: sign-off frozen |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | `91dd1e0`, r07: `signoff run -D variant=eco` |
+| Setup slack at SS | 840 ps | +12.3 ps | +11.0 ps | `91dd1e0`, r07: sign-off slack |
+| Hold slack at FF | 8 ps uncertainty | +6.5 ps | +9.0 ps | `91dd1e0`, r07: sign-off slack |
+| Static IR drop (level's share) | 1.2% / 1.8% | 0.96% | 1.25% | `91dd1e0`, r07: sign-off ir |
+| Line and branch coverage (ECO RTL) | 90% | 100% / 98.0% | 99.2% / 98.1% | `91dd1e0`, r07: sign-off coverage |
+| Mutants caught, all / control (ECO RTL) | 26 of 30 / 14 of 20 | 29 / 19 | 29 / 16 | `91dd1e0`, r07: sign-off mutants |
+| Instances moved | at most 3% | 38, 0.20% of 18,669 | top unchanged | `91dd1e0`, r07: sign-off frozen and goals |
+| Cells added, removed, resized | about 140 gates and 7 flops | 172 (7 flops), 121, 89 | | `91dd1e0`, r07: sign-off frozen |
+| Nets rerouted | | 741 | | `91dd1e0`, r07: sign-off frozen |
+| Equivalence with the patched RTL | proved | proved | | `91dd1e0`, r07: `make equiv-eco-hhd_slice` |
+| Scan shift of the ECO netlist | pass | pass, 10 chains, 3,153 flops | | `91dd1e0`, r07: `make scan-shift-eco-hhd_slice` |
+| Frozen macros, grid, clock tree (new sinks aside), pins, outline | unchanged | unchanged | top database unchanged | `91dd1e0`, r07: sign-off frozen |
 
 ![Routed ECO slice](doc/images/hhd_slice_eco.png)
 
