@@ -137,7 +137,7 @@ ci:
 SIGNOFF_LEVELS := hhd_slice hhd_rollup hhd_top
 ECO_LEVELS := hhd_slice hhd_top
 PROJECT_CHECKS := fourstate scan-shift-all flat-timing check-targets check-floorplan \
-  equiv-eco-hhd_slice scan-shift-eco-hhd_slice
+  equiv-eco-hhd_slice scan-shift-eco-hhd_slice frozen-eco-hhd_slice
 
 .PHONY: signoff signoff-base signoff-eco clean-levels scan-shift-all check-floorplan \
   $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-eco-,$(ECO_LEVELS))
@@ -191,8 +191,10 @@ check-floorplan:
 	@status=0; \
 	python3 scripts/check_floorplan.py hhd_slice $(BUILD)/hhd_slice/2_place.def || status=1; \
 	python3 scripts/check_floorplan.py hhd_rollup $(BUILD)/hhd_rollup/2_place.def || status=1; \
-	python3 scripts/check_floorplan.py hhd_top $(BUILD)/hhd_top/2_place.def \
+	python3 scripts/check_floorplan.py hhd_top $(BUILD)/hhd_top/2_place.def --routed $(BUILD)/hhd_top/7_eco.def \
 	  --lef $(BUILD)/hhd_slice/views/hhd_slice.lef --lef $(BUILD)/hhd_rollup/views/hhd_rollup.lef || status=1; \
+	python3 scripts/check_floorplan.py hhd_top $(BUILD)/hhd_top/2_place.def --routed $(BUILD)/eco/hhd_top/8_eco.def \
+	  --lef $(BUILD)/eco/hhd_slice/views/hhd_slice.lef --lef $(BUILD)/hhd_rollup/views/hhd_rollup.lef || status=1; \
 	exit $$status
 
 # Pictures of the routed levels for the documents, scaled down with ImageMagick

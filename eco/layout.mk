@@ -68,3 +68,10 @@ ECO_SIM_BUILD := $(SIM_BUILD)/eco
 scan-shift-eco-hhd_slice: eco-layout-hhd_slice
 	$(MAKE) --no-print-directory scan-shift LEVEL=hhd_slice SIM_BUILD=$(ECO_SIM_BUILD) \
 	  'sim_netlists=$(ECO_SIM_BUILD)/eco/hhd_slice/8_eco.sim.v'
+
+# Macros and power grid of the ECO layout against the routed base layout, which the sign-off's
+# frozen keys cannot hold while standard cells move; each run also spoils two copies (a macro
+# moved, a strap removed) and expects the check to fail on both
+.PHONY: frozen-eco-hhd_slice
+frozen-eco-hhd_slice:
+	python3 scripts/check_frozen_eco.py $(ECO_SLICE_BASE)/6_final.def $(ECO_SLICE)/8_eco.def --bad macro --bad strap

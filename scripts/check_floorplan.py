@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+from def_shapes import DefError, DefShapes
+
 CHANNEL_MAX_UM = 12.0
 OUTLINE_RATIO = 2.0
 CHAIN_MAX = 400
@@ -684,12 +686,42 @@ def check_partition(report, level, design, macros, settings):
                 + (f"{len(wrong)} misplaced, such as {wrong[:3]}" if wrong else "each on its planned edge"))
 
 
+# Every wire, via and pin shape of the routed layout within the die
+def check_within_die(report, routed_def, tech_lef):
+    try:
+        layout = DefShapes(routed_def, tech_lef)
+        counts, outside, reach = {}, [], {}
+        x1, y1, x2, y2 = layout.die
+        for shape in layout.all_shapes():
+            kind, name, layer, rect = shape[:4]
+            counts[kind] = counts.get(kind, 0) + 1
+            over = max(x1 - rect[0], y1 - rect[1], rect[2] - x2, rect[3] - y2)
+            if over > 0:
+                outside.append((kind, name, layer, rect))
+                key = (kind, name if kind != "wire" or name in ("VDD", "VSS") else "signal", layer)
+                reach[key] = max(reach.get(key, 0), over)
+    except (DefError, OSError, ValueError, IndexError) as error:
+        report.item(False, "within die", f"{routed_def} not read: {error}")
+        return
+    scale = layout.units / 1000.0
+    read = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())) + " shapes"
+    if not counts.get("wire") or not counts.get("via") or not counts.get("pin"):
+        report.item(False, "within die", f"{routed_def}: {read}, which lacks wires, vias or pins")
+        return
+    worst = sorted(reach.items(), key=lambda item: -item[1])[:8]
+    detail = "; ".join(f"{kind} {name} {layer} {over / scale:g} nm" for (kind, name, layer), over in worst)
+    report.item(not outside, "within die",
+                f"{read} of {routed_def}; " + (f"{len(outside)} reach past the die: {detail}" if outside
+                                               else "all within the die"))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to the floorplan and scan targets.")
     parser.add_argument("level", choices=["hhd_top", "hhd_slice", "hhd_rollup"])
     parser.add_argument("def_file", help="placed layout (DEF)")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a partition's abstract")
     parser.add_argument("--settings", help="the level's flow settings (Tcl)")
+    parser.add_argument("--routed", help="the top's routed layout (DEF), whose shapes must lie within the die")
     arguments = parser.parse_args()
     level = arguments.level
     report = Report()
@@ -723,6 +755,10 @@ def main():
     abstracts = ["hhd_slice", "hhd_rollup"] if level == "hhd_top" else []
     if level == "hhd_top":
         check_top(report, design, macros, settings, chain_plan)
+        if arguments.routed:
+            check_within_die(report, arguments.routed, lefs[0])
+        else:
+            print("NOTE within die: not run, since no routed layout was given (--routed); placement only", flush=True)
     else:
         check_partition(report, level, design, macros, settings)
     check_keepouts(report, design, macros, halo)
