@@ -157,7 +157,7 @@ proc take_site {row x width} {
 
 # Relay each bit at every station, from the east end back to the west, so that placement, repair
 # and routing all see the route that the wire will take. Each station is a block of rows filled
-# in the order of the bits. The relays stand on free sites, locked before the cells around them
+# in the order of the bits, clear of the rows on the die's edges, which go after global placement. The relays stand on free sites, locked before the cells around them
 # are placed, and a new relay joins the fence of the cell that it drives, so take it out again.
 set relay_width [[[ord::get_db] findMaster $bus_relay_cell] getWidth]
 set relays {}
@@ -168,7 +168,8 @@ dict for {channel members} $channels {
   set channel_rows {}
   dict for {y spans} $segments {
     set full [expr {[llength $spans] == 1 && [lindex $spans 0 0] == 0 && [lindex $spans 0 1] >= round($die_width * $dbu)}]
-    if {$full && $y >= $low * $dbu && $y + $row_height * $dbu <= $high * $dbu} {
+    set inside [expr {$y > 0 && $y + $row_height * $dbu < round($die_height * $dbu)}]
+    if {$full && $inside && $y >= $low * $dbu && $y + $row_height * $dbu <= $high * $dbu} {
       lappend channel_rows [expr {round($y / ($row_height * $dbu))}]
     }
   }

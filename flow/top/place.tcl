@@ -151,6 +151,10 @@ foreach inst [$block getInsts] {
   puts [format "place: %s beside %s/rst_n at (%.2f, %.2f)" [join [lmap cell $cells {$cell getName}] ", "] \
     $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+
+# No row on the north and south edges from here on
+source flow/top/edge_rows.tcl
+
 estimate_parasitics -placement
 write_db $build/2_1_global.odb
 write_def $build/2_1_global.def
