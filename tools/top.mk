@@ -56,7 +56,7 @@ TOP_FLOOR_SCRIPTS := flow/top/settings.tcl flow/top/read.tcl flow/top/floorplan.
   flow/top/pin_slots.tcl flow/top/pdn.tcl flow/top/partition_straps.tcl flow/top/picture.tcl flow/interface.tcl flow/scan_swap.tcl tools/top.mk
 TOP_PLACE_SCRIPTS := flow/top/settings.tcl flow/top/read.tcl flow/top/place.tcl flow/top/scan_stitch.tcl \
   flow/top/pin_slots.tcl flow/top/bus_relays.tcl flow/top/relays.tcl flow/top/stage_procs.tcl \
-  flow/top/picture.tcl tools/top_place_hook.tcl tools/top_layout_hook.tcl tools/top.mk
+  flow/top/picture.tcl flow/top/edge_rows.tcl tools/top_place_hook.tcl tools/top_layout_hook.tcl tools/top.mk
 
 TOP_BACK_COMMON := flow/top/settings.tcl flow/top/corners.tcl flow/top/stage_procs.tcl tools/top_layout_hook.tcl tools/top.mk
 TOP_CTS_SCRIPTS := $(TOP_BACK_COMMON) flow/top/cts.tcl
