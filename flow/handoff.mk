@@ -7,10 +7,10 @@ HANDOFF_BASE_ROLLUP ?= $(BUILD)/hhd_rollup/6_final
 HANDOFF_BASE_TOP ?= $(BUILD)/hhd_top/7_eco
 HANDOFF_BASE_TOP_GDS ?= $(HANDOFF_BASE_TOP).gds
 
-# ECO revision: a new slice, the top's database unchanged, and the top's layout merged with the
-# new slices. The roll-up is copied from the base revision.
+# ECO revision: a new slice, and the top's database written again with the new slices' abstract and
+# its layout merged with them. The roll-up is copied from the base revision.
 HANDOFF_ECO_SLICE ?= $(BUILD)/eco/hhd_slice/8_eco
-HANDOFF_ECO_TOP ?= $(HANDOFF_BASE_TOP)
+HANDOFF_ECO_TOP ?= $(BUILD)/eco/hhd_top/8_eco
 HANDOFF_ECO_TOP_GDS ?= $(BUILD)/eco/hhd_top/8_eco.gds
 
 HANDOFF := $(BUILD)/handoff
