@@ -59,6 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
+      "+test=reset_in_flight",
       "+test=ring_reset",
       "+test=stalls",
       "+test=long_stall",

@@ -59,6 +59,7 @@
     "plusargs": [
       "+test=workload +cases=tests/cases/eco",
       "+test=core_reset +cases=tests/cases/eco",
+      "+test=reset_in_flight +cases=tests/cases/eco",
       "+test=ring_reset +cases=tests/cases/eco",
       "+test=stalls +cases=tests/cases/eco",
       "+test=long_stall +cases=tests/cases/eco",

@@ -78,7 +78,7 @@
    // Traffic and bench random numbers (xorshift32)
 --- a/tb/hhd_tb.sv
 +++ b/tb/hhd_tb.sv
-@@ -2022,7 +2022,7 @@
+@@ -2063,7 +2063,7 @@
        case (i % 4)
          0: addr = 10'h007 + 10'(bench_random() % 121);
          1: addr = (i < 4) ? 10'h087 : 10'h08C + 10'(bench_random() % 116);
@@ -87,7 +87,7 @@
        endcase
        write_register(addr, bench_random());
        expect_register(addr, 32'h0, "unlisted offset");
-@@ -2122,6 +2122,128 @@
+@@ -2163,6 +2163,128 @@
      end
    endtask
  
@@ -216,7 +216,7 @@
    // Main sequence
  
    initial begin : main
-@@ -2189,6 +2311,7 @@
+@@ -2231,6 +2353,7 @@
        "last_key": run_plain("last_key");
        "overrun_regions": run_plain("overrun_regions");
        "bus_and_registers": run_bus_and_registers();

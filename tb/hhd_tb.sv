@@ -1888,6 +1888,47 @@ module hhd_tb;
     run_checked_windows("after the core reset");
   endtask
 
+  // Core reset close to the shortest length, with keys in every second cycle up to it and the sweep of
+  // window 0 running, then every entry that a table still holds shown as an attack word by threshold 1
+  task automatic run_reset_in_flight();
+    longint reset_cycle;
+    longint reset_length;
+    background_forward = 1'b1;
+    bus_valid_percent = 20;
+    reset_cycle = param(PARAM_RESET_CYCLE);
+    reset_length = param(PARAM_RESET_LENGTH);
+    wait_cycle(100);
+    apply_config(0);
+
+    // Reset while keys, sweep reads and candidates are in flight
+    wait_cycle(reset_cycle);
+    rst_request = 1'b0;
+    key_hold = 1'b1;
+    inject_in_reset = 1'b1;
+    @(negedge clk);
+    restart_reports();
+    note($sformatf("core reset asserted at cycle %0d for %0d cycles (%0.1f ns), keys and sweep in flight", reset_cycle,
+                   reset_length, real'(reset_length) * period_ns));
+    if (real'(reset_length) * period_ns < 30.0) begin
+      fail("core reset shorter than three ring clock periods");
+    end
+    repeat (int'(reset_length) - 1) @(negedge clk);
+    inject_in_reset = 1'b0;
+    start_second_key_phase();
+    key_hold = 1'b0;
+    rst_request = 1'b1;
+    @(negedge clk);
+    note("core reset released");
+
+    // No count of the old traffic left in a register
+    wait_cycle(100);
+    check_reset_values("after a core reset in mid-traffic", 32'd0, 32'd0);
+
+    // Window 0 must end empty, and window 1 must hold the keys after the reset alone
+    apply_config(2);
+    run_checked_windows("after the core reset in mid-traffic");
+  endtask
+
   task automatic run_ring_reset();
     int tag;
     int index;
@@ -2181,6 +2222,7 @@ module hhd_tb;
     case (test_name)
       "workload": run_workload();
       "core_reset": run_core_reset();
+      "reset_in_flight": run_reset_in_flight();
       "ring_reset": run_ring_reset();
       "stalls": run_stalls();
       "long_stall": run_long_stall();

@@ -821,6 +821,40 @@ def case_core_reset(seed):
     return case, after
 
 
+def case_reset_in_flight(seed):
+    rng = random.Random(seed)
+    case = Case("reset_in_flight", 2)
+    octets = list(range(1, 224))
+
+    # Before the reset: a low threshold, so that the sweep of window 0 has many candidates to send
+    first = standard_settings([20, 20, 20, 20], 100)
+    for addr, data in first:
+        case.set(addr, data)
+    case.focus["first"] = first
+    case.focus["windows_before"] = 0
+    used = [set() for _ in range(4)]
+    entries, components = mix_entries(rng, [("host", 48, 1, octets), ("noise", 1, 48, octets)], used)
+    hosts = [prefix for kind, prefix in components if kind == "host"]
+    case.focus["hosts"] = hosts
+
+    # Keys in every second cycle from early in window 0 up to the reset, which comes while the sweep of
+    # window 0 still runs, and lasts little more than the shortest reset that the specification allows
+    case.reset_cycle = WINDOW + 150
+    start = 3000
+    case.traffic.segment(case.traffic.table(entries), start, (case.reset_cycle - start) // FULL_RATE + 1)
+    case.params[PARAM_RESET_CYCLE] = case.reset_cycle
+    case.params[PARAM_RESET_LENGTH] = 48
+
+    # After the reset: threshold 1 and NEW_LIMIT 0 make every entry left in a table an attack word, in
+    # the end word of window 0 if its epoch is 0 and among the keys of the same hosts in window 1 if not
+    after = standard_settings([1, 1, 1, 1], 0)
+    for addr, data in after:
+        case.set(addr, data, phase=2)
+    weights = [(host, 0, 1 + rng.randrange(4)) for host in hosts]
+    case.traffic.segment(case.traffic.table(weights), WINDOW + 10, 4000, phase=1)
+    return case, after
+
+
 def case_ring_reset(seed):
     rng = random.Random(seed)
     case = Case("ring_reset", 3)
@@ -848,7 +882,8 @@ def case_bus_and_registers(_seed):
 
 
 BUILDERS = [case_workload, case_core_reset, case_ring_reset, case_stalls, case_long_stall, case_stale_flood,
-            case_negative_discount, case_last_key, case_overrun_regions, case_bus_and_registers]
+            case_negative_discount, case_last_key, case_overrun_regions, case_bus_and_registers,
+            case_reset_in_flight]
 
 
 def order_free(model, number, new_limit, thresholds):
@@ -881,9 +916,11 @@ def build(builder, seed, revision="base"):
     if revision != "base":
         notes.append(f"revision {revision}")
 
-    if case.name == "core_reset":
-        before, keys_before, _ = run_model(case, 0, case.focus["first"], 1, stop=case.reset_cycle)
-        case.sections.append(section(before, keys_before, 1))
+    if case.reset_cycle is not None:
+        windows_before = case.focus.get("windows_before", 1)
+        before, keys_before, _ = run_model(case, 0, case.focus["first"], windows_before, stop=case.reset_cycle)
+        case.sections.append(section(before, keys_before, windows_before))
+        case.focus["before"] = before
         after, keys_after, _ = run_model(case, 1, settings, case.windows)
         case.sections.append(section(after, keys_after, case.windows))
         settle_checks(case, after)
@@ -922,7 +959,7 @@ def verify(case, model):
     def window_words(number):
         return windows[number][2]
 
-    if case.name in ("workload", "stalls", "last_key", "negative_discount", "core_reset"):
+    if case.name in ("workload", "stalls", "last_key", "negative_discount", "core_reset", "reset_in_flight"):
         for item in case.sections:
             for number, exact, _ in item["windows"]:
                 if not exact:
@@ -1008,6 +1045,16 @@ def verify(case, model):
         candidates = model.window_candidates(3)
         if candidates[3] or candidates[2] or not windows[3][1] or (window_words(3)[-1] >> 16) & 0xFFFF != 3:
             problems.append("window 3 is not three /16 heavy hitters alone")
+    if case.name == "reset_in_flight":
+        before = case.focus["before"]
+        if case.all_keys(0)[-1][0] != case.reset_cycle:
+            problems.append("the keys before the reset stop before it")
+        if any(len(found) < 48 for found in before.window_candidates(0)):
+            problems.append("the sweep of window 0 has few candidates at some level when the reset comes")
+        if len(window_words(0)) != 1 or (window_words(0)[-1] & 0xFFFFFFFF) != 0:
+            problems.append("window 0 after the reset is not empty")
+        if len(window_words(1)) != len(case.focus["hosts"]) + 1:
+            problems.append("window 1 after the reset does not attack every host alone")
     return problems
 
 
