@@ -48,7 +48,8 @@
       "+test=markers",
       "+test=copies",
       "+test=credits",
-      "+test=resets"
+      "+test=resets",
+      "+test=drain"
     ]
   },
   "spec": "doc/interface.rst",

@@ -759,6 +759,40 @@ def run_unmasked_prefix(seed):
     return program, ["run unmasked_prefix: attack words of unmasked candidate prefixes, outside the sign-off runs"]
 
 
+def run_repeated_prefix(seed):
+    """One /24 sent several times in a window, a thing no slice sends, with counts of one window."""
+    program = Program("repeated_prefix", 100000)
+    program.report_mode(REPORT_FLOW, 100)
+    program.send_mode(100, garbage=True)
+    start(program, thresholds=[1, 1, 0, 1], new_limit=COUNT_MAX - 1)
+
+    # The copies share a baseline row, so only the end words are judged
+    program.open_allowed.update(range(6))
+    host = 0x0A010203
+    low = host & prefix_mask(24)
+    count = (1 << 23) - 200
+
+    # Copies of discount 0 under the second /8 of level 0, which the design gets right
+    program.step(1)
+    for copies in (8, 10, 12):
+        program.window([[(0x0B000000, 5000, 0), (0x0A000000, 3000, 0)], [], [(low, 1, 0)] * copies,
+                        [(host, count, 0)]])
+        program.settle()
+
+    # Copies of another /24 under a /16, whose term is beyond its width; these windows are exact
+    program.step(2)
+    host = 0x0C050607
+    low = host & prefix_mask(24)
+    for copies, sixteen, eight in ((3, 5000, 6000), (4, 100, 20000), (6, 100, 9000)):
+        program.window([[(host & prefix_mask(8), eight, 0)], [(host & prefix_mask(16), sixteen, 0)],
+                        [(low, 1, 0)] * copies, [(host, count, 0)]])
+        program.settle()
+    program.finish()
+    if not all(window.exact for window in program.windows[3:]):
+        raise ValueError("repeated_prefix: the windows under the /16 are not exact")
+    return program, ["run repeated_prefix: a /24 repeated in one window, outside the sign-off runs"]
+
+
 def run_baseline(seed):
     rng = random.Random(seed)
     program = Program("baseline", 300000)
@@ -1180,6 +1214,57 @@ def run_credits(seed):
     return program, ["run credits: candidate and report credits, stalls, back-to-back and late windows"]
 
 
+def run_drain(seed):
+    rng = random.Random(seed)
+    program = Program("drain", 200000)
+    program.report_mode(REPORT_FLOW, 100)
+    program.send_mode(100, garbage=True)
+    thresholds = [5000, 5000, 5000, 5000]
+    start(program, thresholds=thresholds, new_limit=0)
+
+    def burst(sizes):
+        """Each level's candidates, light apart from a few heavy hitters on rows of their own."""
+        rows = Rows()
+        used = set()
+        levels = []
+        for level, size in enumerate(sizes):
+            found = []
+            while len(found) < size:
+                if len(found) % 9 == 0:
+                    prefix = fresh(rng, rows, level, list(range(1, 224)))
+                    count = rng.randrange(thresholds[level], 40000)
+                else:
+                    prefix = ((rng.randrange(1, 224) << 24) | rng.getrandbits(24)) & prefix_mask(LENGTHS[level])
+                    count = rng.randrange(1, thresholds[level])
+                    if (level, prefix) in rows.prefixes or (level, prefix) in used:
+                        continue
+                used.add((level, prefix))
+                found.append((prefix, count, rng.choice([0, 200])))
+            levels.append(found)
+        return levels
+
+    # One slice of a macro pair with a long burst and the other with a short one, in both orders
+    program.step(1)
+    shapes = [(128, 12, 0, 0), (12, 128, 0, 0), (0, 0, 128, 12), (0, 0, 12, 128), (128, 24, 24, 128),
+              (40, 128, 128, 40), (128, 2, 2, 128)]
+    for sizes in shapes:
+        program.rate(RATE_SLACK)
+        program.window(burst(sizes))
+        program.settle()
+
+    # Short bursts that start together after an idle macro pair
+    program.step(2)
+    for sizes in ((3, 3, 3, 3), (1, 5, 5, 1), (6, 2, 2, 6)):
+        for _ in range(2):
+            program.rate(RATE_SLACK)
+            program.window(burst(sizes))
+            program.settle()
+    for addr in ROLLUP_REGISTERS:
+        program.read(addr)
+    program.finish()
+    return program, ["run drain: full-rate bursts of unequal length on the two slices of each macro pair"]
+
+
 def run_resets(seed):
     rng = random.Random(seed)
     program = Program("resets", 300000)
@@ -1279,7 +1364,7 @@ def run_resets(seed):
 
 
 BUILDERS = [run_workload, run_registers, run_counts, run_sums, run_baseline, run_regions, run_markers, run_copies,
-            run_credits, run_resets, run_wide_terms, run_unmasked_prefix]
+            run_credits, run_resets, run_drain, run_wide_terms, run_unmasked_prefix, run_repeated_prefix]
 
 
 def main(argv=None):
