@@ -112,7 +112,9 @@ Top-level ports
      - in
      - 1
      -
-     - Test mode, 0 in function
+     - Test mode, 0 in function. While it is 1, no memory of a slice or of
+       the roll-up is written, so a shift or a capture leaves every table as
+       it was
    * - ``scan_in``
      - in
      - ``SCAN_CHAINS``
@@ -350,8 +352,10 @@ so keeps the row, is free.
 
 The roll-up's sums are as wide as the words that slices send can need. Its
 results are specified for candidates whose prefix is masked to the level's
-``PREFIX_LEN`` and whose counts stay within the keys of one window (8,388,608 in
-the longest window), which every slice word meets. A word outside these bounds,
+``PREFIX_LEN``, whose counts stay within the keys of one window (8,388,608 in
+the longest window), and which name each prefix at most once among one level's
+candidates of one window, which every slice word meets: a slice holds at most
+one current entry of a tag, so each entry of a window is emitted once. A word outside these bounds,
 which only a testbench at the roll-up's own ports can send, gets no specified
 result.
 
