@@ -244,7 +244,11 @@ report_tree_latency
 # Setup at the slow corner
 puts "cts: setup repair"
 free_roll_up_relays
+# Slew and load with the scan enables free, as at placement: held by case analysis, their
+# nets would be left as hold repair and legalisation stretch them
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_repair_margin
 
 # Hold at both corners, with the scan enables free so that the chains' shift paths are

@@ -18,11 +18,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 report_stage eco "before"
 
-# Repair the ends that extraction after fill left short, on the routed database. Fill comes out
-# first to give the repair room, and goes back once the changed nets are routed.
+# Repair the ends that extraction after fill left short of the margins, on the routed database:
+# sign-off reads setup some 7 ps worse than this extraction. Fill comes out first to give the
+# repair room, and goes back once the changed nets are routed.
 set setup_worst [sta::worst_slack -max -scene slow]
 set hold_worst [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
-if {$setup_worst < 0 || $hold_worst < 0} {
+if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin} {
   puts [format "eco: setup %.1f ps, hold %.1f ps, repair to %s and %s ps" $setup_worst $hold_worst \
     $eco_setup_margin $eco_hold_margin]
   set cells_before [llength [$block getInsts]]
@@ -37,7 +38,7 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   check_placement -verbose
   puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells more than before, fill included"
 } else {
-  puts [format "eco: setup %.1f ps and hold %.1f ps need no repair" $setup_worst $hold_worst]
+  puts [format "eco: setup %.1f ps and hold %.1f ps are within the margins and need no repair" $setup_worst $hold_worst]
 }
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} {

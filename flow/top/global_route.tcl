@@ -25,7 +25,11 @@ report_stage global_route "on routes"
 # Repair on the routes, then route the changed nets again
 global_route -start_incremental
 free_roll_up_relays
+# Slew and load with the scan enables free, as at placement: held by case analysis, their
+# nets would be left as hold repair and legalisation stretch them
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_repair_margin
 read_sdc $::env(TOP_SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
