@@ -5,10 +5,10 @@
    localparam int PARAM_STALL_END = 10;
    localparam int PARAM_FLAGGED = 11;
 +  localparam int PARAM_STICKY_CYCLE = 12;
- 
-   // Ring header fields
-   localparam int HDR_RESPONSE = 31;
-@@ -77,6 +78,8 @@
+   localparam int PARAM_TEST_MODE_START = 13;
+   localparam int PARAM_TEST_MODE_END = 14;
+   localparam int PARAM_TEST_MODE_KEYS = 15;
+@@ -80,6 +81,8 @@
    localparam logic [6:0] OFFSET_EMITTED = 7'h03;
    localparam logic [6:0] OFFSET_EMIT_DROPS = 7'h04;
    localparam logic [6:0] OFFSET_FORCED_CLEARS = 7'h05;
@@ -17,7 +17,7 @@
  
    // Register kinds
    typedef enum logic [2:0] {
-@@ -94,7 +97,7 @@
+@@ -97,7 +100,7 @@
      logic [31:0] width_mask;
    } register_info_t;
  
@@ -26,7 +26,7 @@
  
    function automatic logic [9:0] slice_register(input int slice, input logic [6:0] offset);
      return SLICE_REGISTERS + 10'(slice * 128) + {3'b000, offset};
-@@ -165,8 +168,8 @@
+@@ -168,8 +171,8 @@
        13: info.addr = REG_ATTACKS;
        14, 15, 16, 17: info.addr = REG_REGION_DROPS + 10'(index - 14);
        default: begin
@@ -37,7 +37,7 @@
            0: begin
              info.addr = slice_register(slice, OFFSET_PREFIX_LEN);
              info.kind = KIND_SETTING;
-@@ -185,7 +188,17 @@
+@@ -188,7 +191,17 @@
            end
            3: info.addr = slice_register(slice, OFFSET_EMITTED);
            4: info.addr = slice_register(slice, OFFSET_EMIT_DROPS);
@@ -56,7 +56,7 @@
          endcase
        end
      endcase
-@@ -212,6 +225,10 @@
+@@ -215,6 +228,10 @@
        end
      end else if (addr >= SLICE_REGISTERS && addr[6:0] == OFFSET_THRESHOLD) begin
        value = data & 32'h00FF_FFFF;
@@ -67,7 +67,7 @@
      end
      return value;
    endfunction
-@@ -232,7 +249,7 @@
+@@ -235,7 +252,7 @@
      if (addr < 10'h100) begin
        return addr == 10'h087 || addr > 10'h08B;
      end
@@ -78,7 +78,7 @@
    // Traffic and bench random numbers (xorshift32)
 --- a/tb/hhd_tb.sv
 +++ b/tb/hhd_tb.sv
-@@ -2063,7 +2063,7 @@
+@@ -2099,7 +2099,7 @@
        case (i % 4)
          0: addr = 10'h007 + 10'(bench_random() % 121);
          1: addr = (i < 4) ? 10'h087 : 10'h08C + 10'(bench_random() % 116);
@@ -87,7 +87,7 @@
        endcase
        write_register(addr, bench_random());
        expect_register(addr, 32'h0, "unlisted offset");
-@@ -2163,6 +2163,128 @@
+@@ -2199,6 +2199,128 @@
      end
    endtask
  
@@ -216,7 +216,7 @@
    // Main sequence
  
    initial begin : main
-@@ -2231,6 +2353,7 @@
+@@ -2267,6 +2389,7 @@
        "last_key": run_plain("last_key");
        "overrun_regions": run_plain("overrun_regions");
        "bus_and_registers": run_bus_and_registers();

@@ -42,6 +42,7 @@ module hhd_tb;
   logic [31:0] ring_in_data = '0;
   logic ring_out_valid;
   logic [31:0] ring_out_data;
+  logic scan_mode = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   hhd_top dut (
@@ -63,7 +64,7 @@ module hhd_tb;
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in('0),
     .scan_out(scan_out)
   );
@@ -172,6 +173,10 @@ module hhd_tb;
   int inject_gaps [$];
   int inject_countdown = 0;
   bit inject_in_reset = 1'b0;
+
+  // Keys offered with scan_mode high
+  int test_mode_keys = 0;
+  bit test_mode_done = 1'b0;
 
   // Report ready and pass-through bus stimulus
   typedef enum int {
@@ -691,6 +696,9 @@ module hhd_tb;
     end
     key_valid = valid;
     key_data = valid ? data : bench_random();
+    if (valid && scan_mode) begin
+      test_mode_keys++;
+    end
 
     // Report ready
     rpt_ready = next_ready();
@@ -1889,7 +1897,8 @@ module hhd_tb;
   endtask
 
   // Core reset close to the shortest length, with keys in every second cycle up to it and the sweep of
-  // window 0 running, then every entry that a table still holds shown as an attack word by threshold 1
+  // window 0 running, then every entry that a table still holds shown as an attack word by threshold 1.
+  // Keys taken in test mode in window 1 must leave no entry either.
   task automatic run_reset_in_flight();
     longint reset_cycle;
     longint reset_length;
@@ -1924,9 +1933,36 @@ module hhd_tb;
     wait_cycle(100);
     check_reset_values("after a core reset in mid-traffic", 32'd0, 32'd0);
 
-    // Window 0 must end empty, and window 1 must hold the keys after the reset alone
+    // Window 0 must end empty, and windows 1 and 2 must hold the keys after the reset alone
     apply_config(2);
+    fork
+      hold_test_mode();
+    join_none
     run_checked_windows("after the core reset in mid-traffic");
+    if (!test_mode_done) begin
+      fail("test mode interval did not finish before the last window ended");
+    end
+  endtask
+
+  // Take keys with scan_mode high in the middle of window 1, scan_en low and both clocks running.
+  // Every table must come out as it was, so the windows are checked against a model without them.
+  task automatic hold_test_mode();
+    longint first;
+    longint last;
+    first = param(PARAM_TEST_MODE_START);
+    last = param(PARAM_TEST_MODE_END);
+    wait_cycle(first);
+    scan_mode = 1'b1;
+    test_mode_keys = 0;
+    note($sformatf("scan_mode high at cycle %0d", first));
+    wait_cycle(last);
+    scan_mode = 1'b0;
+    note($sformatf("scan_mode low at cycle %0d, %0d keys offered in test mode", last, test_mode_keys));
+    if (longint'(test_mode_keys) != param(PARAM_TEST_MODE_KEYS)) begin
+      fail($sformatf("%0d keys offered in test mode, the case file has %0d", test_mode_keys,
+                     param(PARAM_TEST_MODE_KEYS)));
+    end
+    test_mode_done = 1'b1;
   endtask
 
   task automatic run_ring_reset();

@@ -42,6 +42,9 @@ package hhd_tb_pkg;
   localparam int PARAM_HOLD_HIGH = 9;
   localparam int PARAM_STALL_END = 10;
   localparam int PARAM_FLAGGED = 11;
+  localparam int PARAM_TEST_MODE_START = 13;
+  localparam int PARAM_TEST_MODE_END = 14;
+  localparam int PARAM_TEST_MODE_KEYS = 15;
 
   // Ring header fields
   localparam int HDR_RESPONSE = 31;

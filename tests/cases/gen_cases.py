@@ -65,6 +65,9 @@ PARAM_HOLD_LOW = 8
 PARAM_HOLD_HIGH = 9
 PARAM_STALL_END = 10
 PARAM_FLAGGED = 11
+PARAM_TEST_MODE_START = 13
+PARAM_TEST_MODE_END = 14
+PARAM_TEST_MODE_KEYS = 15
 
 # Probes of the loss counters end this many cycles before their window's end
 PROBE_LEAD = 5000
@@ -182,6 +185,7 @@ class Case:
         self.probes = []
         self.focus = {}
         self.revision = "base"
+        self.test_mode = None
 
     def set(self, addr, data, phase=0):
         self.config.append((phase, addr, data))
@@ -195,6 +199,11 @@ class Case:
             if before[0] == after[0]:
                 raise ValueError(f"{self.name}: two keys at cycle {before[0]}")
         return keys
+
+    def in_test_mode(self, phase, cycle):
+        if self.test_mode is None or self.test_mode[0] != phase:
+            return False
+        return self.test_mode[1] <= cycle <= self.test_mode[2]
 
 
 def accepted_keys(keys):
@@ -211,14 +220,19 @@ def accepted_keys(keys):
     return taken
 
 
-def run_model(case, phase, settings, windows, stop=None, emitted=False):
-    """Feed one phase to a fresh model and collect the windows it closes."""
+def run_model(case, phase, settings, windows, stop=None, emitted=False, test_keys=False):
+    """Feed one phase to a fresh model and collect the windows it closes.
+
+    Keys taken in test mode change no table, so the model gets them only with test_keys.
+    The keys returned include them, since the key input still accepts them.
+    """
     model = HhdModel(ways=8, revision=case.revision)
     keys = case.all_keys(phase)
     if stop is not None:
         keys = [item for item in keys if item[0] < stop]
-    early = [item for item in keys if item[0] < 0]
-    later = [item for item in keys if item[0] >= 0]
+    fed = [item for item in keys if test_keys or not case.in_test_mode(phase, item[0])]
+    early = [item for item in fed if item[0] < 0]
+    later = [item for item in fed if item[0] >= 0]
     for cycle, key in early:
         model.offer_key(cycle, key)
 
@@ -823,7 +837,7 @@ def case_core_reset(seed):
 
 def case_reset_in_flight(seed):
     rng = random.Random(seed)
-    case = Case("reset_in_flight", 2)
+    case = Case("reset_in_flight", 3)
     octets = list(range(1, 224))
 
     # Before the reset: a low threshold, so that the sweep of window 0 has many candidates to send
@@ -850,9 +864,61 @@ def case_reset_in_flight(seed):
     after = standard_settings([1, 1, 1, 1], 0)
     for addr, data in after:
         case.set(addr, data, phase=2)
+    case.focus["after"] = after
     weights = [(host, 0, 1 + rng.randrange(4)) for host in hosts]
-    case.traffic.segment(case.traffic.table(weights), WINDOW + 10, 4000, phase=1)
+    weighted = case.traffic.table(weights)
+    case.traffic.segment(weighted, WINDOW + 10, 4000, phase=1)
+    test_mode_keys(case, rng, used[3], octets)
+
+    # Window 2 takes the same hosts again, so that the window after test mode is compared too
+    case.traffic.segment(weighted, 2 * WINDOW + 10, 1000, phase=1)
     return case, after
+
+
+def test_mode_keys(case, rng, used_sets, octets):
+    """Keys taken with scan_mode high in the quiet middle of window 1 after the reset.
+
+    A and B hold ways 0 and 1 of a /32 set of their own, and A's key is the last before test mode.
+    The way memories are not read in test mode either, so every key there meets the ways that A's
+    key read, and a new host P would take way 2. Threshold 1 and NEW_LIMIT 0 turn any entry that
+    test mode leaves, or any count that it raises, into an attack word of window 1.
+    """
+    shared = rng.choice([index for index in range(128) if index not in used_sets])
+    taken_24 = set()
+    found = []
+    while len(found) < 3:
+        host = (rng.choice(octets) << 24) | rng.getrandbits(24)
+        if level_set(host, 32) != shared or host & prefix_mask(24) in taken_24:
+            continue
+        taken_24.add(host & prefix_mask(24))
+        found.append(host)
+    host_a, host_b, host_p = found
+    others = pick_prefixes(rng, 4, 32, set(used_sets) | {shared}, octets)
+    case.focus["test_mode_set"] = shared
+    case.focus["test_mode_hosts"] = found
+
+    # A and B before test mode, A last
+    start = WINDOW + 9000
+    for index, host in enumerate([host_a, host_b, host_a, host_b, host_a]):
+        case.key(start + 8 * index, host, phase=1)
+
+    # Test mode, a key every 32 cycles so that no two meet in the pipeline
+    first = WINDOW + 9300
+    stream = []
+    for index in range(4):
+        stream += [host_p, host_b, host_p, others[index]]
+    for index, host in enumerate(stream):
+        case.key(first + 200 + 32 * index, host, phase=1)
+    last = first + 200 + 32 * (len(stream) - 1) + 320
+    case.test_mode = (1, first, last)
+    case.params[PARAM_TEST_MODE_START] = first
+    case.params[PARAM_TEST_MODE_END] = last
+    case.params[PARAM_TEST_MODE_KEYS] = len(stream)
+
+    # The same hosts counted after test mode
+    start = last + 300
+    for index, host in enumerate([host_p, host_a, host_b, host_p, host_a, host_b, host_p]):
+        case.key(start + 8 * index, host, phase=1)
 
 
 def case_ring_reset(seed):
@@ -907,6 +973,12 @@ def order_free(model, number, new_limit, thresholds):
 
 def settle_checks(case, model, skip=()):
     case.checks = final_checks(model, skip)
+
+    # KEYS also counts the keys accepted in test mode, which the model did not get
+    if case.test_mode is not None:
+        phase = case.test_mode[0]
+        taken = len([cycle for cycle in accepted_keys(case.all_keys(phase)) if case.in_test_mode(phase, cycle)])
+        case.checks = [(addr, min(value + taken, MASK32) if addr == KEYS else value) for addr, value in case.checks]
 
 
 def build(builder, seed, revision="base"):
@@ -1053,8 +1125,43 @@ def verify(case, model):
             problems.append("the sweep of window 0 has few candidates at some level when the reset comes")
         if len(window_words(0)) != 1 or (window_words(0)[-1] & 0xFFFFFFFF) != 0:
             problems.append("window 0 after the reset is not empty")
-        if len(window_words(1)) != len(case.focus["hosts"]) + 1:
+        if len(window_words(1)) != len(case.focus["hosts"]) + len(case.focus["test_mode_hosts"]) + 1:
             problems.append("window 1 after the reset does not attack every host alone")
+        problems += verify_test_mode(case, window_words)
+    return problems
+
+
+def verify_test_mode(case, window_words):
+    """Test mode sits in a quiet part of window 1, and its keys, if counted, would change the reports."""
+    problems = []
+    phase, first, last = case.test_mode
+    keys = case.all_keys(phase)
+    accepted = set(accepted_keys(keys))
+    inside = [cycle for cycle, _ in keys if first <= cycle <= last]
+    if len(inside) != case.params[PARAM_TEST_MODE_KEYS] or any(cycle not in accepted for cycle in inside):
+        problems.append("a key in test mode is not accepted, or the bench's key count is off")
+    if any(first - 200 <= cycle < first or last - 200 < cycle <= last + 200 for cycle, _ in keys):
+        problems.append("keys within 200 cycles of test mode's edges")
+    if len(inside) < 2 or min(later - earlier for earlier, later in zip(inside, inside[1:])) < 32:
+        problems.append("keys in test mode closer than 32 cycles")
+    if not (WINDOW + 2000 < first and last < 2 * WINDOW - 20000):
+        problems.append("test mode is near a window's end or the roll-up's work after window 0")
+
+    # A test-mode update of P would take way 2 of the shared set, where A's read finds the least count
+    model, _, _ = run_model(case, phase, case.focus["after"], 1, stop=first)
+    table = model.tables[3]
+    shared = case.focus["test_mode_set"]
+    host_a, _, host_p = case.focus["test_mode_hosts"]
+    counts = table.counts[shared]
+    if counts.index(min(counts)) != 2 or table.lookup(prefix_hash(host_p)) is not None:
+        problems.append(f"a new host on set {shared} would not take way 2 in test mode: counts {counts}")
+    if [key for cycle, key in keys if cycle < first][-1] != host_a:
+        problems.append("the last key before test mode is not A")
+
+    # Counted, the keys of test mode would change window 1
+    counted, _, _ = run_model(case, phase, case.focus["after"], case.windows, test_keys=True)
+    if counted.reports()[1] == window_words(1):
+        problems.append("the keys of test mode, counted, would not change window 1")
     return problems
 
 
