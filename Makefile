@@ -137,7 +137,7 @@ ci:
 SIGNOFF_LEVELS := hhd_slice hhd_rollup hhd_top
 ECO_LEVELS := hhd_slice hhd_top
 PROJECT_CHECKS := fourstate scan-shift-all flat-timing check-targets check-floorplan \
-  equiv-eco-hhd_slice scan-shift-eco-hhd_slice frozen-eco-hhd_slice
+  equiv-eco-hhd_slice scan-shift-eco-hhd_slice frozen-eco-hhd_slice mutant-proofs
 
 .PHONY: signoff signoff-base signoff-eco clean-levels scan-shift-all check-floorplan \
   $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-eco-,$(ECO_LEVELS))
@@ -221,3 +221,4 @@ include flow/handoff.mk
 
 # ECO revision RTL
 include eco/eco.mk
+include tests/proofs/proofs.mk
