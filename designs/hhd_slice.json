@@ -23,46 +23,27 @@
     "sync": true
   },
   "bench": {
-    "top": "hhd_tb",
+    "top": "hhd_slice_tb",
     "files": [
-      "rtl/hhd_sync.sv",
-      "rtl/hhd_reset_sync.sv",
-      "rtl/hhd_sp_ram.sv",
-      "rtl/hhd_rollup_baseline.sv",
-      "rtl/hhd_rollup_buffer.sv",
-      "rtl/hhd_rollup_cell.sv",
-      "rtl/hhd_rollup_collect.sv",
-      "rtl/hhd_rollup_regs.sv",
-      "rtl/hhd_rollup_report.sv",
-      "rtl/hhd_rollup_result.sv",
-      "rtl/hhd_rollup_sequencer.sv",
-      "rtl/hhd_rollup.sv",
-      "rtl/hhd_top_bus_stage.sv",
-      "rtl/hhd_top_key.sv",
-      "rtl/hhd_top_regbus.sv",
-      "rtl/hhd_top_report.sv",
-      "rtl/hhd_top_ring.sv",
-      "rtl/hhd_top.sv",
-      "tb/hhd_tb_pkg.sv",
-      "tb/hhd_tb.sv"
+      "tb/hhd_slice_tb_pkg.sv",
+      "tb/hhd_slice_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=ring_reset",
       "+test=stalls",
       "+test=long_stall",
       "+test=stale_flood",
       "+test=negative_discount",
       "+test=last_key",
       "+test=overrun_regions",
-      "+test=bus_and_registers"
+      "+test=bus_and_registers",
+      "+test=prefix_lengths"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,7 +21,7 @@ eco-rtl:
 	done
 	@echo "eco-rtl: ECO revision RTL in $(ECO_RTL_DIR)"
 
-# Copy the base benches, patch them the same way and add the ECO revision's own slice bench
+# Copy the base benches and patch them the same way
 eco-tb:
 	@rm -rf $(ECO_TB_DIR) && mkdir -p $(ECO_BUILD) && cp -r tb $(ECO_TB_DIR)
 	@for patch in $(ECO_TB_PATCHES); do \
@@ -29,7 +29,6 @@ eco-tb:
 	  patch -p1 -d $(ECO_BUILD) --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch || \
 	    { echo "eco-tb: FAIL, $$patch does not apply to tb/"; exit 1; }; \
 	done
-	@cp eco/tb/*.sv $(ECO_TB_DIR)/
 	@echo "eco-tb: ECO revision benches in $(ECO_TB_DIR)"
 
 # Layout of the ECO revision

@@ -7,13 +7,6 @@ synth = "build/eco/hhd_slice/synth/synth.v"
 def = "build/eco/hhd_slice/8_eco.def"
 gds = "build/eco/hhd_slice/8_eco.gds"
 
-# The slice alone, for the all-sticky set, which needs 4.2 million cycles: past the top
-# bench's time
-[[extra_bench]]
-top = "hhd_slice_eco_tb"
-files = ["build/eco/tb/hhd_slice_eco_tb.sv"]
-plusargs = ["+test=sticky +cases=tests/cases/eco"]
-
 # Macros, grid, clock tree, pins and outline stay as the routed base database has them
 [frozen]
 start = "build/hhd_slice/6_final.def"

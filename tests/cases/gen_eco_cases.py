@@ -27,7 +27,7 @@ MASK32 = 0xFFFFFFFF
 OUTPUT = pathlib.Path(__file__).resolve().parent / "eco"
 GENERATOR = "tests/cases/gen_eco_cases.py"
 
-# Slice bench program (eco/tb/hhd_slice_eco_tb.sv)
+# Slice bench program (tb/hhd_slice_tb.sv)
 FILE_PROGRAM = 0x12
 PROGRAM_DEPTH = 65536
 OP_RESET = 0x01
