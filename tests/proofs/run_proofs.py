@@ -105,7 +105,7 @@ write_aiger -zinit -map miter.aig.map miter.aig
 """
 
 # Changed copies, each from changes/slice_NAME.diff or changes/rollup_NAME.diff
-SLICE_CHANGES = ["m26", "m103", "m97", "m28"]
+SLICE_CHANGES = ["m26", "m103", "m97", "m28", "s98"]
 ROLLUP_CHANGES = ["m5", "m5_control", "m19", "m19_control", "m96", "m96_control", "m98", "m98_control",
                   "m110", "m110_control"]
 
@@ -126,6 +126,7 @@ def slice_proofs(revision):
 
     # Registers and stages by their names in the flattened slice
     way6 = "g_way[6].u_way.way_entry"
+    way5 = "g_way[5].u_way.way_entry"
     way2 = [f"g_way[2].u_way.{field}" for field in ("compare_entry", "compare_stale", "compare_heavy", "compare_hit")]
     stage4 = ("g_way[0].u_way.stage4_valid", "g_way[0].u_way.stage3_valid")
     dropped = ("dropped_later", "stage5_valid")
@@ -134,6 +135,10 @@ def slice_proofs(revision):
              what="way register gate of way 6 always enabled, one-cycle invariant"),
         dict(name="m26-control", revision=revision, kind="invariant", change="m26", tight=(way6,), expect="FAIL",
              limit=600, what="same invariant with the way register of way 6 equal in every cycle"),
+        dict(name="s98", revision=revision, kind="invariant", change="s98", tight=(), expect="PASS", limit=1500,
+             what="way register gate of way 5 always enabled, one-cycle invariant"),
+        dict(name="s98-control", revision=revision, kind="invariant", change="s98", tight=(way5,), expect="FAIL",
+             limit=600, what="same invariant with the way register of way 5 equal in every cycle"),
         dict(name="m103", revision=revision, kind="invariant", change="m103", tight=(), expect="PASS", limit=1500,
              what="compare register gate of way 2 always enabled, one-cycle invariant"),
         dict(name="m103-control", revision=revision, kind="invariant", change="m103", tight=tuple(way2),
