@@ -19,6 +19,7 @@ Build the bench from the project's root:
 
 .. code-block:: sh
 
+   mkdir -p build/bench/obj
    verilator --binary --timing -Wno-fatal --top-module hhd_tb -Mdir build/bench/obj \
        rtl/hhd_pkg.sv $(ls rtl/*.sv | grep -v hhd_pkg) rtl/macros/*.sv tb/cells/*.sv \
        tb/hhd_tb_pkg.sv tb/hhd_tb.sv
@@ -253,9 +254,59 @@ in the first ring cycle after the power-on reset.
        ``WINDOW_LEN``, error for unmapped addresses, counters stopping at
        0xFFFFFFFF, two-cycle bus latency
      - R7 (reset values)
+   * - ``reset_in_flight``
+     - A core reset 150 cycles into window 1, with window 0's sweep, its
+       candidates and keys in every slice's pipeline, for 48 cycles. Then
+       threshold 1 and ``NEW_LIMIT`` 0, an empty window 0, and a test-mode
+       interval of 1,000 cycles in window 1 with 16 keys (see `Core reset and
+       test mode in reset_in_flight`_)
+     - No report word from before the reset, every register at its reset
+       value, window 0 empty, windows 1 and 2 against a fresh model fed
+       without the test-mode keys, ``KEYS`` counting them
+     - R1, R7
 
 Findings R8, R10 and R11 concern timing, area and hold, and are covered by the
 layout runs, not by the bench.
+
+Core reset and test mode in ``reset_in_flight``
+-----------------------------------------------
+
+This run was added for release 1.0.1, for what ``core_reset`` leaves out: that
+run resets the core while keys are being dropped, not while they are written.
+Keys come every second cycle from cycle 3,000 to 32,918 from 48 hosts and
+random sources, so the sweep of window 0 has 245, 48, 48 and 48 candidates at
+levels 0 to 3. ``rst_n`` falls right after the key of cycle 32,918, 150 cycles
+into window 1, and stays low for 48 cycles. A probe in a scratch build showed
+keys and sweep reads in two or three of the five pipeline stages, a write in
+the write register, the sweep at sets 23 and 25 and candidates in the queue at
+the first reset edge of slices 0 and 3. After the release every register must
+read its reset value, and with threshold 1 at every level and ``NEW_LIMIT`` 0
+any entry that a table still holds becomes an attack word: window 0 has no keys
+and must end empty, and window 1 (4,000 keys of the same 48 hosts) is compared
+with a fresh model.
+
+In the middle of window 1, ``scan_mode`` is raised for 1,000 cycles with
+``scan_en`` low, both clocks running and ``rst_n`` high, while 16 keys come
+one every 32 cycles: a new host P eight times on /32 set 25, which hosts A and
+B hold in ways 0 and 1, B four times, and four new hosts once each. The
+specification (Interface, Top-level ports) says that no memory is written in
+test mode, so windows 1 and 2 are compared with the model fed without these
+keys, and ``KEYS`` must count them (5,028 against 5,012). The way memories are
+not read in test mode either, so every key in the interval meets the ways that
+A's last read returned; P therefore selects way 2 of set 25, which is also the
+way that the update rule gives. The generator checks that the interval is clear
+of other keys and of window ends and that the keys, if counted, would change
+window 1; each of these checks reported a problem on a case changed to break
+it. The run takes 138,144 cycles.
+
+Seen to fail: a scratch RTL whose clear after reset stops one set early fails
+with attack words in window 0, where ``core_reset`` passes; a scratch RTL whose
+way memories are written in test mode fails with 14 mismatches (the four other
+new hosts at count 1, P at 4 and B at 5, an end word of 55 for 51); the top's
+mutant 95 fails with 9. The run passes with seeds 1, 2, 3 and 7 in both
+revisions. The phase exercises ways 1 and 2 of slice 3 and the ways that A's
+sets give in the other slices; the roll-up is idle in the interval, so its
+memories' test-mode hold is not exercised, and shift is not exercised.
 
 Lost entries in ``long_stall``
 ------------------------------
@@ -532,57 +583,64 @@ in control logic.
      - 16 of 20
      - pass
 
-The survivors left change nothing that the bench can see at the ports within
-its budget:
+The table above is release 1.0's. For release 1.0.1 the slice and the roll-up
+are judged by their own benches (`Level slice testbench`_, `Roll-up
+testbench`_), and each survivor of the top's release draw (run r07) is caught
+or answered below. ``--only mutants`` with this bench now gives 29 of 30 and 17
+of 20 at the top in both revisions; the draw is the same as in r07.
 
-* A candidate count of 2^20 or 2^21 and more (slice survivor 26, roll-up
-  survivor 30) needs that many keys of one prefix in one window, so at least
-  2.1 million cycles for 2^20 and 4.2 million for 2^21. At the bench's 60,000
-  to 75,000 cycles per second such a run alone takes about 30 to 70 s, and
-  all runs together must stay under 40 s.
-* The discount's clamp above 16,777,215, the term's clamp to 25 bits and the
-  sums' hold near their limits (roll-up survivors 5, 21, 32, top survivor 90)
-  are never reached. A discounted count never exceeds the count, because
-  every lower bound of a descendant is below its true count, and the terms
-  and sums stay within the counts. The hold acts only on a sum beyond
-  50,331,648 either way, which needs tens of millions of keys in one window.
-  The clamp check with bit 26 stuck (survivor 5) differs only for a term below
-  -67,108,864, which no 27-bit sum can give.
-* Lost resets of pipeline registers (slice survivor 28, top survivor 97) and a
-  changed reset value of a baseline pipeline row (roll-up survivor 19) do not
-  last. These registers take reset values from the stage before within two
-  cycles, and the partition's reset lasts at least 35 cycles, since the core
-  reset must be held for three ring cycles. The row is read only with its valid
-  bit.
-* Clock gate enables that are always on (slice survivor 98, top survivors 26
-  and 103) only clock registers that are reset anyway or read only with a
-  valid bit. This costs power and changes no output.
-* A discount cell whose stream clock gate loses its reset term (roll-up
-  survivor 110) keeps its stream registers through a reset. These registers
-  hold zeros whenever the array is idle, and a reset that comes while the
-  array runs still finds the gate open at its first edge, so they always enter
-  a reset at their reset values.
-* A macro enable held high after an access (roll-up survivor 98) only reads
-  the same row again. Every word that enters the discount array comes from a
-  read issued three cycles before, which the held enable does not change.
-* The test-mode term of a way macro's write enable (top survivor 95) acts only
-  with ``scan_mode`` high, and the specification gives no function in test
-  mode.
-* The inverted condition of the roll-up's first level (roll-up survivor 96)
-  lets the level follow the candidates during collection and keeps it when the
-  last marker is in. That differs only if a candidate is taken in the same
-  cycle as the last marker. It cannot be, because the collection takes nothing
-  more from a slice once its marker is in, so every other slice is closed in
-  that cycle.
+.. list-table:: Survivors of the top's release draw
+   :header-rows: 1
 
-Survivors 96, 98 and 110 were checked with probes in a scratch copy of the RTL,
-outside the repository, over the ten runs. The first level never changed in the
-cycle of the last marker (40 windows), all 11,659 words that entered the array
-had their own read, and no cell held a nonzero stream register in a reset with
-its gate closed. None of the five roll-up survivors of the 30 (5, 19, 21, 30
-and 32) can be caught by a run of this bench within the limits, so the roll-up
-stays at 25 of 30 here. The roll-up's own bench drives its ports directly and
-catches 30 and 32. The sign-off now runs that bench for the roll-up.
+   * - Mutant
+     - Change
+     - Answer
+   * - 95
+     - Way 2 of slice 3 written in test mode (``~scan_mode`` stuck at 1 in
+       its write enable)
+     - Caught by ``reset_in_flight``, whose test-mode interval follows the
+       specification's rule that test mode writes no memory
+   * - 26
+     - Way register clock gate of way 6 in slice 3 always enabled
+     - No output can show it. Proved by ``make mutant-proofs``: a one-cycle
+       inductive invariant on the slice (every register of the two copies
+       equal, except the way, compare, least-way, write and history entries,
+       which are equal whenever a stage that reads them holds a valid
+       operation) holds again in the next cycle with every output and memory
+       pin equal; its control, which requires way 6's register equal in every
+       cycle, fails
+   * - 103
+     - Compare register clock gate of way 2 in slice 2 always enabled
+     - No output can show it. Proved by the same invariant
+   * - 97
+     - ``stage4_valid`` of slice 3 loses its reset
+     - No output can show it in function mode. The slice's ``rst_n`` comes
+       from the top's partition reset register, which holds it low for at
+       least three cycles; two one-cycle proofs show that from equal states
+       only ``stage4_valid`` can differ, and only in a reset cycle that finds
+       stage 3 valid, after which the next reset cycle gives equal outputs and
+       states. A proof of the whole slice with a one-cycle reset allowed finds
+       a difference in ``STATUS`` (the control). ``reset_in_flight`` reaches
+       this case in slice 3 and passes with the mutant
+   * - 90
+     - Clamp of a discounted count above 16,777,215 never taken
+     - Reachable, but only with at least 4,194,304 keys in one window of
+       8,388,608 cycles or more: a count less its sum must reach 16,777,216,
+       which needs a negative sum, which needs level lengths that do not nest
+       (for example 8, 32, 16 and 24), and each key lowers a sum at most three
+       times. At the fastest speed measured here (150,000 cycles a second)
+       that is far past the 40 s of all runs together. A k-induction proof of
+       the result stage shows equal outputs whenever each count less its sum
+       is below 16,777,216; coverage shows the clamp branch never taken. The
+       roll-up's own bench drives such words directly (`Roll-up testbench`_)
+
+The proofs (Yosys with ``read_slang``, SBY) compare the RTL with a copy that
+carries the one change. They model each clock gate as a load enable of its
+registers, which the gate gives with ``scan_en`` low, cut the way memories out
+at their pins (their read data is one input shared by both copies), and hold
+``scan_en`` and ``scan_mode`` at 0. The slice proofs run on both revisions'
+RTL. The sign-off's mutant check still counts 26, 97 and 103 as survivors,
+since its own proof does not decide them in its time.
 
 Coverage
 ^^^^^^^^
@@ -643,6 +701,631 @@ is missing or has no header.
        values (0xF2), run parameters (0xF7), candidate totals (0xF8), probes
        of the loss counters (0xF9, window and cycle) and the core reset (0xF5)
 
+Level slice testbench
+---------------------
+
+The level slice has a testbench of its own, ``hhd_slice_tb``
+(``tb/hhd_slice_tb.sv`` with its package ``tb/hhd_slice_tb_pkg.sv``). It drives
+one ``hhd_slice``, instance ``dut``, through its partition ports and plays the
+parts that the top and the roll-up play around it. It was written from the
+interface specification and the reference model. Of the slice's RTL only the
+port list was read, and for a surviving mutant the line that the mutant
+changes. Both revisions' design files name this bench, so the sign-off's bench,
+coverage, mutant and gate-level checks of ``hhd_slice`` use it, and its runs
+count at a release. The top-level bench still tests the slices inside
+``hhd_top``.
+
+Each run replays a program, ``tests/cases/slice_NAME.prog.hex``, that
+``tests/cases/gen_slice_cases.py`` writes. Most runs are one slice's share of a
+top-level run, whose traffic and settings the generator takes from
+``gen_cases.py``. It feeds each stretch between two resets to a fresh model and
+puts the expected words, the keys of each window and the register values in the
+program. It exits with an error when a run lacks the property it tests, for
+example when ``stale_flood`` does not end window 1 with 1,024 candidates.
+Writing all programs again takes about 15 s and gives the same files. The ECO
+revision reads its copies of ``core_reset`` and ``bus_and_registers`` and its
+own runs ``sticky_registers`` and ``sticky`` from ``tests/cases/eco``. The
+program of ``sticky`` is written by ``gen_eco_cases.py`` (see Verification of
+the ECO revision, Sticky run).
+
+Build and run the bench from the project's root:
+
+.. code-block:: sh
+
+   python3 tests/cases/gen_slice_cases.py
+   mkdir -p build/slice_bench
+   verilator --binary --timing -Wno-fatal --top-module hhd_slice_tb -Mdir build/slice_bench \
+       rtl/hhd_pkg.sv rtl/hhd_clock_gate.sv rtl/hhd_way_ram.sv rtl/hhd_slice_min_select.sv \
+       rtl/hhd_slice_way.sv rtl/hhd_slice_queue.sv rtl/hhd_slice.sv rtl/macros/fakeregfile_128x64.sv \
+       tb/cells/*.sv tb/hhd_slice_tb_pkg.sv tb/hhd_slice_tb.sv
+   build/slice_bench/Vhhd_slice_tb +test=workload
+
+For the ECO revision, run ``make eco-rtl``, take the same RTL files from
+``build/eco/rtl/`` and add ``+cases=tests/cases/eco`` to the four runs above.
+
+``+seed=N`` changes the noise on idle key and register lines, the data lines of
+reads and the random credit delays, and none of the expected results.
+``+cases=DIR`` reads the programs from another folder, and ``+period_ns`` sets
+the clock (0.84 ns by default). A run prints a line for each window and each
+step of its program, ``MISMATCH`` for each failed check (the first 40), and ends
+with ``BENCH PASS`` or ``BENCH FAIL``. It stops after 200 mismatches, and a
+watchdog ends it 100,000 cycles after its last timed action. Every run prints
+``FIGURE cycles``. The workload also prints its keys, its candidates and
+``marker_cycles``, the longest time from a window's end to its marker.
+
+What the bench plays
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Ports
+     - Behaviour
+   * - Resets
+     - ``rst_n``
+     - The power-on reset lasts 20 cycles, and window 0 starts 1,000 cycles
+       after its release. The programs count cycles from there. A core reset
+       lasts as long as the program says (35 to 1,500 cycles) while keys and
+       register lines keep moving, and the next window 0 starts 300 to 1,000
+       cycles after the release.
+   * - Strap
+     - ``slice_id``
+     - 3 unless the program names another, changed only in a reset. The
+       slice's registers are at 0x200 + 0x80 × ``slice_id``.
+   * - Key input
+     - ``key_valid``, ``key_data``, ``key_epoch``
+     - Single keys, keys in turn, distinct prefixes of one set, keys from the
+       first cycle that reads ready, and the top's traffic programs, expanded
+       with the same xorshift32 stream as the generator. A key in the cycle
+       after a sent key is counted and not sent, as the top's key input rule
+       gives. The epoch toggles at each window end and is 0 after a reset.
+       Idle cycles carry random data.
+   * - Window timer
+     - ``win_end``, ``win_warn``
+     - ``win_end`` in the first cycle of every window after window 0,
+       ``win_warn`` exactly 512 cycles before it.
+   * - Roll-up
+     - ``cand_credit``
+     - The slice starts with four credits. A word's credit comes back 4 cycles
+       after it and at least 2 cycles after the one before, the roll-up's
+       slowest drain. A program can also return credits after 4 to 28 cycles
+       at random or hold them. Without a credit plan (``sticky``) each credit
+       comes back 6 cycles after its word. A reset gives all four back.
+   * - Register bus
+     - ``cfg_*``
+     - One access at a time, in the cycle that the program gives, to the
+       slice's range or to any other. The bus stays quiet for 16 cycles after
+       an access to another range. An access marked for the slice's first
+       cycle goes out at edge 2 after the release. Idle cycles carry a random
+       address, write bit and data, and a read carries random write data.
+   * - Test
+     - ``scan_en``, ``scan_mode``, ``scan_in``
+     - Tied to 0.
+
+Checks
+^^^^^^
+
+* The candidates of each window are compared as a set with the model's, and
+  the marker must equal the model's (no flag, no lost entry). A candidate's
+  spare bit and a marker's bits outside its fields must be 0.
+* The program marks a window lossy where credits are held or a reset comes
+  before its marker. Its missing candidates are counted, and no candidate may
+  arrive that the model does not give. A marker with its own place (at most
+  two older markers still to come at its window's end) must count exactly the
+  missing candidates and may carry the dropped flag only if some are missing.
+  A marker in a shared place must count at least its own. Every loss needs the
+  dropped or the forced flag. A forced flag may not arrive before the warning
+  of the next window's end unless the window before was forced, and the window
+  after a forced one must be forced too.
+* The generator marks a window free where a setting changes while the table
+  holds entries. A free window is not judged.
+* Between two tallies, ``EMITTED`` must rise by the candidates received and
+  ``EMIT_DROPS`` plus ``FORCED_CLEARS`` by those lost. Where the program says
+  so, every loss must be a forced clear.
+* The keys sent in each window must equal the program's count, which the
+  generator takes with the same key input rule, and the keys of each traffic
+  segment must add up to the program's sum.
+* Reads must give the model's value under the register's mask, writes are
+  answered with 0, and every access is answered within 32 cycles. An answer
+  with no access waiting fails, so an answer to another range fails too.
+* No word may be sent without a credit. From the third edge of a reset,
+  ``cand_valid`` and ``cfg_ack`` must be 0.
+* After a reset a program can poll ``STATUS`` every two cycles from the
+  slice's first cycle, on even or on odd edges. Bits 31:1 must be 0, and bit 0
+  (clear done, called ready here) must rise once and stay. Both polls must find
+  the same first cycle, and that cycle must lie 128 to 290 cycles after the
+  release. Keys after ready start in that cycle.
+* In the ECO revision, the drop flag's timing as Verification of the ECO
+  revision, Sticky run, gives it.
+* At the end every window must be reported, every key segment, traffic segment
+  and window end played, and no candidate left without its marker.
+
+Runs
+^^^^
+
+The cycles are those of the generator's output, which the runs print as
+``FIGURE cycles``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slice
+     - Stimulus and checks
+     - Cycles
+   * - ``workload``
+     - 0
+     - Slice 0's share of the top's workload, with 49,152 keys in windows 1
+       to 3, the settings before window 0 and credits at the roll-up's slowest
+       drain. Every word (82 candidates), the key counts and the final
+       registers. Its activity gives the slice's power
+     - 138,532
+   * - ``core_reset``
+     - 3
+     - The top's ``core_reset`` at slice 3. Credits are held once window 1 is
+       out, so that the sweep of window 2 is forced, every writable register is
+       written in window 2, and a reset of 1,500 cycles comes in window 4 with
+       keys flowing. Then a reset of 40 cycles with keys into sets 0, 1, 126
+       and 127, one of 35 cycles with a write in the slice's first cycle and
+       keys from the first cycle that reads ready, and four resets of 35 to
+       40 cycles, one at each key phase, with keys, drops and two writes in
+       flight. After each reset the
+       registers at their reset values and the next window against a fresh
+       model (5 windows lossy, 1 free), and ``STATUS`` polled after the first
+       two resets. The ECO copy also writes the sticky registers
+     - 538,478 (ECO 538,638)
+   * - ``stalls``
+     - 2
+     - The top's ``stalls`` at slice 2, with credits returned at random around
+       the sweep of window 2 and held for 2,000 cycles over it, so that window
+       2 loses 11 candidates. Every other window exact, window 2 lossy, the
+       counters against the words
+     - 138,472
+   * - ``long_stall``
+     - 1
+     - The top's ``long_stall`` at slice 1, with credits held from window 3 to
+       the start of window 10 and ``STATUS`` read once with the sweep of window
+       3 running and once with a marker waiting. Then window 11 with 60
+       prefixes and its sweep held, and no keys in window 12, so that
+       every loss of window 11 is a forced clear. Nine windows lossy (486
+       candidates lost), the counters twice, the second time as forced clears
+       alone
+     - 466,212
+   * - ``stale_flood``
+     - 3
+     - The top's ``stale_flood`` at slice 3, in which every way of every set is
+       stale and above threshold at the end of window 1. Every word (1,027
+       candidates)
+     - 105,764
+   * - ``negative_discount``
+     - 3
+     - The top's ``negative_discount`` at slice 3, then a window at threshold 1
+       with groups of three keys 2 to 5 cycles apart on each of the eight ways
+       of four sets, the same way throughout or with a neighbouring way in the
+       middle, and new prefixes hit again right behind. Every word
+     - 430,996
+   * - ``last_key``
+     - 3
+     - A window 1 of 2,920,000 cycles in which a host in way 6 of set 0 passes
+       2^20 keys (1,048,676), six fillers in ways 0 to 5 pass 2^16 by less than
+       the threshold, and the host's last key comes in the window's last cycle.
+       Windows 2 and 3 as at the top. Every word
+     - 3,025,764
+   * - ``overrun_regions``
+     - 3
+     - The top's ``overrun_regions`` at slice 3, with keys in every cycle, of
+       which the bench sends every second (1,300 not sent), and 220
+       candidates. Every word and the key counts
+     - 138,532
+   * - ``bus_and_registers``
+     - 0 to 3
+     - No keys. At each strap, reset values in the first cycle, write and
+       read-back of every register with its clamps and widths, ``STATUS``
+       unchanged by a write, unlisted offsets, accesses to every other range
+       (no answer, no change), and the revision test (``STICKY_DROP`` reads 1
+       in the ECO revision and 0 in the base revision)
+     - 23,580 (ECO 26,780)
+   * - ``prefix_lengths``
+     - 1
+     - Threshold 1 and a window for each even prefix length from 0 to 30 and
+       for 0x40, each with 50 keys of a base key and 2 to 33 of each key that
+       differs from it in one bit. Each window holds exactly 1 + min(length,
+       32) prefixes
+     - 597,284
+   * - ``sticky_registers`` (ECO)
+     - 2
+     - The top's ``sticky_registers`` at slice 2, with sticky settings written
+       and read back while keys flow, then a reset of 40 cycles after which the
+       threshold and the flag read 0 in the first two accesses, and are written
+       and read once more
+     - 106,445
+   * - ``sticky`` (ECO)
+     - 3
+     - The all-sticky set, its drops and the drop flag (Verification of the ECO
+       revision, Sticky run)
+     - 5,852,482
+
+Results
+^^^^^^^
+
+The figures below come from ``signoff run signoff/hhd_slice.toml``, with
+``-D variant=eco`` for the ECO revision, run with ``--only bench,coverage``,
+``--only mutants`` and ``--only gatesim,power``, each with an output folder of
+its own, on one machine shared with other work. The seconds are the CPU time
+of each run in the bench check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seconds, base
+     - Seconds, ECO
+   * - ``workload``
+     - 0.28
+     - 0.31
+   * - ``core_reset``
+     - 0.96
+     - 1.01
+   * - ``stalls``
+     - 0.29
+     - 0.31
+   * - ``long_stall``
+     - 1.12
+     - 1.11
+   * - ``stale_flood``
+     - 0.30
+     - 0.41
+   * - ``negative_discount``
+     - 0.79
+     - 0.83
+   * - ``last_key``
+     - 6.00
+     - 6.00
+   * - ``overrun_regions``
+     - 0.45
+     - 0.42
+   * - ``bus_and_registers``
+     - 0.04
+     - 0.09
+   * - ``prefix_lengths``
+     - 1.19
+     - 1.08
+   * - ``sticky_registers``
+     -
+     - 0.37
+   * - ``sticky``
+     -
+     - 11.49
+   * - Together
+     - 11.4
+     - 23.4
+
+All ten runs of the base revision and all twelve of the ECO revision pass,
+within the 40 s allowed. Twelve is the most runs that the sign-off takes. The
+runs also pass with ``+seed=2`` and ``+seed=3`` in both revisions (44 runs from
+one scratch build of each). The sign-off's ``bench_cycles`` is the workload's
+138,532, and the workload's markers leave at most 772 cycles after their
+window's end.
+
+Coverage is 100 % of lines (429 of 429) and 97.9 % of branches (137 of 140) in
+the base revision, and 100 % (441 of 441) and 98.0 % (144 of 147) in the ECO
+revision. The branches not reached are the count saturation at 16,777,215,
+which needs that many keys of one prefix in one window, and the clamps of a
+window's lost count and of the lost counts that markers in the last place add
+up. A window can lose only its own entries, at most the 1,024 that the table
+holds. The first clamp can therefore never act, and the second only with more
+than 16,000 windows in the last place.
+
+The gate-level check passes every run on the synthesized and on the final
+netlist, from three random starts and from all ones, in both revisions (20 of
+20 items in 410 s and 24 of 24 in 817 s, with four jobs). The power check at
+TT, with the activity of ``workload``, gives 91.16 mW in the base revision and
+91.20 mW in the ECO revision, of which 84.38 mW in the macros, whose share is
+only what their Liberty models state. Release 1.0 (run r07) gave
+91.1 mW for the slice from the top bench's activity of slice 0. The workload
+here replays slice 0's share of the top's workload, so the figure is still that
+of the top's workload.
+
+.. list-table:: Mutants of the slice (bar 26 of 30 and 14 of 20)
+   :header-rows: 1
+
+   * - Draw
+     - Base, all
+     - Base, control
+     - ECO, all
+     - ECO, control
+   * - Recorded
+     - 29 of 30
+     - 19 of 20
+     - 29 of 30
+     - 19 of 20
+   * - ``--seed 2``
+     - 26 of 30
+     - 17 of 20
+     - 26 of 30
+     - 17 of 20
+   * - ``--seed 3``
+     - 28 of 30
+     - 18 of 20
+     - 29 of 30
+     - 18 of 20
+
+The mutant check proved one control mutant of the recorded draw and two of the
+``--seed 2`` draw equivalent, in each revision, and counts them with the caught
+ones. The numbers below are those of the base revision's draw, with the ECO
+draw's number in brackets where it differs.
+
+.. list-table:: Survivors
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+     - Change
+     - Answer
+   * - 28
+     - Recorded
+     - ``dropped_later`` loses its reset (``port_rst_n`` stuck at 1 in its
+       reset condition)
+     - No output can show it. The proofs ``m28-step1`` and ``m28-step2`` of
+       ``make mutant-proofs`` (control ``m28-control``) show that it differs
+       only in the first reset cycle and that the next reset cycle gives equal
+       outputs and states, and the top's partition reset register holds the
+       slice's reset low for at least three cycles. The resets in traffic of
+       ``core_reset``, 35 to 40 cycles as at the top, pass with it
+   * - 98 (control)
+     - Recorded
+     - Way register clock gate of way 5 always enabled (``~rst_n`` stuck at 1
+       in its enable)
+     - No output can show it. The proof ``s98`` (control ``s98-control``)
+       shows that the one-cycle invariant of ``m26`` holds for way 5 in both
+       revisions (133 s and 138 s)
+   * - 8
+     - ``--seed 2``
+     - Bit 12 of way 6's entry taken as 0 when the queue puts it in slot 3
+     - Not analysed further. It shows only where a candidate of way 6 with
+       that bit set enters slot 3
+   * - 17 [18]
+     - ``--seed 2``
+     - Bit 13 of way 5's entry taken as 0 when the queue puts it in slot 8
+       (``way_to_slot[69]`` stuck at 0 in that bit alone)
+     - Not analysed further, as 8
+   * - 25 [26]
+     - ``--seed 2``
+     - Bit 0 of ``MARKER_WAIT`` inverted in the condition that merges a
+       joining marker into the last place (``join_slot >= 5`` instead of 4)
+     - Not analysed further. ``long_stall``, whose windows 7 and 8 share the
+       last place, passes with it. A run that keeps more markers waiting at
+       once could reach it
+   * - 27 [28]
+     - ``--seed 2``
+     - Bit 13 of ``COUNT_MAX`` inverted in the clamp of a window's lost count
+     - No output can show it. The clamp acts only on a count beyond
+       16,777,215, and a window loses at most the table's 1,024 entries.
+       Coverage shows the clamp never taken
+   * - 98 (control)
+     - ``--seed 2``
+     - Clock gate of queue slot 3 no longer opened by the reset (``~rst_n``
+       stuck at 0 in its enable)
+     - Not analysed further. The resets of ``core_reset`` that come while
+       credits are held pass with it. A proof like ``s98`` would settle it
+   * - 106, 108 (control)
+     - ``--seed 2``
+     - Read enable of the way macro of way 3 (106) and of way 7 (108) with
+       ``~scan_mode`` stuck at 1
+     - Acts only with ``scan_mode`` high, which this bench ties low. Not
+       tested here (see `Gaps`_)
+   * - 18 [20]
+     - ``--seed 3``
+     - ``keys_in_flight`` counts a key in stage 2 in every cycle
+       (``key_read_at[2]`` stuck at 1)
+     - Not analysed further. No run shows it
+   * - 29
+     - ``--seed 3``, base
+     - ``sweep_running`` ignores a sweep read in stage 2 (``stage2_valid``
+       stuck at 0 in its term)
+     - Not analysed further. The ECO draw does not hold this change (its 29
+       is another, caught by ``long_stall``)
+   * - 98 [99] (control)
+     - ``--seed 3``
+     - Way register clock gate of way 0 always enabled (``stage3_valid`` stuck
+       at 1 in its enable)
+     - The change of ``s98`` on way 0. The proof covers way 5 alone and was
+       not run for way 0
+   * - 108 [109] (control)
+     - ``--seed 3``
+     - ``sweep_forced`` set at every warning, not only while a sweep runs
+       (``sweep_active`` stuck at 1 in its condition)
+     - Not analysed further. No run shows it, although every run with more
+       than one window end has warnings while no sweep runs
+
+Checks seen to fail
+^^^^^^^^^^^^^^^^^^^
+
+Each main check was seen to fail once, in a scratch folder outside the
+repository, with the bench built as above. A change in a program was made in a
+copy of it. A change at the ports was made by a wrapper around the slice that
+alters one output at a time, and a change in the RTL in a copy of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - In
+     - Run
+     - First message
+   * - Candidate count one higher
+     - Program
+     - ``workload``
+     - window 1: unexpected candidate 23000000 count 336, then missing with
+       count 337
+   * - Marker of window 1 expected with the dropped flag
+     - Program
+     - ``workload``
+     - window 1: marker dropped 0 forced 0 lost 0, expected marker dropped 1
+   * - Key count of window 1 one higher
+     - Program
+     - ``workload``
+     - window 1: 16384 keys sent, the program counts 16385
+   * - Sum of a traffic segment changed
+     - Program
+     - ``workload``
+     - traffic segment 0 sums to f3f6bb95, the program says f3f6bb94
+   * - Read of ``PREFIX_LEN`` in the first cycle expected as 9
+     - Program
+     - ``bus_and_registers``
+     - read of offset 00 sent at cycle -999 gives 00000008, expected 00000009
+   * - A read of the slice's own register sent as one to another range
+     - Program
+     - ``bus_and_registers``
+     - answer 00000020 with no access waiting for one
+   * - One more candidate expected in window 4 (own place)
+     - Program
+     - ``long_stall``
+     - window 4: marker dropped 1 forced 1 lost 23, 24 of its candidates did
+       not arrive
+   * - First loss check marked as forced clears alone
+     - Program
+     - ``long_stall``
+     - EMIT_DROPS and FORCED_CLEARS rise by 172 and 267, 439 candidates
+       force-cleared with no key
+   * - Clearing writes of the flag series taken as one cycle earlier
+     - Program
+     - ``sticky``
+     - a clearing write 5 cycles after the dropped key loses the drop, which
+       reads set from 6
+   * - The same, one cycle later
+     - Program
+     - ``sticky``
+     - a clearing write 6 cycles after the dropped key leaves the flag set,
+       which reads set from 6 (the write distance was 7, see `Gaps`_)
+   * - Missing program file
+     - Program
+     - any
+     - program file tests/cases/slice_no_such_run.prog.hex is missing or has
+       no header
+   * - Write answers with bit 0 set
+     - Ports
+     - ``bus_and_registers``
+     - write of offset 00 answered with data 00000001
+   * - Fifth read answer left out
+     - Ports
+     - ``bus_and_registers``
+     - access sent at cycle -680 not answered within 32 cycles
+   * - ``cand_valid`` high in reset
+     - Ports
+     - ``bus_and_registers``
+     - outputs in reset: cand_valid 1 cfg_ack 0
+   * - Every word sent twice
+     - Ports
+     - ``workload``
+     - window 1: missing candidate (the second marker of window 0 closed it),
+       then sent without a credit
+   * - Spare bit set in candidates
+     - Ports
+     - ``workload``
+     - candidate 12000000 count 526 error 0 has its spare bit set
+   * - Bit 50 set in markers
+     - Ports
+     - ``workload``
+     - window 0: marker 000004000000000002 has bits set outside its fields
+   * - Lost count one higher where not 0
+     - Ports
+     - ``long_stall``
+     - window 3: marker dropped 0 forced 1 lost 7, 6 of its candidates did not
+       arrive
+   * - Forced flag cleared
+     - Ports
+     - ``long_stall``
+     - window 3 lost 6 candidates and its marker has no loss flag
+   * - Forced flag added to a marker with the dropped flag alone
+     - Ports
+     - ``stalls``
+     - window 2: forced flag before the warning of the next window's end
+   * - Dropped flag added to a forced marker with no loss
+     - Ports
+     - ``long_stall``
+     - window 12: dropped flag with every candidate delivered
+   * - Forced flag cleared on a marker with no loss
+     - Ports
+     - ``long_stall``
+     - window 12: no forced flag after a force-cleared window
+   * - ``STATUS`` read as 0 for 300 cycles after a reset
+     - Ports
+     - ``core_reset``
+     - ready 298 cycles after the reset, outside 128 to 290
+   * - No words from 60,000 cycles after the power-on reset
+     - Ports
+     - ``workload``
+     - 1 of 4 windows reported
+   * - ``sweep_forced`` never set
+     - RTL
+     - ``long_stall``
+     - Stops at an assertion of the slice's RTL. Built with ``--no-assert``:
+       read of offset 02 gives 00000003, expected 00000005, then unexpected
+       candidates in window 3
+   * - The base revision with the ECO programs
+     - RTL
+     - ``sticky``, ``sticky_registers``, ``bus_and_registers``,
+       ``core_reset``
+     - 55, 6, 20 and 1 mismatches, the first at a read of
+       ``STICKY_THRESHOLD``. The base ``bus_and_registers`` on the ECO RTL
+       fails with 4 (``STICKY_DROP`` reads 1)
+
+Some checks were not seen to fail. The check for unknown outputs cannot fail in
+the two-state simulator. More words in flight than the slice has credits comes
+only after a word without a credit, which fails first. The watchdog was not
+reached, because every wait of the bench has a limit of its own. Two polls that
+disagree, ready falling again and the checks of a program's own form were not
+tried.
+
+Reading of the specification
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The slice registers ``rst_n`` at its port like every other input, so its
+  first cycle out of reset takes the inputs sampled at edge 2 after the
+  release (Interface, Partition ports).
+* The slice cannot read ready before its 128 sets are cleared, and must read
+  ready before a key that the top accepts at its edge 300 can reach it, so the
+  bench takes 128 to 290 cycles after the release.
+* Keys that reach the slice in reset are ignored. The top sends none there,
+  so this is stricter than the top needs.
+* Of the four waiting markers held apart, only the first three places are
+  taken as certainly apart, as in the top's bench, because the fourth is the
+  one that later markers share.
+* A forced clear happens only at the warning of the following window's end
+  (Interface, Level slice), so a forced flag may not arrive before it.
+
+Gaps
+^^^^
+
+* The expected words, the key counts and the lossy and free marks come from
+  the generator. A free window is not judged at all (one in ``core_reset``),
+  and in a lossy window a missing candidate is only counted. The generator's
+  own checks keep these marks honest, and nothing in the bench does.
+* A program key in the cycle after a sent key is counted and not sent. The key
+  counts catch a program that did not mean this, but the ``sticky`` program
+  has none, so there only its generator, which refuses keys one cycle apart,
+  guards it.
+* Test mode is not exercised, so the ``scan_mode`` terms of the way macros
+  (survivors 106 and 108 of ``--seed 2``) are not tested here. The top's
+  ``reset_in_flight`` is the only run that raises ``scan_mode``.
+* Where more than two older markers wait, a lost count is only held from
+  below, and a merge into the last place is seen in ``long_stall`` alone
+  (windows 7 and 8). Survivor 25 of ``--seed 2`` shows that this does not pin
+  the merge condition.
+* A fault can also stop a run at an assertion of the slice's RTL. The sign-off
+  counts such a run as failed, so a mutant can be caught by the design's own
+  assertions rather than by a check of the bench.
+* When a clearing write leaves the drop flag set too long, the message gives
+  the read distance twice ("a clearing write 6 cycles after", where the write
+  distance was 7). The check fails as it must.
+* The bench sets no limit on the time from a window's end to its marker beyond
+  the 40,000 cycles for which a program waits for windows.
+* ``prefix_lengths`` runs the even lengths and 0x40 only.
+* The workload's credits follow the roll-up's slowest drain, not the roll-up
+  itself, so its activity is close to, not equal to, the slice's in the top.
+
 Roll-up testbench
 -----------------
 
@@ -669,6 +1352,7 @@ project's root:
 .. code-block:: sh
 
    python3 tests/cases/gen_rollup_cases.py
+   mkdir -p build/rollup_bench/obj
    verilator --binary --timing -Wno-fatal --top-module hhd_rollup_tb -Mdir build/rollup_bench/obj \
        rtl/hhd_pkg.sv rtl/hhd_clock_gate.sv rtl/hhd_sp_ram.sv rtl/hhd_rollup*.sv \
        rtl/macros/fakeram_256x64.sv tb/cells/*.sv tb/hhd_rollup_tb_pkg.sv tb/hhd_rollup_tb.sv
@@ -838,8 +1522,18 @@ shared with other work.
    * - ``resets``
      - 9,444
      - 0.06
+   * - ``drain``
+     - 12,510
+     - 0.05
 
-All ten runs pass and take 1.4 s of simulation together. They also pass with
+The first ten runs come from the release run r07. ``drain`` was added for
+release 1.0.1: full-rate bursts in which one slice of a macro pair sends 128
+candidates and the other 2 to 40, in both orders and on both pairs, then short
+bursts of 1 to 6 words that start together on an idle pair, each held to the
+plan's drain rate (Candidate queue). ``regions`` sends bursts of equal length
+on both slices of a pair, where a starved slice still catches up to the
+average rate. All eleven runs pass and take 1.46 s of simulation together
+(1.4 s for the first ten). They also pass with
 ``+seed=2``, ``+seed=3`` and ``+seed=7``. The workload prints
 ``FIGURE cycles 132678``, the sign-off's ``bench_cycles``. Coverage is 99.2 %
 of lines (616 of 621) and 99.1 % of branches (224 of 226). What is not reached
@@ -857,9 +1551,18 @@ ones.
    * - Top-level bench
      - 25 of 30
      - 17 of 20
-   * - Roll-up bench
+   * - Roll-up bench, release 1.0 (run r07)
      - 26 of 30
      - 17 of 20
+   * - Roll-up bench with ``drain``, recorded draw
+     - 27 of 30
+     - 17 of 20
+   * - Roll-up bench with ``drain``, ``--seed 2``
+     - 26 of 30
+     - 17 of 20
+
+The survivors of the ``--seed 2`` draw (its numbers 5, 9, 13, 23 and 91, 99,
+104) were not analysed one by one.
 
 .. list-table::
    :header-rows: 1
@@ -881,28 +1584,67 @@ ones.
    * - 91
      - Macro pair always serving its first slice
      - Caught by the drain rate in ``regions``
-   * - 5
-     - Term clamp check with bit 26 stuck
-     - Survives. It differs only for a term below -67,108,864, which needs a
-       heavy hitter of discount 0 (threshold 0) over sums the design does not
-       handle (``wide_terms``)
-   * - 21
-     - Low-sum test of discount cell 14
-     - Survives. Every case that was tried where it acts also fails without
-       the mutant (``wide_terms``)
    * - 13
-     - Alternation record of macro CB0 written in every cycle
-     - Survives. The top's ``stale_flood`` catches it through slice drops. At
-       the roll-up's ports it changes only which slice of the pair is served
-       after a cycle with no word taken, and no burst shape tried broke the
-       drain rate
+     - Alternation record of macro CB0 written in every cycle, so that CB0
+       serves slice 0 first from its first word on
+     - Caught by ``drain`` (slice 1 sent 13 words in 141 cycles against a
+       limit of 32). The top's ``stale_flood`` catches it through slice drops
+   * - 5
+     - Term clamp check with bit 26 of the term stuck at 1
+     - No input can show it. The term is a lower bound of 0 to 16,777,215 less
+       a 27-bit sum, so it never falls below -67,108,863, and the change acts
+       only from -83,886,080 to -67,108,865. Proved equal by PDR from a start
+       of zeros
    * - 19
-     - Reset value of a baseline pipeline row
-     - Survives, as with the top's bench. The row is read only with its valid
-       bit, and resets while a window is processed did not show it
-   * - 96, 98, 110
-     - Control survivors
-     - Survive, for the reasons given for the top's bench above
+     - Reset value of the row of baseline stage 0
+     - No input can show it. A stage's row is used only with its valid bit,
+       which the reset clears, and leaves the pipeline within six cycles.
+       Proved equal by k-induction (depth 2) from any common start
+   * - 21
+     - Low-sum hold of discount cell 14 never taken
+     - No word that slices send can show it. It needs a partial sum of
+       -50,331,649 or less in the cell; with each prefix once per level and
+       window (Interface, Roll-up) and one level's counts adding up to at most
+       8,388,608, the negative terms that one ancestor meets add up to at most
+       25,165,824. ``wide_terms`` prints the same mismatches with and without
+       it. A repeated prefix shows it (step 1 of ``repeated_prefix``, below)
+   * - 96
+     - Load level taken in every waiting cycle of collection instead of at
+       its start
+     - No input can show it. In the cycle before the start every slice's
+       marker is in or being taken, so no candidate is taken and the first
+       level is the start's. Proved equal by k-induction (depth 3) from a
+       reset, with the end word leaving only while it is offered
+   * - 98
+     - CB0 left enabled in idle cycles
+     - No input can show it. The extra reads change the word beside CB0 only
+       in cycles whose token takes no data, and an invalid ancestor that takes
+       such a word never sends its sum. Proved equal by k-induction (depth 3)
+       from a reset, with a separate PDR proof that every stream term and
+       addend is 0 at a shift
+   * - 110
+     - Cell 11's stream registers not reset while the array is idle
+     - No input can show it. A stale stream word runs ahead of every valid
+       ancestor, and a stale addend or sum belongs to an invalid ancestor,
+       since the reset clears every ancestor. Proved equal by k-induction
+       (depth 2) from a reset
+
+The proofs, which ``make mutant-proofs`` runs again (``tests/proofs``),
+compare the RTL with a copy that carries the one change, in Yosys with
+``read_slang`` and SBY, on ``hhd_rollup_result`` (5), ``hhd_rollup_baseline``
+(19), ``hhd_rollup_collect`` with ``hhd_rollup_sequencer`` (96), the 16 cells
+with free run, shift and entry inputs (110), and the sequencer with the CB0
+port, the macro's read register and the 16 cells (98). Outputs are compared
+where the roll-up uses them (the read address with the read strobe, the entry
+select with a shift or stream step, the last cell's word on a shift), the
+cells' clock gates are modelled as clock enables, which the latch-based gate
+gives with ``scan_en`` low, and for 98 the row that CB0 holds at the port's
+address is one input shared by both copies. Each proof was also seen to fail
+on a change that reaches an output: bit 26 stuck at 0 (5), the baseline write
+address changed (19), the load level off by one (96), CB0 not enabled on a read
+(98) and cell 11's ancestor not reset (110). The mutant check itself still
+counts these five as survivors, since its own proof does not decide them in
+its time.
 
 Checks seen to fail
 ^^^^^^^^^^^^^^^^^^^
@@ -939,11 +1681,12 @@ Reading of the specification
 Open points
 ^^^^^^^^^^^
 
-The design disagreed with the specification in two places, for words that no
-slice sends. The interface specification now bounds the roll-up's specified
-results to masked prefixes and to counts within one window (Interface, Roll-up),
-so both runs test behaviour outside the specification. They still fail, stay
-in the bench as listed misses, and are not in the sign-off list.
+The design disagreed with the specification in three places, for words that
+no slice sends. The interface specification now bounds the roll-up's specified
+results to masked prefixes, to counts within one window and to one word a
+prefix for each level and window (Interface, Roll-up), so all three runs test
+behaviour outside the specification. They still fail, stay in the bench as
+listed misses, and are not in the sign-off list.
 
 ``wide_terms``
    The specification gives the discount with exact sums and signed terms. The
@@ -955,6 +1698,15 @@ in the bench as listed misses, and are not in the sign-off list.
    error and its one /32 at 16,776,215, and five already fail) give a /16 of
    count 16,777,214 the discount 16,777,215, and a /8 over 64 such pairs is reported heavy.
    The specification now bounds the counts at the partition's ports.
+
+``repeated_prefix``
+   One /24 sent 3 to 12 times in a window, with every count within the keys
+   of one window. Four copies at threshold 0 under a /16, with a /32 of
+   8,388,408 below, give the /16 a term beyond 25 bits, and the /8 above is
+   reported with 8,408,005 where the model gives 19,900 (16,777,215 against
+   8,900 with six copies). A slice holds at most one current entry of a tag,
+   so it never sends a prefix twice in one window; the bound on distinct
+   prefixes was added to the specification for release 1.0.1.
 
 ``unmasked_prefix``
    The attack word carries the prefix "masked to the level's length". The

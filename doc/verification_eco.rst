@@ -3,13 +3,15 @@ Verification of the ECO revision
 
 The ECO revision differs from the base revision only in the level slice's
 sticky rule and its two registers, ``STICKY_THRESHOLD`` and ``STICKY_DROP``
-(Interface, ECO revision). It is verified by two benches, both written from
-that section of the interface specification:
+(Interface, ECO revision). It is verified by two benches, both run on the
+revision's RTL:
 
 * the top-level testbench ``hhd_tb``, patched for the two registers and
   given one new run, ``sticky_registers``;
-* a bench of the slice alone, ``hhd_slice_eco_tb``, with one run, ``sticky``,
-  which fills a set with sticky ways.
+* the level slice testbench ``hhd_slice_tb`` (Verification, Level slice
+  testbench), which needs no patch. In this revision it plays its own copies of
+  ``core_reset`` and ``bus_and_registers`` and two more runs,
+  ``sticky_registers`` and ``sticky``, which fills a set with sticky ways.
 
 Expected results come from the reference model with ``revision="eco"``, and
 where the model cannot judge (the drop flag's timing) from checks derived from
@@ -20,17 +22,18 @@ Building the benches
 --------------------
 
 The base revision's ``rtl/`` and ``tb/`` are never edited for the ECO
-revision. Each change stands as a patch or a new file in ``eco/``, and make
-applies it to a copy:
+revision. Each change stands as a patch in ``eco/``, and make applies it to a
+copy:
 
 .. code-block:: sh
 
    make eco-rtl eco-tb
 
 ``eco-rtl`` writes the revision's RTL to ``build/eco/rtl/``. ``eco-tb`` copies
-``tb/`` to ``build/eco/tb/``, applies ``eco/hhd_tb_sticky.patch`` and adds
-``eco/tb/hhd_slice_eco_tb.sv``. Both stop if a patch no longer applies without
-fuzz.
+``tb/`` to ``build/eco/tb/`` and applies ``eco/hhd_tb_sticky.patch`` to the
+top-level bench. Both stop if a patch no longer applies without fuzz. The
+slice bench runs from ``tb/`` as it is, because its programs say which
+registers exist.
 
 The case files of the revision are in ``tests/cases/eco/``. Write them again
 after a change to the model or to a run:
@@ -38,42 +41,43 @@ after a change to the model or to a run:
 .. code-block:: sh
 
    python3 tests/cases/gen_eco_cases.py
+   python3 tests/cases/gen_slice_cases.py
 
-It writes the ten base runs through ``gen_cases.py --revision eco``, then the
-two new runs, and exits with an error when a run lacks the property it tests
-(for example when set 120 of slice 3 does not end window 1 with eight sticky
-ways). Every run of the revision takes ``+cases=tests/cases/eco``.
+``gen_eco_cases.py`` writes the top bench's base runs through ``gen_cases.py
+--revision eco``, then the top's ``sticky_registers`` and the slice bench's
+``slice_sticky.prog.hex``. It exits with an error when a run lacks the property
+it tests (for example when set 120 of slice 3 does not end window 1 with eight
+sticky ways). ``gen_slice_cases.py`` writes the slice bench's copies of
+``core_reset`` and ``bus_and_registers`` and its ``sticky_registers`` to the
+same folder. Every run of the top bench in this revision takes
+``+cases=tests/cases/eco``. Of the slice bench's runs, the four whose programs
+are in this folder take it, and the other eight read the base programs, in
+which the sticky threshold stays at its reset value 0 and the rule is off.
 
-To judge the revision, give the sign-off a copy of ``designs/hhd_slice.json``
-whose RTL and bench files are taken from ``build/eco/``, with
-``+cases=tests/cases/eco`` added to every run and the run
-``+test=sticky_registers +cases=tests/cases/eco`` added to the list. Add the
-slice bench to its configuration as an extra bench:
+The design files ``designs/hhd_slice_eco.json`` and
+``designs/hhd_top_eco.json`` name the revision's RTL in ``build/eco/rtl/`` with
+these benches and runs, and the sign-off takes them with ``-D variant=eco``:
 
-.. code-block:: toml
+.. code-block:: sh
 
-   [[extra_bench]]
-   top = "hhd_slice_eco_tb"
-   files = ["build/eco/tb/hhd_slice_eco_tb.sv"]
-   plusargs = ["+test=sticky +cases=tests/cases/eco"]
+   signoff run signoff/hhd_slice.toml -D variant=eco
 
-Why a bench of the slice alone
-------------------------------
+The slice's twelve runs, ``sticky`` among them, go through the sign-off's
+bench, coverage, mutant and gate-level checks like any other and count at a
+release. There is no extra bench.
+
+Why the sticky run is a slice run
+---------------------------------
 
 A set is all sticky only when each of its eight ways counts at least
 ``STICKY_THRESHOLD`` * 262,144. At the smallest threshold that takes
 2,097,152 keys into one set of one slice, which is 4.2 million cycles at one
-key every two cycles. The top-level bench runs at 75,000 to 80,000 cycles a
-second, so such a run alone would take about 55 s, and the eleven runs of the
-top bench already take 23 to 26 s of the 40 s allowed. The slice alone runs at
-about 520,000 cycles a second under the same simulator and options, so the
-sticky rule's drop is tested there.
-
-The slice bench is an extra bench of the sign-off, not its bench. The top
-bench stays the one that the bench check runs, with every base run and the
-new ``sticky_registers``. The sign-off counts an extra bench for coverage and
-mutants, but not at a release. Note that at a release the drop itself is
-therefore tested by nothing that binds (see Open points).
+key every two cycles. At release 1.0 (run r07) the top-level bench ran at
+75,000 to 80,000 cycles a second, so such a run alone would take about 55 s,
+and the top bench's runs already took 23 to 26 s of the 40 s allowed. The slice
+bench runs at about 510,000 cycles a second under the sign-off's simulator and
+options, so ``sticky`` is a run of the slice bench. It takes 11.5 s, and the
+slice's twelve runs take 23.4 s together.
 
 Top-level bench
 ---------------
@@ -98,30 +102,33 @@ value.
    eight registers 0, before a threshold and a flag are written and read back
    once more.
 
-Slice bench
------------
+Sticky run
+----------
 
-``hhd_slice_eco_tb`` drives one ``hhd_slice``, instance ``dut``, with
-``slice_id`` 3, so its prefix length is 32 from reset and each key is its own
-prefix. It plays the top's side of the partition ports: keys at most one every
-two cycles with the window's epoch, ``win_warn`` exactly 512 cycles before each
-``win_end``, one register access at a time, and one credit back for every word,
-six cycles after it. Idle key and access lines carry random data.
+``sticky`` is a run of ``hhd_slice_tb`` in the ECO revision
+(``+test=sticky +cases=tests/cases/eco``). Its program names no strap, so the
+slice has ``slice_id`` 3, its prefix length is 32 from reset and each key is
+its own prefix. The bench plays the top's side of the partition ports: keys at
+most one every two cycles with the window's epoch, ``win_warn`` exactly 512
+cycles before each ``win_end``, one register access at a time, and, since the
+program has no credit plan, one credit back for every word, six cycles after
+it. Idle key and access lines carry random data.
 
-A run reads ``tests/cases/eco/slice_NAME.prog.hex``, written by
+The program, ``tests/cases/eco/slice_sticky.prog.hex``, is written by
 ``gen_eco_cases.py``. Its lines hold key segments (single keys, keys in turn,
 or distinct prefixes of one set), window ends, register accesses with their
 cycle, a core reset and the expected words. Cycles count edges from the start
 of window 0, which comes 1,000 cycles after the release of the power-on reset.
+The generator refuses keys less than two cycles apart.
 
-The bench checks:
+In this run the bench checks:
 
 * every candidate of each window against the model, as a set, and every
   marker (no loss flag, no lost entry);
 * every read against the model, and write answers with data 0;
 * ``cand_valid`` only with a credit held, ``cfg_ack`` only for an access
   waiting, answers within 32 cycles, both low from the third edge of a reset;
-* that each access goes out in its cycle and that keys keep two cycles apart;
+* that each access goes out in its cycle;
 * the drop flag timing described below.
 
 The bench takes the first cycle after a reset to be edge 2 after its release
@@ -225,9 +232,11 @@ Where the rule meets other traffic
 Results
 -------
 
-All runs were made on the RTL with Verilator 5.046 from one build each, with
-the ECO RTL of ``eco/hhd_slice_sticky.patch`` as it stood when the runs were
-made.
+The slice bench's figures come from ``signoff run signoff/hhd_slice.toml -D
+variant=eco`` with ``--only bench,coverage``, ``--only mutants`` and ``--only
+gatesim,power``, with Verilator 5.046, on the revision's RTL as ``make
+eco-rtl`` writes it. The seconds are the CPU time of each run in the bench
+check.
 
 .. list-table::
    :header-rows: 1
@@ -236,82 +245,101 @@ made.
      - Cycles
      - Seconds
      - Result
-   * - Ten base runs (``+cases=tests/cases/eco``)
-     - 53,010 to 397,180 each
-     - 24.0 together
+   * - Eight base programs of the slice bench
+     - 105,764 to 3,025,764 each
+     - 10.5 together
      - pass
-   * - ``sticky_registers``
-     - 111,442
-     - 1.3 to 1.7
+   * - ``core_reset`` and ``bus_and_registers`` (``+cases=tests/cases/eco``)
+     - 538,638 and 26,780
+     - 1.0 and 0.1
      - pass
-   * - ``sticky`` (slice bench)
+   * - ``sticky_registers`` (slice bench)
+     - 106,445
+     - 0.4
+     - pass
+   * - ``sticky``
      - 5,852,482
-     - 10.3 to 11.2
+     - 11.5
      - pass
 
-The top bench's eleven runs took 23.4 to 25.7 s together in three passes of the
-sign-off's bench check. The slice run was timed alone, on a machine shared with
-other work, and the sign-off's coverage and mutant checks run it beside the
-eleven.
+The twelve runs take 23.4 s together, within the 40 s allowed, and pass with
+``+seed=2`` and ``+seed=3`` as well. The drop flag series print "flag first
+read set 6 cycles after the dropped key, first cleared by a write 6 cycles
+after it". The gate-level check (``--only gatesim,power``) passes all twelve
+runs, ``sticky`` among them, on the synthesized and on the final netlist from
+three random starts and from all ones (24 of 24 items, 817 s with four jobs),
+and the power at TT from ``workload`` is 91.2 mW.
 
-On the base revision's RTL both new runs fail, as they must:
-``sticky_registers`` at its first read-back of a sticky threshold, and
-``sticky`` (55 mismatches) at its first read-back before window 0, then on the
-flag after the crossing, the candidates of window 1 and both drop flag series.
-With the patched bench the base RTL also fails ``bus_and_registers`` (the new
-registers read 0) and passes the other nine base runs.
+The top bench's figures were not measured again. At release 1.0 (run r07) its
+ten base runs took 24.0 s together and passed, ``sticky_registers`` had 111,442
+cycles, took 1.3 to 1.7 s and passed, and the eleven runs took 23.4 to 25.7 s
+together in three passes of the sign-off's bench check.
+
+On the base revision's RTL the revision's programs fail, as they must. In the
+slice bench ``sticky`` fails with 55 mismatches (first the read-back of the
+sticky threshold before window 0, then the flag after the crossing, the
+candidates of window 1 and both drop flag series), ``sticky_registers`` with 6,
+``bus_and_registers`` with 20 and ``core_reset`` with 1, each first at a read of
+``STICKY_THRESHOLD``. The base ``bus_and_registers`` fails on the revision's
+RTL with 4, where ``STICKY_DROP`` reads 1. At release 1.0 (run r07) the top's
+``sticky_registers`` failed on the base RTL at its first read-back of a sticky
+threshold, and with the patched bench the base RTL failed ``bus_and_registers``
+and passed the other nine base runs.
 
 .. list-table:: Coverage and mutants of the sign-off on the ECO revision
    :header-rows: 1
 
    * - Check
-     - Both benches
-     - Top bench alone
+     - Slice bench
    * - Lines
      - 100 % (441 of 441)
-     - 100 %
    * - Branches
      - 98.0 % (144 of 147)
-     - 98.0 %
    * - Mutants, all (26 of 30 needed)
-     - 29 of 30
-     - 28 of 30
+     - 29 of 30 (``--seed 2``: 26, ``--seed 3``: 29)
    * - Mutants, control (14 of 20 needed)
-     - 19 of 20
-     - 19 of 20
+     - 19 of 20 (``--seed 2``: 17, ``--seed 3``: 18)
 
 The branches not reached are the count saturation, and the saturation of a
-marker's lost count and of a window's, as in the base revision. Mutant 26
-(bit 20 of the chosen way's count, way 6) survived an earlier version of the
-slice run and is now caught by ``sticky``, whose way 6 passes 1,048,576 and is
-hit again after that. Two survivors remain:
+marker's lost count and of a window's, as in the base revision. Mutant 26 (bit
+20 of the chosen way's count, way 6) survived an earlier version of the sticky
+run and is now caught by ``last_key``, whose host passes 2^20 keys in way 6. In
+the ``--seed 3`` draw two mutants in the drop logic are caught by ``sticky``: a
+dropped update written all the same (``sticky_drop`` stuck at 0 in the write
+mask), and the miss condition of the drop inverted. Two survivors remain in the
+recorded draw, and they are answered as in the base revision (Verification,
+Level slice testbench):
 
 * Mutant 28 drops the reset of ``dropped_later``, which carries the count of
-  candidates dropped in a cycle into the next. It takes a new value in every
-  cycle, so it holds its reset value from the second cycle of any reset, and
-  a partition's reset lasts at least 35 cycles. This is base logic, and the
-  same reason holds for base survivor 28.
-* Mutant 98 (control) keeps a way's clock gate always open, which costs power
-  and changes no output, like base survivor 98.
+  candidates dropped in a cycle into the next. The proofs ``m28-step1`` and
+  ``m28-step2`` of ``make mutant-proofs`` show that it differs only in the
+  first reset cycle and that the next reset cycle gives equal outputs and
+  states, and a partition's reset lasts at least three cycles.
+* Mutant 98 (control) keeps the clock gate of way 5's register always open,
+  which costs power and changes no output. The proof ``s98`` holds in this
+  revision too (138 s).
+
+The survivors of the ``--seed 2`` and ``--seed 3`` draws are listed with the
+base revision's (Verification, Level slice testbench).
 
 Checks seen to fail
 ^^^^^^^^^^^^^^^^^^^
 
-Besides the base RTL, each check of the slice bench was seen to fail on a
-changed input: a candidate count one higher in the program, a marker expected
-with the dropped flag, a read expected clear, the write series shifted by one
-cycle, keys one cycle apart, a missing program file, and a stand-in for the
-slice that never answers, sends six words on four credits, or answers in
-reset.
+Besides the base RTL above, the drop flag check was seen to fail on a copy of
+the ``sticky`` program whose clearing writes were taken as one cycle earlier
+(a write at 5 cycles loses the drop) and as one cycle later (a write at 7
+cycles leaves the flag set). The other checks of the slice bench were seen to
+fail on the base revision's runs (Verification, Level slice testbench, Checks
+seen to fail).
 
 Open points
 -----------
 
-* At a release the sign-off does not count the extra bench, and the top
-  bench never drops an update, so the drop is tested by nothing that binds.
-  In a draw with ``--seed 3`` three mutants were caught by ``sticky`` alone,
-  two of them in the drop logic. That draw gives 28 of 30 with both benches
-  and 25 of 30, below the bar, with the top bench alone.
+* The top bench never drops an update, so the drop is tested by the slice
+  bench alone. Its ``sticky`` run counts at a release.
+* The ``sticky`` program has no key counts, and the slice bench does not send a
+  key one cycle after another but counts it. Only the generator, which refuses
+  such keys, keeps the run's key spacing as written.
 * The crossing that makes the last way sticky is tested at distance 2 only.
   At distances 3 and 4 it would take another 2,097,152 keys each.
 * The drop flag's same-cycle rule is checked under the assumption above.
