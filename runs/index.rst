@@ -210,3 +210,53 @@ cause and fix where a run decided something.
      - 0
      - 14,175 cells, 1,998 um2
      - :doc:`r07_release`
+   * - r08
+     - hhd_slice
+     - routed, whole sign-off PASS
+     - +12.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 18,618 cells, 2,851 um2
+     - :doc:`r08_release_1_0_1`
+   * - r08
+     - hhd_rollup
+     - routed, whole sign-off PASS
+     - +11.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 26,017 cells, 4,491 um2
+     - :doc:`r08_release_1_0_1`
+   * - r08
+     - hhd_top
+     - routed, no shape past the die, whole sign-off PASS
+     - +4.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 14,898 cells, 2,046 um2
+     - :doc:`r08_release_1_0_1`
+   * - r08
+     - hhd_slice, ECO
+     - ECO stage, whole sign-off PASS
+     - +12.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 18,669 cells, 2,860 um2
+     - :doc:`r08_release_1_0_1`
+   * - r08
+     - hhd_top, ECO
+     - ECO top database, frozen to the base top, whole sign-off PASS
+     - +4.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 14,898 cells, 2,046 um2
+     - :doc:`r08_release_1_0_1`
