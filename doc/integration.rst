@@ -10,14 +10,14 @@ in :doc:`interface`, and the floorplan and clocking behind them in
 :doc:`plan`. Figures name the run that made them, and every run is recorded in
 :doc:`../runs/index`.
 
-Release 1.0 (run r07) signs off the base revision at every level. The ECO
+Release 1.0.1 (run r08) signs off both revisions at every level. The ECO
 revision's status and what stays open are listed at the end of this page.
 
 Placing the block
 -----------------
 
 The block is a rectangle twice as wide as it is tall, 388.8 x 194.4 um (run
-r07). Place it with its long side west-east. The key and the pass-through input
+r08). Place it with its long side west-east. The key and the pass-through input
 arrive on the west edge, the pass-through output leaves on the east edge, the
 report stream on the north edge, and the ring, scan, clocks and resets on the
 south edge, with the clocks and resets near the middle. West and east pins are
@@ -28,7 +28,7 @@ Pin order
 ^^^^^^^^^
 
 Each level's pins, in order along each edge with their layer and position, are
-in these tables, generated from the routed DEF of run r07 by ``make
+in these tables, generated from the routed DEF of run r08 by ``make
 pin-tables``:
 
 * :doc:`pins_hhd_top`, the block's own pins
@@ -37,7 +37,7 @@ pin-tables``:
 
 The tables group the bits of a bus that follow each other on one edge and
 layer, and give the first and last bit's position. The block's 1,459 signal
-pins sit as follows (run r07):
+pins sit as follows (run r08):
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,9 @@ grids are set in the flow's power grid scripts and were built so in run r06:
      - Rails in the channels
      - 0.018 um
      - 0.54 um
-     - On the rows, ending at the west and east edges
+     - On the rows, ending at the west and east edges. The rows stop one
+       row short of the north and south edges, so the outermost rails lie
+       0.27 um inside the die
    * - Top to partition
      - V6
      - Vias where M7 crosses M6
@@ -136,9 +138,12 @@ grids are set in the flow's power grid scripts and were built so in run r06:
      - 0.54 um
      - On the rows
 
-The abstract of the top also lists the channel rails' ends on M1 and M2 at the
-west and east edges as supply pin shapes. Join the block through its M7 straps
-only.
+The top's supply pins are its M7 straps alone (in release 1.0 the rails' ends
+on M1 and M2 at the west and east edges were listed too). Join the block
+through them. Every wire, via and pin shape of the top's routed layout lies within its
+die, and the M7 straps and their pins end at the north and south edges: the
+floorplan check's within-die item holds this on both revisions' top layouts
+(``make check-floorplan``).
 
 Static IR drop is limited to 3% per rail in all, of which 1.2% falls inside
 each partition and 1.8% in the top (the plan's Power section). The sign-off
@@ -155,17 +160,17 @@ drop in your grid above M7 comes on top of these figures:
    * - ``hhd_slice``
      - 1.2%
      - 0.96%
-     - r07
+     - r08
    * - ``hhd_rollup``
      - 1.2%
      - 0.47%
-     - r07
+     - r08
    * - ``hhd_top``
      - 1.8%
      - 1.25% (VDD), 0.86% (VSS)
-     - r07
+     - r08
 
-The whole block drew 409 mW at TT under the testbench workload (run r07).
+The whole block drew 410 mW at TT under the testbench workload (run r08).
 
 Clocks
 ------
@@ -202,9 +207,9 @@ partition's timing view gives. Its clock stage hangs a late partition's clock
 pin higher in the tree, and puts delay cells in front of an early partition's
 clock pin, or of a clock gate or register of the top whose port registers come
 far before the others. Flat timing of the whole block then puts the partitions'
-port registers at means of 448 to 466 ps after the ``clk`` pin at SS and the
-top's at 462 ps, and the clock arrival over all port registers spreads by 33.0
-ps at SS and 34.5 ps at FF (run r07).
+port registers at means of 458.6 to 480.3 ps after the ``clk`` pin at SS and
+the top's at 475.9 ps, and the clock arrival over all port registers spreads by
+29.8 ps at SS and 35.6 ps at FF (run r08).
 
 Your registers that meet the block's ports must be clocked at about the
 block's own insertion, because the port budgets below count from the mean
@@ -322,7 +327,7 @@ Scan
 ----
 
 The block has 68 chains, and no chain mixes clocks or holds more than 400
-flops. The chains hold 21,913 flops in all (run r07), of which the top's own
+flops. The chains hold 21,913 flops in all (run r08), of which the top's own
 2,182 are what remains after four slices and the roll-up.
 
 .. list-table::
@@ -331,7 +336,7 @@ flops. The chains hold 21,913 flops in all (run r07), of which the top's own
    * - Chains
      - Owner
      - Clock
-     - Flops (run r07)
+     - Flops (run r08)
    * - 0 to 39
      - Slices 0 to 3, ten each, slice 0 first
      - ``clk``
@@ -357,11 +362,13 @@ Revisions
 ---------
 
 The block is handed off in two revisions. The base revision holds the levels
-as routed in run r07. The ECO revision adds the sticky rule to the slice. The
+as routed in run r08. The ECO revision adds the sticky rule to the slice. The
 rule and the slice registers that go with it are given in :doc:`interface`,
-section "ECO revision". Only the slice changes. The top's database is the same
-in both revisions, so the ECO slice keeps the base slice's outline, pins and
-supply straps, and the top's layout is merged again with the new slices. The
+section "ECO revision". Only the slice changes. The ECO slice keeps the base slice's outline, pins and
+supply straps. The ECO top is a database of its own: the base top's final
+database read against the ECO slices' abstract and merged with their GDS. Its
+sign-off holds its netlist, placement, clock tree, layers, pins and outline to
+the base top's, with no cell added, removed, resized or moved. The
 roll-up's files are copied from the base revision. The top's Liberty views are
 written anew in each revision, because they take the slice's views of that
 revision. Compare the two revisions' slice abstracts before you swap one for
@@ -392,7 +399,7 @@ The revisions' sources are variables at the top of the hand-off make include
    * - ``eco``
      - ``build/eco/hhd_slice/8_eco``
      - copied from ``base``
-     - ``build/hhd_top/7_eco``
+     - ``build/eco/hhd_top/8_eco``
      - ``build/eco/hhd_top/8_eco.gds``
 
 The logs of the view sessions are kept in ``build/handoff/work/``. A revision
@@ -440,15 +447,11 @@ read them.
 Open items
 ----------
 
-These items stay open at release 1.0 (run r07):
+These items stay open at release 1.0.1 (run r08):
 
-* The ECO revision's all-sticky set is tested only by the slice's own bench,
-  which the sign-off does not count at a release. Only sticky thresholds 1 to
-  3 can drop a key.
-* The top's M7 supply straps reach 9 nm (VDD) and 16 nm (VSS) past the north
-  and south edges of the die in the routed DEF and in the abstract. Sign-off
-  checks only signal wires and pins against the die, so this is unjudged. Keep
-  it in mind where you abut the block.
+* Only sticky thresholds 1 to 3 can drop a key in the ECO revision.
+* The top closes with +4.2 ps of setup slack at SS, against +11.0 ps at
+  release 1.0, on a path from the key pipeline into slice 3's key input.
 * The timing model of the top leaves out path exceptions that use ``-to`` or
   ``-through``: the reset bounds, the clock crossing bounds and the partition
   chains' false setup paths. Its arcs on those ports are therefore tighter than

@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is at commit ``7cab607``. It changes no RTL of either revision,
+no die, no macro place and no partition's pins, and every recorded figure of
+the partitions' layouts is as in release 1.0. It mends the hand-off
+faults that a review of release 1.0 found, and is built and judged by one
+``make signoff`` from a clean checkout beside the locked limits (run r08),
+recorded, and then held to the release bars by ``make signoff-release``. Both
+revisions of every level give SIGNOFF PASS. Release 1.0 stays at commit
+``91dd1e0`` and still builds from there.
+
+Layout
+^^^^^^
+
+* Every shape of the top lies within its die. The top's rows filled the die,
+  so the outer rails lay on the north and south edges, the M7 straps ran 9 nm
+  past them and the via stacks on the edge rails 27 nm. The two edge rows now
+  serve global placement only and are taken out before the first legalisation,
+  with their taps, rails and via stacks; the straps and their M7 pins end at
+  the edge. The floorplan check of the top has a within-die item for every
+  wire, via and pin shape of the routed DEF (it fails on the 1.0 top). The
+  top's own cells and clock tree were placed and built again by the same
+  scripts. The 15 scan pins of the top's own chains (60 to 67) moved along the
+  south edge by 0.05 to 2.98 um, in the same order and on the same layer,
+  because the scan stitch places them at their chains after placement. The
+  top's supply pins are now its M7 straps alone: the rails' ends on M1 and M2
+  at the west and east edges are no longer listed.
+* The scan enables of the top are repaired for slew after the tree and on the
+  routes as well as at placement, and the top's last stage repairs up to its
+  margins, not only negative slack.
+* With its new placement and clock tree the top closes at +4.2 ps of setup at
+  SS (+11.0 ps in release 1.0) and +8.0 ps of hold at FF (+9.0 ps). Its static
+  drop stays at 1.25% and the whole block draws 409.7 mW at TT.
+
+ECO revision
+^^^^^^^^^^^^
+
+* The ECO revision's top is a database of its own: the base top's final
+  layout read against the ECO slices' abstract. Its sign-off configuration
+  holds it to the base top with a ``[frozen]`` table (netlist, placement, clock
+  tree, base layers, pins, pin order and outline), which shows zero cells
+  added, removed, resized and moved.
+* A project check (``make frozen-eco-hhd_slice``) holds the ECO slice's macros
+  and supply grid to the base slice's, which the sign-off's frozen keys cannot
+  do while standard cells move.
+
+Verification
+^^^^^^^^^^^^
+
+* The level slice has a bench of its own, written from the specification, in
+  both revisions. It counts at a release, and it holds the all-sticky runs.
+  Its workload replays slice 0's share of the top workload's keys.
+* The top's bench has a run for a core reset with writes in flight and for
+  keys in test mode. The roll-up's bench has a run for the drain rate of
+  unequal bursts.
+* Each surviving mutant of the release draw is caught or answered: see
+  :doc:`verification`.
+* The specification now states that test mode writes no memory, and bounds the
+  roll-up's inputs to one word a prefix for each level and window, as slices
+  send them.
+
+Known limits
+^^^^^^^^^^^^
+
+* The top's setup margin is thinner than in release 1.0 (above).
+* Only sticky thresholds 1 to 3 can drop a key.
+* The sign-off's mutant check still lists the survivors that no output can
+  show. Each is answered by a proof of ``make mutant-proofs``, which models
+  clock gates as load enables, holds scan off and cuts the way memories at
+  their pins.
+* The top's timing model leaves out exceptions that use ``-to`` or
+  ``-through``.
+* The roll-up runs ``wide_terms``, ``unmasked_prefix`` and ``repeated_prefix``
+  send words that no slice sends and fail; they are listed misses.
+
+
 Release 1.0
 -----------
 

@@ -448,7 +448,9 @@ the other, from one build, on a machine shared with other work.
      - pass
 
 The ten runs took 24.6 s and 25.8 s together in two passes, within the limit
-of 40 s. They also pass with ``+seed=2`` and ``+seed=3``. The workload gives
+of 40 s. With ``reset_in_flight`` the base revision's eleven runs took 36.0 s
+together in the sign-off's bench check of run r08, and the ECO revision's
+twelve 37.9 s, which leaves little room for another run. They also pass with ``+seed=2`` and ``+seed=3``. The workload gives
 ``cycles_per_key`` 2.0000 and ``report_cycles`` 1,563.
 
 In ``long_stall`` windows 3 to 8 carry loss flags. The probes give the losses

@@ -18,22 +18,29 @@ both.
 
 ![Routed top level: four slices around the roll-up](doc/images/hhd_top.png)
 
-*The routed top level of run r07, drawn by the flow and scaled by `make doc-images`.*
+*The routed top level of run r08, drawn by the flow and scaled by `make doc-images`.*
 
-**Release 1.0** is declared at commit `91dd1e0`, and both revisions are signed
-off. One `make signoff` from a clean checkout of that commit (run
-[r07](runs/r07_release.rst)) rebuilt both revisions of every level to GDS, and
-the whole `signoff run` of `hhd_slice`, `hhd_rollup` and `hhd_top` in the base
-revision and of `hhd_slice` and `hhd_top` in the ECO revision each gave
-SIGNOFF PASS. Every project check passes; the targets check passed once the
-recorded runs had written the reports that it reads. The sign-off command
-refuses to record in a release run, so that `make signoff` failed at its
-sign-off step, and the runs were made on the same build, first recorded and
-then with the release bars (below).
+**Release 1.0.1** is declared at commit `7cab607`, and both revisions are
+signed off. One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+that commit, placed beside the locked limits (run
+[r08](runs/r08_release_1_0_1.rst)), rebuilt both revisions of every level to
+GDS, and the whole `signoff run` of `hhd_slice`, `hhd_rollup` and `hhd_top` in
+the base revision and of `hhd_slice` and `hhd_top` in the ECO revision each
+gave SIGNOFF PASS, with the `lock` check passing in every run. Every project
+check passed in the same command. `make signoff-release` then gave SIGNOFF
+PASS on each level and revision under the release bars. Release 1.0.1 changes
+no RTL of either revision, no die and no macro place. The top's own cells and
+clock tree were placed and built again, and 15 scan pins of the top's own
+chains (60 to 67) moved along the south edge by 0.05 to 2.98 um, in the same
+order and on the same layer, because the scan stitch places them at their
+chains after placement (release notes).
+
+**Release 1.0** is declared at commit `91dd1e0` (run
+[r07](runs/r07_release.rst)) and still builds from there.
 
 ## Targets and results
 
-All figures are from run r07 at commit `91dd1e0`, whose sign-off runs recorded
+All figures are from run r08 at commit `7cab607`, whose sign-off runs recorded
 `runs/signoff.csv` (console excerpts in `runs/signoff/`). Setup is at SS and
 hold at FF, in `func` and `shift`.
 
@@ -41,60 +48,76 @@ hold at FF, in `func` and `shift`.
 
 | Item | Target | hhd_slice | hhd_rollup | hhd_top | Commit and run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | `91dd1e0`, r07: `signoff run` of each level |
-| Setup slack at SS | 840 ps period, 5% OCV | +12.7 ps | +11.7 ps | +11.0 ps | `91dd1e0`, r07: sign-off slack |
-| Hold slack at FF | 8 ps uncertainty | +6.5 ps | +4.9 ps | +9.0 ps | `91dd1e0`, r07: sign-off slack |
-| Throughput (top bench) | 2 cycles a key | 2.00 | own bench | 2.00 | `91dd1e0`, r07: sign-off bench |
-| Window end to its end word (top bench, worst) | 20,000 cycles | 1,563 | own bench | 1,563 | `91dd1e0`, r07: sign-off bench |
-| Cells at synthesis | 117,000 placed in all (plan) | 15,275 | 22,018 | 6,793 | `91dd1e0`, r07: sign-off size |
-| Cells placed (with taps, scan, buffers) | | 18,618 | 26,017 | 14,175 | `91dd1e0`, r07: sign-off placement |
-| Die area | 10,800 / 14,750 / 76,300 um2 | 10,702.9 um2 | 14,448.4 um2 | 75,582.7 um2 | `91dd1e0`, r07: sign-off goals |
-| Utilization of the core | 52% / 54% | 52.2% | 55.2% | | `91dd1e0`, r07: `make check-targets` |
-| Top outline and channels | 2:1, channels at most 12 um | | | 2.000:1, 11.9 um widest | `91dd1e0`, r07: `make check-targets` |
-| SLVT share | at most 28% | 10.2% | 6.1% | 8.7% (9.1% with four slices) | `91dd1e0`, r07: `make check-targets` |
-| Static IR drop (level's share) | 1.2% / 1.2% / 1.8% | 0.96% | 0.47% | 1.25% | `91dd1e0`, r07: sign-off ir |
-| Static IR drop, level with the top | 3% per rail | 2.21% | 1.71% | | `91dd1e0`, r07: `make check-targets` |
-| Power (TT, bench workload) | | 91.1 mW | 32.4 mW (own bench) | 409.3 mW (whole block) | `91dd1e0`, r07: sign-off power |
-| DRC and LVS | clean | clean | clean | clean | `91dd1e0`, r07: sign-off drc, lvs |
-| Line and branch coverage | 90% | 100% / 97.9% | 99.2% / 99.1% | 99.1% / 98.1% | `91dd1e0`, r07: sign-off coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 26 / 17 | 29 / 16 | `91dd1e0`, r07: sign-off mutants |
-| Flat timing across the hierarchy | met | func SS setup +15.0 ps, FF hold +8.4 ps; shift met | | | `91dd1e0`, r07: `make flat-timing` |
-| Clock spread over all port registers (flat) | 40 ps | 33.0 ps at SS, 34.5 ps at FF | | | `91dd1e0`, r07: `make flat-timing`, `make check-targets` |
-| Four-state reset, scan shift, floorplan | pass | pass (10, 20 and 68 chains) | | | `91dd1e0`, r07: `make fourstate`, `scan-shift-all`, `check-floorplan` |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | `7cab607`, r08: `signoff run` of each level |
+| Setup slack at SS | 840 ps period, 5% OCV | +12.7 ps | +11.7 ps | +4.2 ps | `7cab607`, r08: sign-off slack |
+| Hold slack at FF | 8 ps uncertainty | +6.5 ps | +4.9 ps | +8.0 ps | `7cab607`, r08: sign-off slack |
+| Throughput (top bench) | 2 cycles a key | own bench | own bench | 2.00 | `7cab607`, r08: sign-off bench |
+| Window end to its end word (top bench, worst) | 20,000 cycles | own bench | own bench | 1,563 | `7cab607`, r08: sign-off bench |
+| Cells at synthesis | 117,000 placed in all (plan) | 15,275 | 22,018 | 6,793 | `7cab607`, r08: sign-off size |
+| Cells placed (with taps, scan, buffers) | | 18,618 | 26,017 | 14,898 | `7cab607`, r08: sign-off placement |
+| Die area | 10,800 / 14,750 / 76,300 um2 | 10,702.9 um2 | 14,448.4 um2 | 75,582.7 um2 | `7cab607`, r08: sign-off goals |
+| Utilization of the core | 52% / 54% | 52.2% | 55.2% | | `7cab607`, r08: `make check-targets` |
+| Top outline and channels | 2:1, channels at most 12 um | | | 2.000:1, 11.9 um widest | `7cab607`, r08: `make check-targets` |
+| SLVT share | at most 28% | 10.2% | 6.1% | 5.8% (8.7% with four slices) | `7cab607`, r08: `make check-targets` |
+| Static IR drop (level's share) | 1.2% / 1.2% / 1.8% | 0.96% | 0.47% | 1.25% | `7cab607`, r08: sign-off ir |
+| Static IR drop, level with the top | 3% per rail | 2.21% | 1.72% | | `7cab607`, r08: `make check-targets` |
+| Power (TT, bench workload) | | 91.2 mW (own bench) | 32.4 mW (own bench) | 409.7 mW (whole block) | `7cab607`, r08: sign-off power |
+| DRC and LVS | clean | clean | clean | clean | `7cab607`, r08: sign-off drc, lvs |
+| Line and branch coverage | 90% | 100% / 97.9% | 99.2% / 99.1% | 99.1% / 98.3% | `7cab607`, r08: sign-off coverage |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 | 27 / 17 | 29 / 17 | `7cab607`, r08: sign-off mutants |
+| Flat timing across the hierarchy | met | func SS setup +11.8 ps, FF hold +8.4 ps; shift met | | | `7cab607`, r08: `make flat-timing` |
+| Clock spread over all port registers (flat) | 40 ps | 29.8 ps at SS, 35.6 ps at FF | | | `7cab607`, r08: `make flat-timing`, `make check-targets` |
+| Every shape of the top within its die | all | | | all, in both revisions (1,825 pin, 1,258,830 via, 396,502 wire shapes) | `7cab607`, r08: `make check-floorplan` |
+| Four-state reset, scan shift, floorplan | pass | pass (10, 20 and 68 chains) | | | `7cab607`, r08: `make fourstate`, `scan-shift-all`, `check-floorplan` |
+
+The slice and the roll-up are judged by their own benches. The slice's bench
+replays slice 0's share of the top workload's keys, so its power (91.2 mW)
+stays that of the top's workload: release 1.0 measured 91.1 mW from the top
+bench's activity of slice 0. The top's bench still tests the slices and the
+roll-up where they stand.
 
 The cell count is 15,275 x 4 + 22,018 + 6,793 = 89,911 at synthesis and
-114,664 placed, against the plan's 117,000, with `WAYS` at the top of its
+115,387 placed, against the plan's 117,000, with `WAYS` at the top of its
 accepted range (8). The `cells` figure of each locked limits file (44,000,
 38,000 and 20,000) is not an estimate: it is a ceiling of twice each level's
 estimate (22,000, 19,000 and 10,000), which the size check allows 1.5 times,
 because synthesis settings alone move a count by half. The limits are kept as
 locked.
 
+The top's setup slack fell from +11.0 ps (release 1.0) to +4.2 ps. Removing
+the edge rows placed the top's own cells again and rebuilt its clock tree: in
+flat timing the mean clock arrival at the top's port registers rose from 462
+to 475.9 ps at SS (run r08 record).
+
 ### ECO revision
 
 The ECO revision's slice is the routed base slice with the sticky rule added
-by the ECO stage (`make eco-hhd_slice`). Its top is the base revision's top
-database with the ECO slices' views and GDS. The roll-up is the same in both
+by the ECO stage (`make eco-hhd_slice`). Its top is a database of its own
+(`make eco-gds-hhd_top`): the base top's final database read against the ECO
+slices' abstract, with their views and GDS. The roll-up is the same in both
 revisions and passes as above.
 
 | Item | Target | hhd_slice, ECO | hhd_top, ECO | Commit and run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | `91dd1e0`, r07: `signoff run -D variant=eco` |
-| Setup slack at SS | 840 ps | +12.3 ps | +11.0 ps | `91dd1e0`, r07: sign-off slack |
-| Hold slack at FF | 8 ps uncertainty | +6.5 ps | +9.0 ps | `91dd1e0`, r07: sign-off slack |
-| Static IR drop (level's share) | 1.2% / 1.8% | 0.96% | 1.25% | `91dd1e0`, r07: sign-off ir |
-| Line and branch coverage (ECO RTL) | 90% | 100% / 98.0% | 99.2% / 98.1% | `91dd1e0`, r07: sign-off coverage |
-| Mutants caught, all / control (ECO RTL) | 26 of 30 / 14 of 20 | 29 / 19 | 29 / 16 | `91dd1e0`, r07: sign-off mutants |
-| Instances moved | at most 3% | 38, 0.20% of 18,669 | top unchanged | `91dd1e0`, r07: sign-off frozen and goals |
-| Cells added, removed, resized | about 140 gates and 7 flops | 172 (7 flops), 121, 89 | | `91dd1e0`, r07: sign-off frozen |
-| Nets rerouted | | 741 | | `91dd1e0`, r07: sign-off frozen |
-| Equivalence with the patched RTL | proved | proved | | `91dd1e0`, r07: `make equiv-eco-hhd_slice` |
-| Scan shift of the ECO netlist | pass | pass, 10 chains, 3,153 flops | | `91dd1e0`, r07: `make scan-shift-eco-hhd_slice` |
-| Frozen macros, grid, clock tree (new sinks aside), pins, outline | unchanged | unchanged | top database unchanged | `91dd1e0`, r07: sign-off frozen |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | `7cab607`, r08: `signoff run -D variant=eco` |
+| Setup slack at SS | 840 ps | +12.3 ps | +4.3 ps | `7cab607`, r08: sign-off slack |
+| Hold slack at FF | 8 ps uncertainty | +6.5 ps | +8.0 ps | `7cab607`, r08: sign-off slack |
+| Static IR drop (level's share) | 1.2% / 1.8% | 0.96% | 1.25% | `7cab607`, r08: sign-off ir |
+| Line and branch coverage (ECO RTL) | 90% | 100% / 98.0% | 99.2% / 98.3% | `7cab607`, r08: sign-off coverage |
+| Mutants caught, all / control (ECO RTL) | 26 of 30 / 14 of 20 | 29 / 19 | 29 / 17 | `7cab607`, r08: sign-off mutants |
+| Mutants at other draws, all / control | 26 of 30 / 14 of 20 | `--seed 2`: 26 / 17, `--seed 3`: 29 / 18 (base: 26 / 17, 28 / 18) | | `7cab607`: `signoff run --only mutants --seed N` (Verification, Level slice testbench) |
+| Instances moved | at most 3% | 38, 0.20% of 18,669 | 0 | `7cab607`, r08: sign-off frozen and goals |
+| Cells added, removed, resized | about 140 gates and 7 flops | 172 (7 flops), 121, 89 | 0, 0, 0 | `7cab607`, r08: sign-off frozen and goals |
+| Nets rerouted | | 741 | | `7cab607`, r08: sign-off frozen |
+| Equivalence with the patched RTL | proved | proved | | `7cab607`, r08: `make equiv-eco-hhd_slice` |
+| Scan shift of the ECO netlist | pass | pass, 10 chains, 3,153 flops | | `7cab607`, r08: `make scan-shift-eco-hhd_slice` |
+| Frozen clock tree (new sinks aside), pins, pin order, outline | unchanged | unchanged | | `7cab607`, r08: sign-off frozen |
+| Frozen macros (place and orientation) and VDD and VSS grid | unchanged | unchanged (8 macros, 72,648 supply shapes) | | `7cab607`, r08: `make frozen-eco-hhd_slice` |
+| Frozen netlist, placement, clock tree, base layers, pins, pin order, outline | unchanged | | unchanged | `7cab607`, r08: sign-off frozen |
 
 ![Routed ECO slice](doc/images/hhd_slice_eco.png)
 
-*The ECO revision's slice of run r07, drawn by the flow.*
+*The ECO revision's slice of run r08, drawn by the flow.*
 
 ### Release bars
 
@@ -108,24 +131,32 @@ revisions and passes as above.
 
 ## Open items and known limits
 
-- The ECO revision's all-sticky set, the only case in which the rule changes a
-  result, is tested by the slice's own bench (`[[extra_bench]]`), which the
-  sign-off counts for coverage and mutants but not at a release. With the top
-  bench alone, as the release run counts, the recorded draw of mutants still
-  passes (28 of 30, 19 of 20 in control), and a review draw (`--seed 3`) fell
-  to 25 of 30.
+- The top's setup margin is thinner than at release 1.0 (+4.2 ps against
+  +11.0 ps at SS), for the reason given above.
 - Only sticky thresholds 1 to 3 can ever drop a key, since a drop needs at
   least `T` x 2,097,152 keys into one set in one window (Interface, ECO
   revision). The customer's interpretations listed there await approval.
-- Two runs of the roll-up's own bench, `wide_terms` and `unmasked_prefix`, send
-  words that no slice sends and fail. They stay in the bench as listed misses
-  and out of the sign-off list (Verification, Roll-up testbench).
+- Three runs of the roll-up's own bench, `wide_terms`, `unmasked_prefix` and
+  `repeated_prefix`, send words that no slice sends and fail. They stay in the
+  bench as listed misses and out of the sign-off list (Verification, Roll-up
+  testbench).
+- The sign-off's mutant check still counts the survivors that no output can
+  show (top 26, 97, 103; slice 28, 98; roll-up 5, 19, 96, 98, 110). Each is
+  answered by an equivalence proof that `make mutant-proofs` runs, under the
+  model stated there: clock gates taken as load enables, scan held off, way
+  memories cut at their pins. Top survivor 90 can be reached, but only with
+  more than four million keys in one window, past the bench's 40 s
+  (Verification, Mutants).
+- The benches run close to their 40 s: in run r08 the top bench's runs took
+  36.0 s (base) and 37.9 s (ECO) together, and the slice bench's ECO runs
+  31.1 s.
+- The slice bench's own gaps are listed in Verification, Level slice
+  testbench.
 - The top's static drop is measured with each partition's current drawn from
   its pins at the partition's centre, as the sign-off analysis does. The
   spread of that current over the partitions' supply pins was not modelled.
-- The top's M7 straps reach up to 16 nm past the north and south die edges,
-  which the sign-off does not judge, and the top's timing model leaves out
-  exceptions that use `-to` or `-through` (Integration notes, Open items).
+- The top's timing model leaves out exceptions that use `-to` or `-through`
+  (Integration notes, Open items).
 
 ## RTL freeze
 
@@ -158,7 +189,9 @@ and KLayout, and Python 3.11 with pytest.
 | `make signoff` | Both revisions of every level from a clean build to GDS, the ECO stage included, then the whole `signoff run` of each level and revision and the project's own checks. It runs outside CI; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
 | `make signoff-release` | The release bars on each level and revision, after a recorded `make signoff`. |
 | `make eco-hhd_slice`, `make eco-gds-hhd_top` | The ECO revision: the patched RTL and bench (`make eco-rtl`, `make eco-tb`), the ECO stage on the routed base slice, its views, and the top's GDS with the ECO slices. `make equiv-eco-hhd_slice` and `make scan-shift-eco-hhd_slice` check the ECO database. |
-| `make fourstate`, `make scan-shift LEVEL=...`, `make flat-timing`, `make check-targets` | The project's own checks of what `signoff` does not judge. |
+| `make fourstate`, `make scan-shift LEVEL=...`, `make flat-timing`, `make check-targets`, `make check-floorplan` | The project's own checks of what `signoff` does not judge. `check-floorplan` also holds every wire, via and pin shape of the top's routed layout, in both revisions, within its die. |
+| `make frozen-eco-hhd_slice` | The ECO slice's macros (place and orientation) and every VDD and VSS shape against the routed base slice, which the sign-off's frozen keys cannot judge while cells move. It also spoils a copy of the ECO layout twice (one macro moved, one strap removed) and fails unless each copy fails. |
+| `make mutant-proofs` | The equivalence proofs of the surviving mutants that no output can show, each with a control that must fail (`tests/proofs`). |
 | `make doc-images` | The pictures in `doc/images`, scaled from the flow's pictures of the routed levels. |
 
 The build folder `build/` holds every result and is never committed. Link it
