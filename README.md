@@ -105,7 +105,7 @@ revisions and passes as above.
 | Static IR drop (level's share) | 1.2% / 1.8% | 0.96% | 1.25% | `7cab607`, r08: sign-off ir |
 | Line and branch coverage (ECO RTL) | 90% | 100% / 98.0% | 99.2% / 98.3% | `7cab607`, r08: sign-off coverage |
 | Mutants caught, all / control (ECO RTL) | 26 of 30 / 14 of 20 | 29 / 19 | 29 / 17 | `7cab607`, r08: sign-off mutants |
-| Mutants at other draws, all / control | 26 of 30 / 14 of 20 | `--seed 2`: 26 / 17, `--seed 3`: 29 / 18 (base: 26 / 17, 28 / 18) | | `7cab607`: `signoff run --only mutants --seed N` (Verification, Level slice testbench) |
+| Mutants at other draws, all / control | 26 of 30 / 14 of 20 | `--seed 2`: 26 / 17, `--seed 3`: 29 / 18 (base: 26 / 17, 28 / 18) | | `56fcbd2` (RTL and bench as at `7cab607`), review draws made before r08 with `signoff run --only mutants --seed N`, not part of r08 (Verification, Level slice testbench) |
 | Instances moved | at most 3% | 38, 0.20% of 18,669 | 0 | `7cab607`, r08: sign-off frozen and goals |
 | Cells added, removed, resized | about 140 gates and 7 flops | 172 (7 flops), 121, 89 | 0, 0, 0 | `7cab607`, r08: sign-off frozen and goals |
 | Nets rerouted | | 741 | | `7cab607`, r08: sign-off frozen |
@@ -121,13 +121,13 @@ revisions and passes as above.
 
 ### Release bars
 
-| Level and revision | `signoff run --release` | What it said |
-|---|---|---|
-| hhd_slice, base | `signoff run signoff/hhd_slice.toml --release` | SIGNOFF PASS |
-| hhd_rollup, both revisions | `signoff run signoff/hhd_rollup.toml --release` | SIGNOFF PASS |
-| hhd_top, base | `signoff run signoff/hhd_top.toml --release` | SIGNOFF PASS |
-| hhd_slice, ECO | `signoff run signoff/hhd_slice.toml -D variant=eco --release` | SIGNOFF PASS |
-| hhd_top, ECO | `signoff run signoff/hhd_top.toml -D variant=eco --release` | SIGNOFF PASS |
+| Level and revision | `signoff run --release` | What it said | Commit and run |
+|---|---|---|---|
+| hhd_slice, base | `signoff run signoff/hhd_slice.toml --release` | SIGNOFF PASS | `7cab607`, r08: `make signoff-release` |
+| hhd_rollup, both revisions | `signoff run signoff/hhd_rollup.toml --release` | SIGNOFF PASS | `7cab607`, r08: `make signoff-release` |
+| hhd_top, base | `signoff run signoff/hhd_top.toml --release` | SIGNOFF PASS | `7cab607`, r08: `make signoff-release` |
+| hhd_slice, ECO | `signoff run signoff/hhd_slice.toml -D variant=eco --release` | SIGNOFF PASS | `7cab607`, r08: `make signoff-release` |
+| hhd_top, ECO | `signoff run signoff/hhd_top.toml -D variant=eco --release` | SIGNOFF PASS | `7cab607`, r08: `make signoff-release` |
 
 ## Open items and known limits
 
@@ -165,11 +165,11 @@ the first freeze (`8023e12`) keeps a reset register for each partition, for a
 reason that the floorplan review gave. The ECO revision's RTL is the base RTL
 with `eco/hhd_slice_sticky.patch`. The outlines are those of the die-area goals:
 
-| Level | Die outline (from the layout) | Area | Goal |
-|---|---|---|---|
-| hhd_slice | 133.92 x 79.92 um | 10,702.9 um2 | 10,800 um2 |
-| hhd_rollup | 84.672 x 170.64 um | 14,448.4 um2 | 14,750 um2 |
-| hhd_top | 388.80 x 194.40 um | 75,582.7 um2 | 76,300 um2 |
+| Level | Die outline (from the layout) | Area | Goal | Commit and run |
+|---|---|---|---|---|
+| hhd_slice | 133.92 x 79.92 um | 10,702.9 um2 | 10,800 um2 | `7cab607`, r08: sign-off goals |
+| hhd_rollup | 84.672 x 170.64 um | 14,448.4 um2 | 14,750 um2 | `7cab607`, r08: sign-off goals |
+| hhd_top | 388.80 x 194.40 um | 75,582.7 um2 | 76,300 um2 | `7cab607`, r08: sign-off goals |
 
 ## Using the repository
 
