@@ -81,12 +81,16 @@ CI_STEPS ?= flow-hhd_slice flow-hhd_rollup \
   equiv-hhd_rollup early-hhd_rollup floorplan-hhd_rollup \
   flow-hhd_top early-hhd_top floorplan-hhd_top
 
+# Python of the project's own checks and the model's tests. CI names the interpreter that its
+# packages were installed for, which need not be the first python3 on the search path.
+PYTHON3 ?= python3
+
 # Step commands
 ci_function = signoff run signoff/$(1).toml --only $(CI_CHECKS) --out $(CI_DIR)/$(1)-function
 ci_layout = test -f $(1) || { echo "ci: no layout $(1)"; exit 1; }
 ci_early = $(call ci_layout,$(2)) && signoff run signoff/$(1).toml --early $(2) --out $(CI_DIR)/$(1)-early
-ci_floorplan = $(call ci_layout,$(2)) && python3 scripts/check_floorplan.py $(1) $(2) $(3)
-ci_model = python3 -m pytest -q -p no:cacheprovider model
+ci_floorplan = $(call ci_layout,$(2)) && $(PYTHON3) scripts/check_floorplan.py $(1) $(2) $(3)
+ci_model = $(PYTHON3) -m pytest -q -p no:cacheprovider model
 ci_function-hhd_top = $(call ci_function,hhd_top)
 ci_function-hhd_slice = $(call ci_function,hhd_slice)
 ci_function-hhd_rollup = $(call ci_function,hhd_rollup)
