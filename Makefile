@@ -189,11 +189,11 @@ scan-shift-all:
 
 check-floorplan:
 	@status=0; \
-	python3 scripts/check_floorplan.py hhd_slice $(BUILD)/hhd_slice/2_place.def || status=1; \
-	python3 scripts/check_floorplan.py hhd_rollup $(BUILD)/hhd_rollup/2_place.def || status=1; \
-	python3 scripts/check_floorplan.py hhd_top $(BUILD)/hhd_top/2_place.def --routed $(BUILD)/hhd_top/7_eco.def \
+	$(PYTHON3) scripts/check_floorplan.py hhd_slice $(BUILD)/hhd_slice/2_place.def || status=1; \
+	$(PYTHON3) scripts/check_floorplan.py hhd_rollup $(BUILD)/hhd_rollup/2_place.def || status=1; \
+	$(PYTHON3) scripts/check_floorplan.py hhd_top $(BUILD)/hhd_top/2_place.def --routed $(BUILD)/hhd_top/7_eco.def \
 	  --lef $(BUILD)/hhd_slice/views/hhd_slice.lef --lef $(BUILD)/hhd_rollup/views/hhd_rollup.lef || status=1; \
-	python3 scripts/check_floorplan.py hhd_top $(BUILD)/hhd_top/2_place.def --routed $(BUILD)/eco/hhd_top/8_eco.def \
+	$(PYTHON3) scripts/check_floorplan.py hhd_top $(BUILD)/hhd_top/2_place.def --routed $(BUILD)/eco/hhd_top/8_eco.def \
 	  --lef $(BUILD)/eco/hhd_slice/views/hhd_slice.lef --lef $(BUILD)/hhd_rollup/views/hhd_rollup.lef || status=1; \
 	exit $$status
 
@@ -213,7 +213,7 @@ PIN_TABLE_DEFS := hhd_slice:$(BUILD)/hhd_slice/6_final.def hhd_rollup:$(BUILD)/h
 pin-tables:
 	@for entry in $(PIN_TABLE_DEFS); do \
 	  level=$${entry%%:*}; def=$${entry#*:}; \
-	  python3 scripts/pin_order.py $$def doc/pins_$$level.rst || exit 1; \
+	  $(PYTHON3) scripts/pin_order.py $$def doc/pins_$$level.rst || exit 1; \
 	done
 
 # Hand-off folders of each revision

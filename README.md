@@ -177,7 +177,7 @@ You need the installed tools of the chip machine: the sign-off command
 `signoff` (the project's sign-off: only its SIGNOFF PASS signs a level off),
 the synthesis, layout, simulation and equivalence tools listed with their
 versions and steps in [tools/README.rst](tools/README.rst), Verilator, OpenROAD
-and KLayout, and Python 3.11 with pytest.
+and KLayout, and Python 3 with pytest (`PYTHON3` names the interpreter, `python3` by default; `.ci/run` sets it to the system's `/usr/bin/python3`, for which it installs pytest).
 
 | Command | What it does |
 |---|---|
