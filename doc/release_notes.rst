@@ -77,6 +77,16 @@ Known limits
 * The roll-up runs ``wide_terms``, ``unmasked_prefix`` and ``repeated_prefix``
   send words that no slice sends and fail; they are listed misses.
 
+After the release commit
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Continuous integration runs the model's tests and the project's Python
+  checks with the interpreter named by ``PYTHON3``, which ``.ci/run`` sets to
+  the system's ``/usr/bin/python3``, the one its pytest package serves. On a
+  host whose first ``python3`` had no pytest, the step of the model's tests
+  had failed at once. No design, constraint or layout file changed, so the
+  figures of run r08 stand.
+
 
 Release 1.0
 -----------
