@@ -14,8 +14,19 @@ module hhd_sp_ram (
   logic macro_enable;
   assign macro_enable = enable & ~scan_mode;
 
+  // Clock the macro only in a cycle that accesses it. The test enable stays low, since test mode
+  // must never clock the macro.
+  logic macro_clk;
+
+  hhd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable),
     .we_in   (write),
     .addr_in (address),
