@@ -13,19 +13,25 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Take the macros' clock pins off the clock, so that the tree builder gives them no tree of
-# their own. They join the register tree once it stands.
+# Take the memory clock gates off the clock, so that the tree builder gives their macros no tree
+# of their own. They join the register tree once it stands, each macro's gates on a buffer.
 set macro_clock_pins {}
+set gate_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [string match *clk [[$iterm getMTerm] getName]]} {
-      lappend macro_clock_pins $iterm
-      $iterm disconnect
+    if {![$iterm isInputSignal] || ![string match *clk [[$iterm getMTerm] getName]]} continue
+    set gate [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] is driven by [$gate getName], not by a clock gate"
     }
+    set gate_clock [$gate findITerm CLK]
+    $gate_clock disconnect
+    dict lappend macro_clock_pins [$inst getName] $iterm
+    dict lappend gate_clock_pins [$inst getName] $gate_clock
   }
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins set aside"
+puts "cts: [llength [concat {*}[dict values $gate_clock_pins]]] memory clock gates set aside"
 
 # Register tree
 puts "cts: building the tree, skew at most $tree_max_skew ps"
@@ -55,9 +61,8 @@ while {[llength $queue]} {
 }
 puts "cts: free tree of [dict size $levels] nets, [dict size $leaves] of them leaves"
 
-# Hang each macro on the nearest leaf net through a buffer of its own. The buffer stands in the
-# row below the macro, under the clock pins. Its net keeps the default rule, since a wide wire
-# cannot enter the macro's small pins.
+# Hang each macro's clock gates on the nearest leaf net through a buffer of their own. The
+# buffer stands beside the gates, in the row below the macro, under its clock pins.
 proc nearest_net {nets x y} {
   global block
   set best ""
@@ -76,26 +81,21 @@ proc nearest_net {nets x y} {
   }
   return $best
 }
-set macros {}
-foreach iterm $macro_clock_pins {
-  dict lappend macros [[$iterm getInst] getName] $iterm
-}
 set macro_buffers {}
-dict for {name iterms} $macros {
-  set inst [$block findInst $name]
-  set pin_box [[lindex $iterms 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set row_y [expr {[[$inst getBBox] yMin] - round(($macro_halo + 0.27) * $dbu)}]
-  set net [nearest_net [dict keys $leaves] $pin_x $row_y]
-  foreach iterm $iterms {
+dict for {name gate_pins} $gate_clock_pins {
+  set first_gate [[lindex $gate_pins 0] getInst]
+  lassign [$first_gate getLocation] gate_x gate_y
+  set net [nearest_net [dict keys $leaves] $gate_x $gate_y]
+  foreach iterm $gate_pins {
     $iterm connect [$block findNet $net]
   }
-  set load_pins [lmap iterm $iterms {string cat $name / [[$iterm getMTerm] getName]}]
+  set load_pins [lmap iterm $gate_pins {string cat [[$iterm getInst] getName] /CLK}]
   set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins \
-    -location [list [expr {$pin_x / double($dbu)}] [expr {$row_y / double($dbu)}]] \
+    -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
     -buffer_name clkbuf_macro -net_name clknet_macro]
-  [[lindex $iterms 0] getNet] setNonDefaultRule NULL
-  dict set macro_buffers $name [list [$block findInst [get_full_name $buffer]] [lindex $load_pins 0]]
+  [[lindex $gate_pins 0] getNet] setNonDefaultRule NULL
+  set clock_pins [lmap iterm [dict get $macro_clock_pins $name] {string cat $name / [[$iterm getMTerm] getName]}]
+  dict set macro_buffers $name [list [$block findInst [get_full_name $buffer]] $clock_pins]
 }
 
 # Port budgets now follow the tree
@@ -103,14 +103,17 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 estimate_parasitics -placement
 
-# Move each macro's buffer up the tree, one level at a time, until the macro's clock leads the
-# registers' mean by the set time at the slow corner, so that the 50 ps hold of its inputs needs
-# few buffers. The first three levels stay as they are, so that the trunk keeps its load.
+# Move each macro's buffer up the tree, one level at a time, until the macro's clock pins lead
+# the registers' mean by the set time at the slow corner, so that the 50 ps hold of its inputs
+# needs few buffers. The first three levels stay as they are, so that the trunk keeps its load.
+proc macro_clock_arrival {clock_pins} {
+  tcl::mathfunc::max {*}[lmap pin $clock_pins {clock_arrival [get_pins $pin] slow}]
+}
 set mean [mean_clock_arrival clk slow]
 dict for {name entry} $macro_buffers {
-  lassign $entry buffer clock_pin
+  lassign $entry buffer clock_pins
   set input [$buffer findITerm A]
-  while {[clock_arrival [get_pins $clock_pin] slow] > $mean - $macro_clock_lead} {
+  while {[macro_clock_arrival $clock_pins] > $mean - $macro_clock_lead} {
     set net [$input getNet]
     if {[dict get $levels [$net getName]] <= 3} break
     set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
@@ -120,7 +123,7 @@ dict for {name entry} $macro_buffers {
   }
   set net [$input getNet]
   puts [format "cts: %s hangs on %s, level %d, %.1f ps ahead of the mean" $name [$net getName] \
-    [dict get $levels [$net getName]] [expr {$mean - [clock_arrival [get_pins $clock_pin] slow]}]]
+    [dict get $levels [$net getName]] [expr {$mean - [macro_clock_arrival $clock_pins]}]]
 }
 
 # Bring the mean clock arrival up to the target that both partitions share at the slow corner,

@@ -33,6 +33,7 @@ estimate_parasitics -placement
 # Port buffers; buffer_ports passes over the inputs under case analysis, so those get theirs here
 buffer_ports
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 foreach port {scan_en scan_mode} {
   set outside [[$block findBTerm $port] getNet]
   set inside [odb::dbNet_create $block ${port}_buffered]
@@ -55,6 +56,44 @@ estimate_parasitics -placement
 puts "place: setup repair"
 repair_timing -setup
 save_stage 2_2_repair
+
+# Set each memory clock gate beside its macro's clock pin, at the nearest place on a row. Rows
+# stop at the macros' halos, so no gate can stand at the pin itself.
+proc nearest_row_place {x y width} {
+  global block
+  set best {}
+  set best_distance inf
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $width} continue
+    set place_x [expr {min(max($x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+    set place_y [$box yMin]
+    set distance [expr {abs($place_x + $width / 2 - $x) + abs($place_y + [$box dy] / 2 - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $place_x $place_y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || ![string match *clk [[$iterm getMTerm] getName]]} continue
+    set gate [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "place: [$inst getName]/[[$iterm getMTerm] getName] is driven by [$gate getName], not by a clock gate"
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [nearest_row_place $pin_x $pin_y [[$gate getMaster] getWidth]] gate_x gate_y
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
+    puts [format "place: %s beside %s/%s, %.2f um from the pin" [$gate getName] [$inst getName] \
+      [[$iterm getMTerm] getName] [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($dbu)}]]
+  }
+}
 
 # Legal sites
 detailed_placement
