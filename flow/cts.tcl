@@ -61,8 +61,10 @@ while {[llength $queue]} {
 }
 puts "cts: free tree of [dict size $levels] nets, [dict size $leaves] of them leaves"
 
-# Hang each macro's clock gates on the nearest leaf net through a buffer of their own. The
-# buffer stands beside the gates, in the row below the macro, under its clock pins.
+# Hang each macro's clock gates on the nearest leaf net through a buffer of their own, beside the
+# gates. The gates drive the wires up to the macros' clock pins, which ICGx1 did in 206 ps with a
+# 484 ps slew at SS, so they take a stronger size. Each gate hung straight on a leaf net loaded
+# the trunk and spread the registers' arrival from 16 to 31 ps.
 proc nearest_net {nets x y} {
   global block
   set best ""
@@ -81,21 +83,19 @@ proc nearest_net {nets x y} {
   }
   return $best
 }
-set macro_buffers {}
+set gate_master [[ord::get_db] findMaster $macro_clock_gate]
 dict for {name gate_pins} $gate_clock_pins {
-  set first_gate [[lindex $gate_pins 0] getInst]
-  lassign [$first_gate getLocation] gate_x gate_y
+  lassign [[[lindex $gate_pins 0] getInst] getLocation] gate_x gate_y
   set net [nearest_net [dict keys $leaves] $gate_x $gate_y]
   foreach iterm $gate_pins {
+    [$iterm getInst] swapMaster $gate_master
     $iterm connect [$block findNet $net]
   }
   set load_pins [lmap iterm $gate_pins {string cat [[$iterm getInst] getName] /CLK}]
   set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins \
     -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
     -buffer_name clkbuf_macro -net_name clknet_macro]
-  [[lindex $gate_pins 0] getNet] setNonDefaultRule NULL
-  set clock_pins [lmap iterm [dict get $macro_clock_pins $name] {string cat $name / [[$iterm getMTerm] getName]}]
-  dict set macro_buffers $name [list [$block findInst [get_full_name $buffer]] $clock_pins]
+  dict set gate_clock_pins $name [list [[$block findInst [get_full_name $buffer]] findITerm A]]
 }
 
 # Port budgets now follow the tree
@@ -105,25 +105,28 @@ estimate_parasitics -placement
 
 # Move each macro's buffer up the tree, one level at a time, until the macro's clock pins lead
 # the registers' mean by the set time at the slow corner, so that the 50 ps hold of its inputs
-# needs few buffers. The first three levels stay as they are, so that the trunk keeps its load.
-proc macro_clock_arrival {clock_pins} {
-  tcl::mathfunc::max {*}[lmap pin $clock_pins {clock_arrival [get_pins $pin] slow}]
+# needs few buffers. The root net and the first level stay as they are, so that the trunk keeps
+# its load.
+proc macro_clock_arrival {name} {
+  tcl::mathfunc::max {*}[lmap iterm [dict get $::macro_clock_pins $name] {
+    clock_arrival [get_pins [string cat $name / [[$iterm getMTerm] getName]]] slow
+  }]
 }
 set mean [mean_clock_arrival clk slow]
-dict for {name entry} $macro_buffers {
-  lassign $entry buffer clock_pins
-  set input [$buffer findITerm A]
-  while {[macro_clock_arrival $clock_pins] > $mean - $macro_clock_lead} {
-    set net [$input getNet]
-    if {[dict get $levels [$net getName]] <= 3} break
+dict for {name gate_pins} $gate_clock_pins {
+  while {[macro_clock_arrival $name] > $mean - $macro_clock_lead} {
+    set net [[lindex $gate_pins 0] getNet]
+    if {[dict get $levels [$net getName]] <= 2} break
     set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-    $input disconnect
-    $input connect $parent
+    foreach iterm $gate_pins {
+      $iterm disconnect
+      $iterm connect $parent
+    }
     estimate_parasitics -placement
   }
-  set net [$input getNet]
+  set net [[lindex $gate_pins 0] getNet]
   puts [format "cts: %s hangs on %s, level %d, %.1f ps ahead of the mean" $name [$net getName] \
-    [dict get $levels [$net getName]] [expr {$mean - [macro_clock_arrival $clock_pins]}]]
+    [dict get $levels [$net getName]] [expr {$mean - [macro_clock_arrival $name]}]]
 }
 
 # Bring the mean clock arrival up to the target that both partitions share at the slow corner,

@@ -367,8 +367,13 @@ foreach inst $new_registers {
   if {$leaf eq {}} {
     error "eco: no leaf net of the tree from $clock_source for [plain [$inst getName]]"
   }
-  $clock_pin connect $leaf
   set driver [[$leaf getFirstOutput] getInst]
+  foreach sink [$leaf getITerms] {
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      error "eco: [$leaf getName] from [$driver getName] clocks the macro [[$sink getInst] getName], so it is a memory clock gate's output"
+    }
+  }
+  $clock_pin connect $leaf
   lappend new_sinks [list [plain [$inst getName]] [$leaf getName] [$driver getName] [expr {$distance / double($dbu)}]]
   puts [format "eco: clock sink %s on %s (%s), %.1f um from its nearest sink" [plain [$inst getName]] [$leaf getName] \
     [$driver getName] [expr {$distance / double($dbu)}]]

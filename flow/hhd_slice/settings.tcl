@@ -35,8 +35,10 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_
 # Delay cells that may raise the mean arrival at the root, one step at a time
 set tree_delay_cells {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
-# Macro clocks, 20 ps ahead of the registers' mean at the slow corner
+# Macro clocks, 20 ps ahead of the registers' mean at the slow corner, through a buffer and the
+# memory clock gates
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_gate ICGx5_ASAP7_75t_L
 set macro_clock_lead 20
 
 # Repair after the tree and on global routes
