@@ -54,3 +54,15 @@ reason = "the chains are stitched by location after the first global placement"
 what = "unread_input"
 names = ["cand_data[0]", "cand_data[72]", "cand_data[144]", "cand_data[216]"]
 reason = "bit 0 of each slice's candidate word is the format's spare bit, which the slices drive low"
+
+# Release 1.1 power on the bench workload at TT. The bench cannot see a memory clock gate that
+# never closes, since the macro's own enable still decides each access, so the power must.
+[[goal]]
+figure = "power_mw"
+max = 23.0
+
+# A memory gate held open on every macro must fail the power goal
+[[fault]]
+name = "memory_gates_open"
+build = "python3 tests/faults/hold_gates_open.py build/hhd_rollup/6_final.def '^u_(bl|cb)[01]\\.u_gate\\.u_icg$'"
+fails = "goals"

@@ -46,3 +46,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first global placement"
+
+# Release 1.1 power on the bench workload at TT. The bench cannot see a memory clock gate that
+# never closes, since the macro's own enable still decides each access, so the power must.
+[[goal]]
+figure = "power_mw"
+max = 60.0

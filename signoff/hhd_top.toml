@@ -88,3 +88,9 @@ from = ["scan_in"]
 to = ["u_rollup.scan_in", "u_slice*.scan_in"]
 modes = ["func"]
 reason = "the partitions' chain inputs carry data only in shift, which times them; in func scan_en holds every scan flop on its functional input"
+
+# Release 1.1 power on the bench workload at TT. The bench cannot see a memory clock gate that
+# never closes, since the macro's own enable still decides each access, so the power must.
+[[goal]]
+figure = "power_mw"
+max = 275.0
