@@ -626,99 +626,138 @@ def main():
     # Match ECO nets to the layout's, walking each cone from its register. A net that the layout
     # has only as a complement gets an inverter. Matches that rest on the patterns alone are
     # proved together, as the cones of two small netlists, and the walk is made again until it
-    # takes no match that is not proved.
+    # takes no match that is not proved. The layout so patched is proved against the ECO netlist,
+    # and a difference there refutes the matches that feed it and starts the walk again.
     sinks = new_registers + changed
-    for round_number in range(1, ROUNDS + 1):
-        copied = {}
-        reused = {}
-        inverted = {}
-        open_pairs = []
-        for sink in sinks:
-            queue = [eco.pins[(sink, "D")]]
+    for attempt in range(1, ROUNDS + 1):
+        for round_number in range(1, ROUNDS + 1):
+            copied = {}
+            reused = {}
+            inverted = {}
+            open_pairs = []
+            for sink in sinks:
+                queue = [eco.pins[(sink, "D")]]
+                while queue:
+                    net = queue.pop()
+                    source = eco.source(net)
+                    if net in reused or net in inverted or (source[0] == "gate" and source[1] in copied):
+                        continue
+                    if source[0] == "register" and source[1] in new_registers:
+                        continue
+                    if source[0] in ("register", "macro"):
+                        reused[net] = layout.pins[(pairs[source[1]], source[2])]
+                        continue
+                    candidates = [(net, candidate, False) for candidate in existing.get(eco.values[net], [])] + \
+                        [(net, candidate, True) for candidate in existing.get(ALL_ONES ^ eco.values[net], [])]
+                    for match in candidates:
+                        result = verdict(match)
+                        if result in ("equal", "open"):
+                            (inverted if match[2] else reused)[net] = match[1]
+                            if result == "open":
+                                open_pairs.append(match)
+                            break
+                    if net in reused or net in inverted:
+                        continue
+                    if source[0] == "port":
+                        reused[net] = net
+                        continue
+                    if source[0] in ("gate", "constant") and net in eco.driver:
+                        name = eco.driver[net][1]
+                        copied[name] = eco.masters[name]
+                        queue.extend(eco.pins[(name, pin)] for pin in eco.inputs(name))
+                        continue
+                    raise NetlistError(f"net {net} of the ECO netlist ({source[0]}) has no counterpart in the layout")
+            logic = [net for net in reused if eco.source(net)[0] == "gate"]
+            print(f"eco_cones: walk {round_number}, {len(copied) + len(inverted)} cells to add, {len(logic)} nets of "
+                  f"the layout's logic taken as they are and {len(inverted)} inverted, {len(open_pairs)} matches not yet proved")
+            if not open_pairs:
+                break
+            if round_number == ROUNDS:
+                raise NetlistError(f"matches still unproved after {ROUNDS} walks")
+
+            leaves = set()
+            for eco_net, layout_net, _ in open_pairs:
+                leaves |= eco.support(eco_net, eco_leaf, float("inf"))
+                leaves |= layout.support(layout_net, lambda name: name, float("inf"))
+            leaf_ports = {leaf: f"leaf_{index}" for index, leaf in enumerate(sorted(leaves))}
+            outputs = [f"match_{index}" for index in range(len(open_pairs))]
+            eco.cone("cones", {output: pair[0] for output, pair in zip(outputs, open_pairs)}, eco_leaf, leaf_ports,
+                     {output: BUFFER_CELL for output in outputs}).write(args.out / "match_golden.v")
+            layout.cone("cones", {output: pair[1] for output, pair in zip(outputs, open_pairs)}, lambda name: name,
+                        leaf_ports, {output: INVERTER_CELL if pair[2] else BUFFER_CELL
+                                     for output, pair in zip(outputs, open_pairs)}).write(args.out / "match_candidate.v")
+            points = prove(args.prove, "cones", [], args.out / "match_golden.v", args.out / "match_candidate.v",
+                           args.out / f"proof_matches_{round_number}")
+            for output, pair in zip(outputs, open_pairs):
+                verdicts[pair] = "differs" if output in points else "equal"
+            print(f"eco_cones: {len(points)} of {len(open_pairs)} matches refuted")
+
+        def net_for(net):
+            return reused[net] if net in reused else args.prefix + net
+
+        # The layout as patched, proved against the ECO netlist
+        patched = Netlist(args.layout, masters, functions)
+        for name in sorted(copied):
+            patched.add(args.prefix + name, copied[name], {pin: net_for(eco.pins[(name, pin)]) for pin in eco.pins_of(name)})
+        for net in sorted(inverted):
+            patched.add(f"{args.prefix}inverter{net}", INVERTER_CELL, {"A": inverted[net], "Y": args.prefix + net})
+        clocks = {}
+        for name in new_registers:
+            clock = eco.source(eco.pins[(name, "CLK")])
+            if clock[0] == "port":
+                clocks[name] = ("port", clock[1])
+                clock_net = clock[1]
+            elif clock[0] == "register" and CLOCK_GATE.match(eco.masters[clock[1]]):
+                clocks[name] = ("gate", pairs[clock[1]])
+                clock_net = layout.pins[(pairs[clock[1]], clock[2])]
+            else:
+                raise NetlistError(f"new register {name} is clocked by {clock}")
+            patched.add(name, eco.masters[name], {"D": net_for(eco.pins[(name, "D")]), "CLK": clock_net,
+                                                  "QN": args.prefix + eco.pins[(name, "QN")]})
+        for name in changed:
+            patched.pins[(pairs[name], "D")] = net_for(eco.pins[(name, "D")])
+        patched.write(args.out / "layout_patched.v", args.drop_port)
+        (args.out / "matches.txt").write_text("".join(f"{net} {reused[net]}\n" for net in sorted(reused)))
+        points = prove(args.prove, eco.top, args.hold, golden, args.out / "layout_patched.v", args.out / "proof_patch")
+        if not points:
+            break
+        if attempt == ROUNDS:
+            raise NetlistError(f"the patched layout differs at {', '.join(sorted(points)[:5])}")
+
+        # Refute the matches that feed each register that the proof of the patch found different:
+        # the match of its data net, or where that net was copied, every match in its cone. Pattern
+        # and cone proofs can both take a match that holds on every leaf value but one.
+        def matches_of(net):
+            if net in reused and eco.source(net)[0] == "gate":
+                return [(net, reused[net], False)]
+            return [(net, inverted[net], True)] if net in inverted else []
+
+        refuted = 0
+        for point in sorted(points):
+            if (point, "D") not in eco.pins:
+                raise NetlistError(f"{point} differs in the patched layout and is no register of the ECO netlist")
+            data = eco.pins[(point, "D")]
+            found = matches_of(data)
+            queue = [] if found else [data]
+            seen = set()
             while queue:
                 net = queue.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                found += matches_of(net)
                 source = eco.source(net)
-                if net in reused or net in inverted or (source[0] == "gate" and source[1] in copied):
-                    continue
-                if source[0] == "register" and source[1] in new_registers:
-                    continue
-                if source[0] in ("register", "macro"):
-                    reused[net] = layout.pins[(pairs[source[1]], source[2])]
-                    continue
-                candidates = [(net, candidate, False) for candidate in existing.get(eco.values[net], [])] + \
-                    [(net, candidate, True) for candidate in existing.get(ALL_ONES ^ eco.values[net], [])]
-                for match in candidates:
-                    result = verdict(match)
-                    if result in ("equal", "open"):
-                        (inverted if match[2] else reused)[net] = match[1]
-                        if result == "open":
-                            open_pairs.append(match)
-                        break
-                if net in reused or net in inverted:
-                    continue
-                if source[0] == "port":
-                    reused[net] = net
-                    continue
-                if source[0] in ("gate", "constant") and net in eco.driver:
-                    name = eco.driver[net][1]
-                    copied[name] = eco.masters[name]
-                    queue.extend(eco.pins[(name, pin)] for pin in eco.inputs(name))
-                    continue
-                raise NetlistError(f"net {net} of the ECO netlist ({source[0]}) has no counterpart in the layout")
-        logic = [net for net in reused if eco.source(net)[0] == "gate"]
-        print(f"eco_cones: walk {round_number}, {len(copied) + len(inverted)} cells to add, {len(logic)} nets of "
-              f"the layout's logic taken as they are and {len(inverted)} inverted, {len(open_pairs)} matches not yet proved")
-        if not open_pairs:
-            break
-        if round_number == ROUNDS:
-            raise NetlistError(f"matches still unproved after {ROUNDS} walks")
-
-        leaves = set()
-        for eco_net, layout_net, _ in open_pairs:
-            leaves |= eco.support(eco_net, eco_leaf, float("inf"))
-            leaves |= layout.support(layout_net, lambda name: name, float("inf"))
-        leaf_ports = {leaf: f"leaf_{index}" for index, leaf in enumerate(sorted(leaves))}
-        outputs = [f"match_{index}" for index in range(len(open_pairs))]
-        eco.cone("cones", {output: pair[0] for output, pair in zip(outputs, open_pairs)}, eco_leaf, leaf_ports,
-                 {output: BUFFER_CELL for output in outputs}).write(args.out / "match_golden.v")
-        layout.cone("cones", {output: pair[1] for output, pair in zip(outputs, open_pairs)}, lambda name: name,
-                    leaf_ports, {output: INVERTER_CELL if pair[2] else BUFFER_CELL
-                                 for output, pair in zip(outputs, open_pairs)}).write(args.out / "match_candidate.v")
-        points = prove(args.prove, "cones", [], args.out / "match_golden.v", args.out / "match_candidate.v",
-                       args.out / f"proof_matches_{round_number}")
-        for output, pair in zip(outputs, open_pairs):
-            verdicts[pair] = "differs" if output in points else "equal"
-        print(f"eco_cones: {len(points)} of {len(open_pairs)} matches refuted")
-
-    def net_for(net):
-        return reused[net] if net in reused else args.prefix + net
-
-    # The layout as patched, proved against the ECO netlist
-    patched = Netlist(args.layout, masters, functions)
-    for name in sorted(copied):
-        patched.add(args.prefix + name, copied[name], {pin: net_for(eco.pins[(name, pin)]) for pin in eco.pins_of(name)})
-    for net in sorted(inverted):
-        patched.add(f"{args.prefix}inverter{net}", INVERTER_CELL, {"A": inverted[net], "Y": args.prefix + net})
-    clocks = {}
-    for name in new_registers:
-        clock = eco.source(eco.pins[(name, "CLK")])
-        if clock[0] == "port":
-            clocks[name] = ("port", clock[1])
-            clock_net = clock[1]
-        elif clock[0] == "register" and CLOCK_GATE.match(eco.masters[clock[1]]):
-            clocks[name] = ("gate", pairs[clock[1]])
-            clock_net = layout.pins[(pairs[clock[1]], clock[2])]
-        else:
-            raise NetlistError(f"new register {name} is clocked by {clock}")
-        patched.add(name, eco.masters[name], {"D": net_for(eco.pins[(name, "D")]), "CLK": clock_net,
-                                              "QN": args.prefix + eco.pins[(name, "QN")]})
-    for name in changed:
-        patched.pins[(pairs[name], "D")] = net_for(eco.pins[(name, "D")])
-    patched.write(args.out / "layout_patched.v", args.drop_port)
-    (args.out / "matches.txt").write_text("".join(f"{net} {reused[net]}\n" for net in sorted(reused)))
-    points = prove(args.prove, eco.top, args.hold, golden, args.out / "layout_patched.v", args.out / "proof_patch")
-    if points:
-        raise NetlistError(f"the patched layout differs at {', '.join(sorted(points)[:5])}")
+                if not matches_of(net) and source[0] == "gate" and source[1] in copied:
+                    queue.extend(eco.pins[(source[1], pin)] for pin in eco.inputs(source[1]))
+            for match in found:
+                if verdicts.get(match) != "differs":
+                    verdicts[match] = "differs"
+                    refuted += 1
+        if not refuted:
+            raise NetlistError(f"the patched layout differs at {', '.join(sorted(points)[:5])}, "
+                               f"and no match feeds them")
+        print(f"eco_cones: the patched layout differs at {len(points)} registers, {refuted} matches refuted, "
+              f"walking again")
     print("eco_cones: the patched layout equals the ECO netlist at every register")
 
     # The list, as a table
