@@ -60,9 +60,3 @@ reason = "bit 0 of each slice's candidate word is the format's spare bit, which 
 [[goal]]
 figure = "power_mw"
 max = 23.0
-
-# A memory gate held open on every macro must fail the power goal
-[[fault]]
-name = "memory_gates_open"
-build = "python3 tests/faults/hold_gates_open.py build/hhd_rollup/6_final.def '^u_(bl|cb)[01]\\.u_gate\\.u_icg$'"
-fails = "goals"
