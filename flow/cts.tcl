@@ -129,6 +129,33 @@ dict for {name gate_pins} $gate_clock_pins {
     [dict get $levels [$net getName]] [expr {$mean - [macro_clock_arrival $name]}]]
 }
 
+# Give the macro buffers that share a tree net one buffer of their own on it, so that the net
+# carries one pin, not the wire along the macro row. The eight buffers on one second-level net
+# slowed it to 45 ps at SS and spread the registers below it from those of the other half.
+set shared {}
+dict for {name gate_pins} $gate_clock_pins {
+  dict lappend shared [[[lindex $gate_pins 0] getNet] getName] [lindex $gate_pins 0]
+}
+dict for {net_name inputs} $shared {
+  if {[llength $inputs] < 2} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $inputs {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set location [list [expr {$sum_x / [llength $inputs] / double($dbu)}] [expr {$sum_y / [llength $inputs] / double($dbu)}]]
+  insert_buffer -net $net_name -buffer_cell $macro_clock_trunk_buffer -location $location \
+    -load_pins [lmap iterm $inputs {string cat [[$iterm getInst] getName] /A}] \
+    -buffer_name clkbuf_macro_trunk -net_name clknet_macro_trunk
+  estimate_parasitics -placement
+  puts "cts: [llength $inputs] macro buffers on $net_name take a buffer of their own"
+}
+dict for {name gate_pins} $gate_clock_pins {
+  puts [format "cts: %s clock pins %.1f ps ahead of the mean" $name [expr {$mean - [macro_clock_arrival $name]}]]
+}
+
 # Bring the mean clock arrival up to the target that both partitions share at the slow corner,
 # so that the top balances its interface registers to one figure. The faster tree gets buffers
 # at its root, each kept only if it brings the mean nearer.

@@ -67,6 +67,17 @@ if {[info exists min_core_width] && $core_width < $min_core_width} {
 }
 set die_width [expr {0.432 * ceil(($core_width + 2 * $core_margin) / 0.432)}]
 set die_height [expr {2.16 * ceil(($core_height + 2 * $core_margin) / 2.16)}]
+
+# Keep the released outline, which the top's floorplan and the partition interface hold
+if {[info exists released_die]} {
+  lassign $released_die released_width released_height
+  if {abs($die_width - $released_width) > 0.5 || abs($die_height - $released_height) > 0.001} {
+    puts [format "floorplan: sized %.3f x %.3f um, kept at the released %.3f x %.3f um" \
+      $die_width $die_height $released_width $released_height]
+  }
+  set die_width $released_width
+  set die_height $released_height
+}
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, scan %.1f (%d flops), hold %.1f (%d macro and %d port inputs), macros %.1f" \

@@ -32,6 +32,12 @@ if {$setup_worst < $route_setup_margin || $hold_worst < $route_hold_margin || $l
   global_route -start_incremental
   repair_electrical $slew_repair_margin
   repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+
+  # Repair hold alone once more where the joint pass stopped short of the margin. On release
+  # 1.1's base slice it left a register bus input at -0.9 ps at FF.
+  if {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast]) < $route_hold_margin} {
+    repair_timing -hold -hold_margin $route_hold_margin
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build/5_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1

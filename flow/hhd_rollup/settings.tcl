@@ -1,6 +1,8 @@
 # Roll-up settings
 
 # Floorplan
+# Outline of release 1.0 and 1.0.1, frozen since RTL freeze
+set released_die {84.672 170.64}
 set utilization 0.54
 
 # Height of two slice rows and the middle channel of the partition interface:
@@ -35,6 +37,7 @@ set tree_delay_cells {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx
 # Macro clocks, 20 ps ahead of the registers' mean at the slow corner, through a buffer and the
 # memory clock gates
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_gate ICGx5_ASAP7_75t_L
 set macro_clock_lead 20
 

@@ -1,6 +1,8 @@
 # Level slice settings
 
 # Floorplan
+# Outline of release 1.0 and 1.0.1, frozen since RTL freeze
+set released_die {133.92 79.92}
 set utilization 0.52
 
 # Height of the die as in the partition interface (79.92 um) less the margins; the width follows
@@ -38,6 +40,7 @@ set tree_delay_cells {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx
 # Macro clocks, 20 ps ahead of the registers' mean at the slow corner, through a buffer and the
 # memory clock gates
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_gate ICGx5_ASAP7_75t_L
 set macro_clock_lead 20
 

@@ -99,11 +99,38 @@ proc delay_clock_pin {pin_name inside target} {
   }
 }
 
+# The top's port registers, at the chip's data ports and facing a partition
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set port [regsub {\[.*} [[$iterm getMTerm] getName] {}]
+    if {[$iterm getNet] eq "NULL" || $port in {clk scan_en scan_mode scan_in scan_out slice_id VDD VSS}} continue
+    lappend partition_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set chip_ports [get_ports [lsearch -all -inline -not -regexp \
+  [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_name $port}] {^(scan_|ring_|rst_n)}]]
+set port_registers {}
+foreach pin [concat [get_fanin -to $partition_pins -startpoints_only] [get_fanout -from $partition_pins -endpoints_only] \
+    [get_fanout -from $chip_ports -endpoints_only] [get_fanin -to $chip_ports -startpoints_only]] {
+  if {[get_property $pin is_port] || [regexp {^u_(slice[0-3]|rollup)/} [get_full_name $pin]]} continue
+  set cell [get_property $pin instance]
+  if {[get_property $cell is_sequential] && ![string match ICG* [get_property $cell ref_name]]} {
+    dict set port_registers [get_full_name $cell]/CLK 1
+  }
+}
+
 # Hang each partition's clock pin higher in the tree while that brings the registers inside it
-# nearer the top's mean arrival at the slow corner. The tree builder balanced the pins coarsely,
-# and left the partitions' registers 25 to 45 ps after the top's, which used up the -40 ps hold
-# budget of the partition inputs. A step skips an inverter with its driver, to keep the polarity.
-set top_mean [mean_clock_arrival clk slow]
+# nearer the mean arrival of the top's port registers at the slow corner. The tree builder
+# balanced the pins coarsely, and left the partitions' registers 25 to 45 ps after the top's,
+# which used up the -40 ps hold budget of the partition inputs. A step skips an inverter with
+# its driver, to keep the polarity.
+# The mean of all the top's registers sits about 16 ps before that of its port registers. Against
+# it, the port registers' spread in flat timing reached 43.9 ps with release 1.1's partitions.
+set top_mean [expr {[tcl::mathop::+ {*}[lmap clock_pin [dict keys $port_registers] {
+  tcl::mathop::+ {*}[clock_pin_arrival $clock_pin slow]
+}]] / 2.0 / [dict size $port_registers]}]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -160,27 +187,6 @@ foreach inst [$block getInsts] {
 # the tree left far before the others get delay cells: in front of their clock gate where all
 # of a gate's port registers are early, else each at its own clock pin. The tree left u_key's
 # win_warn register 38 ps before the rest, and the east bus stage's lanes 40 ps early.
-set partition_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set port [regsub {\[.*} [[$iterm getMTerm] getName] {}]
-    if {[$iterm getNet] eq "NULL" || $port in {clk scan_en scan_mode scan_in scan_out slice_id VDD VSS}} continue
-    lappend partition_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  }
-}
-set chip_ports [get_ports [lsearch -all -inline -not -regexp \
-  [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_name $port}] {^(scan_|ring_|rst_n)}]]
-set port_registers {}
-foreach pin [concat [get_fanin -to $partition_pins -startpoints_only] [get_fanout -from $partition_pins -endpoints_only] \
-    [get_fanout -from $chip_ports -endpoints_only] [get_fanin -to $chip_ports -startpoints_only]] {
-  if {[get_property $pin is_port] || [regexp {^u_(slice[0-3]|rollup)/} [get_full_name $pin]]} continue
-  set cell [get_property $pin instance]
-  if {[get_property $cell is_sequential] && ![string match ICG* [get_property $cell ref_name]]} {
-    dict set port_registers [get_full_name $cell]/CLK 1
-  }
-}
-
 # Clock gate above a clock pin, through the tree's buffers and inverters, or none
 proc clock_gate_of {clock_pin} {
   set net [[sta::sta_to_db_pin [get_pins $clock_pin]] getNet]
