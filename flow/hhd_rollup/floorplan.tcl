@@ -77,3 +77,7 @@ set_io_pin_constraint -region top:* -pin_names \
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$die_width / 2 - 12}] [expr {$die_width / 2 + 12}]] -pin_names \
   [port_names {clk rst_n scan_en scan_mode scan_in[*] scan_out[*]}]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# Put every signal pin back where release 1.0.1 had it, since the pins are frozen and the pin
+# placer follows the netlist, which release 1.1's clock gates changed
+source flow/$level/released_pins.tcl

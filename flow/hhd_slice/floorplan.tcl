@@ -79,3 +79,7 @@ set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$die_width - 24}
 set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$y + 2}] [expr {$y + 30}]] -pin_names \
   [port_names {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] cfg_ack cfg_rdata[*]}]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# Put every signal pin back where release 1.0.1 had it, since the pins are frozen and the pin
+# placer follows the netlist, which release 1.1's clock gates changed
+source flow/$level/released_pins.tcl
