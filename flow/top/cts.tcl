@@ -48,7 +48,11 @@ puts "cts: $moved clock gates moved among their registers"
 puts "cts: target insertion from the partition views"
 report_partition_insertion
 puts "cts: building the trees, skew at most $tree_max_skew ps"
+# Keep the hold delay cells out of the tree: the builder drove a register 36 um away through
+# an HB2xp67 leaf, whose 71.7 ps slew broke the 60 ps clock slew limit at TT
+set_dont_use {HB*xp67_ASAP7*}
 clock_tree_synthesis -max_skew $tree_max_skew
+unset_dont_use {HB*xp67_ASAP7*}
 report_cts -out_file $reports/3_cts_tree.txt
 detailed_placement
 
