@@ -2,11 +2,11 @@ Design review
 =============
 
 The plan was reviewed twice before design work, by reviewers who had no part
-in it and worked from the requirements and the plan alone, and the ECO
-revision was reviewed once more. Each finding below names the case that broke
-the plan, its severity, the fix that the plan or the specification now
-carries, and the test or run that shows the fix. A row whose last column says
-"open" has no test or run yet.
+in it and worked from the requirements and the plan alone. The ECO revision
+and the power recovery of release 1.1 were reviewed once each. Each finding
+below names the case that broke the plan, its severity, the fix that the plan
+or the specification now carries, and the test or run that shows the fix. A
+row whose last column says "open" has no test or run yet.
 
 First review
 ------------
@@ -93,7 +93,8 @@ First review
        area budgets
      - moderate
      - The estimates count two to five buffers an input, and the macros'
-       clock pins hang on the register tree
+       clock pins hang on the register tree (from release 1.1 through their
+       clock gates)
      - Runs r02, r04 and r05: hold buffers counted in the floorplan, hold
        at FF +6.5 ps (slice) and +4.9 ps (roll-up) at sign-off
    * - R11
@@ -244,3 +245,69 @@ slice-level simulation that is not in the repository.
      - Both registers read 0 after a core reset until written
      - Model unit test ``test_core_reset_clears_sticky_registers``, ECO bench
        runs
+
+Power recovery review
+---------------------
+
+The power recovery of release 1.1 (:doc:`plan`, section "Power recovery") was
+reviewed by a reviewer who had no part in it. The review showed no serious
+fault. The reviewer recomputed the expected figures and found them right, and
+found the enables' setup at the gates, the macro's output between reads and a
+read and a write of one row in one cycle unaffected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - An ECO flop placed on a memory gate's clock net loses its clock. The
+       drop flag on way 3's write gate is never set, since the drop closes
+       every write gate. A threshold bit on a read gate misses a ring write
+       made while no key is in flight, and no flop on a memory gate shifts
+     - moderate
+     - ECO flops join leaves of the register tree only. The ECO stage's leaf
+       search walks through buffers and inverters to nets that clock
+       flip-flops, so a memory gate's output is never a leaf, and its log
+       names the driver of each new flop's clock net
+     - ECO bench sticky runs and ECO scan shift simulation on the new base,
+       run r09. ECO stage log (new clock sinks)
+   * - P2
+     - A memory gate stuck open, through a wiring slip or a mutant that ties
+       the write gate's enable high, changes no output, because the macro's
+       own enable still decides each write. The slice rises from about 54 to
+       about 78 mW
+     - moderate
+     - Each level's own sign-off configuration carries its power target as a
+       goal, which a gate held open exceeds. A mutant of this kind, which no
+       bench can show, is answered with that goal's failure on a copy of the
+       routed slice whose eight write gates are held open
+     - Power goals of every level, run r09. ``signoff run --only
+       power,goals`` on the held-open copy: 74.7 mW, goal failed (run r09
+       record)
+   * - P3
+     - The plan opened the read gate for keys only, and a sweep read behind a
+       closed gate would return the previous read's data
+     - minor
+     - The plan names sweep reads as well. The gate's enable follows
+       ``stage2_valid``, which a key or a sweep read sets, so the RTL opens
+       it for both
+     - Slice and top bench window-end sweep runs on the gated RTL
+   * - P4
+     - The plan called the idle clocking most of the block's power
+     - minor
+     - It is about 160 mW of 409.7 mW (39%), and the plan now says about two
+       fifths
+     - Plan, section "Power recovery"
+   * - P5
+     - The plan carried the hold at the macro inputs over from release 1.0.1.
+       The gate's stage is no longer shared with the registers that launch
+       those inputs and costs a few ps of hold under 5% on-chip variation
+     - minor
+     - Hold at the macro inputs is repaired and measured again on the new
+       base
+     - Sign-off hold at FF on the new base, run r09

@@ -12,6 +12,8 @@ in :doc:`interface`, and the floorplan and clocking behind them in
 
 Release 1.0.1 (run r08) signs off both revisions at every level. The ECO
 revision's status and what stays open are listed at the end of this page.
+Release 1.1 lowers the power and keeps the block's pins and budgets (section
+"Release 1.1").
 
 Placing the block
 -----------------
@@ -171,6 +173,7 @@ drop in your grid above M7 comes on top of these figures:
      - r08
 
 The whole block drew 410 mW at TT under the testbench workload (run r08).
+Release 1.1 drew 232.7 mW in run r09 (an estimate, section "Release 1.1").
 
 Clocks
 ------
@@ -443,6 +446,48 @@ rules. One SPEF serves SS, TT and FF, because the kit's extraction rules hold
 one RC corner. The constraints source the sign-off command's ``sdc.tcl`` for
 ``at_mean_arrival``, so you need it, or your own version of that procedure, to
 read them.
+
+Release 1.1
+-----------
+
+Release 1.1 clocks each SRAM macro through a clock gate inside its partition,
+which opens only in the cycles that use the macro's port. The partitions' pins,
+outlines and supply straps and the block's pins stay as in release 1.0.1, but
+for 15 scan pins of the top's own chains, which moved along the south edge by
+0.05 to 1.54 um in the same order, and so
+do the port budgets and the 260 ps insertion target. The partitions' timing
+views are written anew and the top's layout is rebuilt against them, so take
+all views of one release together. In test mode the gates stay closed, so
+``scan_mode`` holds the macros' clocks off as well as their enables.
+
+The power per partition falls by the idle clocking of the macros' clock pins.
+Run r09 measured the figures below at TT, each partition on its own bench and
+the block on the top bench's workload. They rest on the macros' abstract
+Liberty and are estimates, and release 1.1 is not yet declared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0.1, TT (run r08)
+     - Release 1.1, TT, expected
+     - Release 1.1, TT (run r09)
+     - Release 1.1 target
+   * - ``hhd_slice``
+     - 91.2 mW
+     - about 54 mW
+     - 50.2 mW
+     - 60 mW
+   * - ``hhd_rollup``
+     - 32.4 mW
+     - about 20 mW
+     - 19.6 mW
+     - 23 mW
+   * - ``hhd_top``
+     - 409.7 mW
+     - about 250 mW
+     - 232.7 mW
+     - 275 mW
 
 Open items
 ----------

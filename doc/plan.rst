@@ -228,6 +228,13 @@ and the -40 ps hold budget on partition inputs covers the rest. At FF the
 same trees give about 155 to 160 ps. The top balances its own interface
 registers to the insertion that each partition's timing view gives.
 
+The macros' clock pins take no part in the tree builder's balance. Each
+macro's clock gates hang on the register tree through a buffer of their own,
+set so that the macro's clock pins lead the registers' mean by 20 ps at SS
+and the 50 ps hold of the macro inputs needs few buffers (section "Power
+recovery"). Up to release 1.0.1 the clock pins hung there themselves, without
+a gate.
+
 Port budgets
 ^^^^^^^^^^^^
 
@@ -267,8 +274,223 @@ measured 0.96% inside the slice and 0.47% inside the roll-up, while the top's
 grid carries the current of all five partitions (about 0.41 W per rail, 0.36 W
 of it in the partitions). The share is therefore 1.2% inside each partition
 and 1.8% in the top, so that a slice's own drop and the top's drop at the same
-place sum to at most 3%. Each way macro counts 4 mW and each roll-up macro
-3 mW.
+place sum to at most 3%. Release 1.1 draws about two fifths less (section
+"Power recovery"), so these shares are kept and their margin grows.
+
+The specification counts a fixed 4 mW for each way macro and 3 mW for each
+roll-up macro. The macros' Liberty adds a charge on every edge of their clock
+pins, which release 1.1 confines to the cycles that use each port.
+
+Power recovery
+--------------
+
+Up to release 1.0.1 every macro clock pin ran on the free clock. The macros'
+Liberty charges 1.345 pJ on every rising and every falling edge of a clock pin,
+whether or not the port is enabled, so an ungated pin costs 2 x 1.345 pJ /
+0.84 ns = 3.20 mW. In run r08 this was about 51 mW of the slice's 91.2 mW (16
+pins, ``rclk`` and ``wclk`` of eight way macros) and about 13 mW of the
+roll-up's 32.4 mW (one ``clk`` on each of four macros). The fixed macro
+figures of the specification make another 32 mW and 12 mW. Release 1.1 gates
+each clock pin by its port's access. This removes about 160 mW of idle
+clocking from the 409.7 mW that the block drew at TT on the top bench's
+workload (run r08), about two fifths.
+
+Gates
+^^^^^
+
+Each memory wrapper puts a clock gate (``hhd_clock_gate``, one
+``ICGx1_ASAP7_75t_R`` in the RTL) in front of every clock pin of its macro, 16
+in each slice and 4 in the roll-up. The clock stage resizes each to
+``ICGx5_ASAP7_75t_L``, because the gate drives the wire up to the macro's
+clock pin. ``ICGx1`` took 206 ps there at SS, with a 484 ps slew. A gate's enable is its port's own enable as the
+macro receives it, with ``scan_mode`` already masked out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro port
+     - Gate enable
+     - Gate open
+   * - Way macro read clock ``rclk``
+     - ``read_enable & ~scan_mode``, from ``stage2_valid``, which a key or a
+       sweep read sets
+     - About every second cycle at one key every two cycles, and on every
+       sweep read
+   * - Way macro write clock ``wclk``
+     - ``write_enable & ~scan_mode``, from the way's ``write_mask[w]``
+     - About one cycle in sixteen, and on all eight ways during the clear
+   * - Roll-up macro clock ``clk``
+     - ``enable & ~scan_mode``, the macro's chip enable, from a register
+     - Mostly after a window's end, and in few cycles outside it
+
+The enables are low in test mode, so no macro is clocked in shift or in
+capture. The gates' test enables are tied low, because no scan flop sits
+behind them. Between reads the macro's output holds, as it did with the read
+enable low, and the way register that captures it sees no change. The macros
+keep their own enables rather than having them tied high, so a gate that
+opens in a wrong cycle still reads or writes nothing.
+
+The ports of the wrappers and of every level are unchanged, and so are the
+pins, outlines, macro places, power grid and pipeline. The top's RTL does not
+change. Its layout is rebuilt against the partitions' new views.
+
+Placement and clock tree
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The rows stop at the macros' halos, so a gate cannot stand at its macro's
+clock pin. After the setup repair of placement, each gate is set at the
+nearest row place to its pin, which keeps the gated clock net short.
+
+The clock stage takes the gates' clock inputs off the clock before the tree
+builder runs, so that the builder gives the macros no tree of their own. Once
+the register tree stands, each macro's gates hang on the nearest leaf net
+through one buffer (``BUFx12f_ASAP7_75t_L``) beside them. The buffer moves up
+the tree one level at a time, as far as the second level, until the macro's
+clock pins lead the registers' mean arrival by 20 ps at SS, as the pins
+themselves did in release 1.0.1. The mean is then brought to the shared
+insertion target of 260 ps. A first layout hung each gate straight on a leaf
+net without the buffer. The 32 extra clock pins and their wires to the macro
+row slowed two trunk nets, and the registers' arrival spread from 16 to 31 ps
+at SS, which broke input hold at FF. With one buffer for each macro, as in
+release 1.0.1, the eight buffers all climbed to one second-level net, which
+then took 45 ps at SS and spread the two halves of the tree apart. The buffers
+that share a tree net therefore get one buffer of their own on it
+(``BUFx16f_ASAP7_75t_L``), so that the net carries one pin. The registers'
+arrival then spread 7.8 ps at SS, and the macros' clock pins led the mean by
+a few ps, less than the 20 ps aimed at. Hold at the macro inputs is repaired
+to the same margins as every other input.
+
+The pin placer follows the netlist, and the gates moved the register bus pins
+of the slice. Every signal pin of both partitions is therefore put back where
+release 1.0.1 had it, from tables generated from run r08's routed DEFs, and
+the pin tables equal release 1.0.1's.
+
+The enables come from registers, and a gate is clocked well before the leaves
+(the macro's pin leads the mean, and the gate sits a gate delay ahead of it),
+so the enable's setup at the gate still has most of the period. The gate's
+stage, however, is no longer shared with the registers that launch the macro
+inputs, and 5% of on-chip variation on it costs a few ps of hold at those
+inputs. Hold at the macro inputs is therefore repaired and measured again on
+the new base. The release 1.0.1 hold figures at the macro inputs do not carry
+over.
+
+Expected power
+^^^^^^^^^^^^^^
+
+The figures below are estimates at TT, made before any run of release 1.1.
+Run r09 measured 50.2 mW for the slice, 19.6 mW for the roll-up and 232.7 mW
+for the block. They rest on the macros' abstract Liberty, which gives a clock pin
+its per-edge charge and nothing else, and on these assumptions:
+
+* At one key every two cycles a way macro reads about every second cycle,
+  and the sweep reads add little. On a bench with quiet stretches this errs
+  high.
+* Each key writes one of eight ways, so a write gate opens about one cycle in
+  sixteen. The clear after a reset is too short to count.
+* A roll-up macro is busy mainly after a window's end. On the top bench the
+  end word leaves at most 1,563 cycles after each end, in windows of 32,768
+  cycles (run r08), so its gate opens in fewer than one cycle in twenty.
+* The cells and the macros' other charges stay as in run r08. The gates' own
+  power is small beside the pin charges they remove and is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slice, mW
+     - Roll-up, mW
+   * - Run r08
+     - 91.2
+     - 32.4
+   * - Clock pins, ungated in run r08
+     - 51.2 (16 x 3.20)
+     - 12.8 (4 x 3.20)
+   * - Fixed macro figures
+     - 32.0 (8 x 4)
+     - 12.0 (4 x 3)
+   * - Cells and other charges, by difference
+     - 8.0
+     - 7.6
+   * - Read clocks, gated
+     - 12.8 (8 x 3.20 x 1/2)
+     -
+   * - Write clocks, gated
+     - 1.6 (8 x 3.20 x 1/16)
+     -
+   * - Macro clocks, gated
+     -
+     - 0.6 (4 x 3.20 x 1/20)
+   * - Expected, release 1.1
+     - 54.4
+     - 20.2
+
+Each slice saves 51.2 - 14.4 = 36.8 mW and the roll-up 12.8 - 0.6 = 12.2 mW.
+The block's 409.7 mW (run r08) falls by 4 x 36.8 + 12.2 = 159.4 mW, to about
+250 mW. The top's own share is taken as in run r08.
+
+Targets
+^^^^^^^
+
+For release 1.1 the specification sets a power target for each level, on the
+bench that signs that level off. Each level's own sign-off configuration
+carries its target as a goal on ``power_mw``. A target is the expected figure
+with a margin of about 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Expected
+     - Target
+   * - ``hhd_slice``
+     - Slice bench
+     - 54 mW
+     - 60 mW (54 x 1.1)
+   * - ``hhd_rollup``
+     - Roll-up bench
+     - 20 mW
+     - 23 mW (about 20 x 1.15)
+   * - ``hhd_top``
+     - Top bench
+     - 250 mW
+     - 275 mW (250 x 1.1)
+
+The roll-up gets about 15%, because its busy share after a window's end is the
+least certain term, and its own bench's activity is close to, not equal to,
+the roll-up's in the top.
+
+The goals exist so that a gate left open fails the sign-off run. No bench can
+see an open gate, because the macro's own enable still decides every read and
+write. A write gate held open on all eight ways adds 8 x 3.20 x 15/16 = 24 mW
+(about 78 mW for the slice), and a read gate held open on all ways adds
+12.8 mW (about 67 mW). Both exceed 60 mW, and the same fault in the top's four
+slices exceeds 275 mW. A roll-up gate held open in its wrapper brings the
+roll-up to about 32 mW, above 23 mW. Note that a gate held open on a single
+way or a single roll-up macro adds only 1.6 to 3.0 mW, which the margin can
+hide.
+
+ECO revision on the new base
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO revision of release 1.1 applies the same sticky patch to the new base
+RTL, and the ECO stage runs on the new routed base slice. Its new flops join
+leaves of the register tree only, never the output of a memory gate, which is
+closed in shift and in most functional cycles. A flop there would lose its
+clock. On a write gate the drop flag would miss the drop that it records,
+because a drop writes no way and so closes every write gate. On a read gate a
+threshold bit would miss a ring write made while no key is in flight. No flop
+on a memory gate shifts.
+
+The ECO stage's leaf search walks from a new flop's clock root through
+buffers and inverters to nets that clock flip-flops. A memory gate's output
+clocks only a macro pin, so it is never a leaf, and the stage stops with an
+error if a leaf net it chose clocks a macro. The stage's log names the driver
+of each new flop's clock net.
+
+The sizes, timing and room in section "ECO revision" were taken before
+release 1.1. The new base adds 16 clock gates of 0.32 um2 and 8 buffers to the slice
+and changes no register, so those figures are expected to hold.
 
 Outlines
 --------

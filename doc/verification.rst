@@ -644,6 +644,16 @@ at their pins (their read data is one input shared by both copies), and hold
 RTL. The sign-off's mutant check still counts 26, 97 and 103 as survivors,
 since its own proof does not decide them in its time.
 
+For release 1.1 the testbench and its cases are locked, and the memory clock
+gates added no survivor: in run r09 the recorded draw gave 29 of 30 and 19 of
+20 in the slice (both revisions), 27 of 30 and 17 of 20 in the roll-up, and
+the same survivors as run r08 at every level. No mutant of a memory gate's
+enable was drawn. Such a mutant cannot be caught by any bench, because the
+macro's own enable still decides every access. It is answered by the power
+goal of each level's configuration, which a held-open gate fails: with the
+slice's eight write gates held open the slice drew 74.7 mW against its 60 mW
+goal (run r09 record, "A gate held open").
+
 Coverage
 ^^^^^^^^
 
