@@ -1,6 +1,100 @@
 Release notes
 =============
 
+Release 1.1 (not yet declared)
+------------------------------
+
+Release 1.1 is the block's first power recovery. Each SRAM macro clock pin is
+gated by its port's access, so a macro is clocked only in a cycle that reads or
+writes it. The work is on ``main`` from commit ``6ac6929`` on, and run r09
+judged it level by level (``signoff run --record`` of each level and
+revision on one build, then the project's checks). Release 1.1 is not
+declared: the release run (one ``make signoff`` from a clean checkout, then
+``make signoff-release``) has not been made, and one target of release 1.0.1
+is missed (below). Release 1.0.1 stays at ``7cab607`` and release 1.0 at
+``91dd1e0``, and both still build from there.
+
+RTL
+^^^
+
+* ``hhd_way_ram`` gates ``rclk`` with the read enable and ``wclk`` with the
+  way's write enable, and ``hhd_sp_ram`` gates ``clk`` with the chip enable,
+  each through its own ``hhd_clock_gate`` whose enable is the port's own
+  (already low in test mode) and whose test enable is tied low. The macros
+  keep their own enables. No port of any wrapper or level changed, and the
+  top's RTL is unchanged. The three benches pass unchanged, since the
+  testbench and its cases are locked for this release.
+
+Layout
+^^^^^^
+
+* Each memory gate is placed at the nearest row place to its macro's clock
+  pin and resized to ``ICGx5_ASAP7_75t_L``. Each macro's gates hang on the
+  register tree through one buffer, and the buffers that share a tree net get
+  one buffer of their own on it (plan, section "Power recovery").
+* The partitions' outlines are held at release 1.0.1's (the slice had grown
+  one 0.432 um step), and every partition pin is put back where release 1.0.1
+  had it. The pin tables and the macro places and orientations equal release
+  1.0.1's.
+* The top balances its partitions' clocks to the mean arrival of its own port
+  registers, not of all its registers.
+* The route stage repairs hold alone once more where the joint repair stopped
+  short of its margin.
+* The ECO stage stops if a new flop's leaf net clocks a macro, and the ECO
+  cone finder refutes the matches that feed a register whose patched logic the
+  final proof finds different, and walks again (a match of ``cfg_rdata[1]``
+  and ``[2]`` held on every simulated pattern and in the cone proof, but not
+  in the patch).
+
+Power
+^^^^^
+
+Each level's own sign-off configuration carries a goal on ``power_mw``: at most
+60 mW for the slice on its own bench, 23 mW for the roll-up on its own bench
+and 275 mW for the whole block on the top bench (plan, section "Power
+recovery", Targets). Figures at TT on the bench workload, estimates resting on
+the macros' abstract Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0.1 (run r08)
+     - Release 1.1 (run r09)
+     - Goal
+   * - ``hhd_slice``, own bench
+     - 91.2 mW
+     - 50.2 mW
+     - 60 mW
+   * - ``hhd_rollup``, own bench
+     - 32.4 mW
+     - 19.6 mW
+     - 23 mW
+   * - ``hhd_top``, top bench
+     - 409.7 mW
+     - 232.7 mW
+     - 275 mW
+
+With the eight write gates of the routed slice held open (their test enables
+tied high in a copy of the DEF by ``tests/faults/hold_gates_open.py``),
+``signoff run --only power,goals`` measured 74.7 mW and failed the slice's
+goal. The sign-off command takes no goal as a fault's catch, so this is shown
+by that run and not by a ``[[fault]]`` entry.
+
+Still open
+^^^^^^^^^^
+
+* The release run has not been made, so release 1.1 is not signed off.
+* The macros' clock pins lead the registers by less than before (3.4 to
+  9.2 ps in the slice, 24.5 to 34.4 ps in the roll-up, at SS), since each
+  macro's clock now passes its gate. Hold at the macro inputs was repaired and
+  measured again (+19.0 ps and +18.2 ps at FF).
+* 15 scan pins of the top's own chains moved along the south edge by 0.05 to
+  1.54 um, in the same order and on the same layer.
+* The roll-up's hold slack at FF is +1.7 ps (+4.9 ps in release 1.0.1).
+* The open items of release 1.0.1 that concern the benches and mutants stand
+  as listed there.
+
 Release 1.0.1
 -------------
 

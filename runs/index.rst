@@ -260,3 +260,63 @@ cause and fix where a run decided something.
      - 0
      - 14,898 cells, 2,046 um2
      - :doc:`r08_release_1_0_1`
+   * - r08
+     - all levels
+     - power by cause of release 1.0.1 (no new run)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice 91.2 mW, 51.2 of it macro clock pins
+     - :doc:`r08_power_by_cause`
+   * - r09
+     - hhd_slice
+     - routed, memory clock gates, whole sign-off PASS
+     - +5.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 18,381 cells, 2,842 um2, 50.2 mW
+     - :doc:`r09_power_recovery`
+   * - r09
+     - hhd_rollup
+     - routed, memory clock gates, whole sign-off PASS
+     - +6.8
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 25,945 cells, 4,494 um2, 19.6 mW
+     - :doc:`r09_power_recovery`
+   * - r09
+     - hhd_top
+     - routed against the gated partitions, whole sign-off PASS
+     - +6.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 14,893 cells, 2,010 um2, 232.7 mW
+     - :doc:`r09_power_recovery`
+   * - r09
+     - hhd_slice, ECO
+     - ECO stage on the gated base, whole sign-off PASS
+     - +5.3
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 18,450 cells, 2,852 um2, 50.2 mW
+     - :doc:`r09_power_recovery`
+   * - r09
+     - hhd_top, ECO
+     - ECO top database on the gated partitions, whole sign-off PASS
+     - +6.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 14,893 cells, 2,010 um2, 232.8 mW
+     - :doc:`r09_power_recovery`

@@ -18,7 +18,16 @@ both.
 
 ![Routed top level: four slices around the roll-up](doc/images/hhd_top.png)
 
-*The routed top level of run r08, drawn by the flow and scaled by `make doc-images`.*
+*The routed top level of run r09, drawn by the flow and scaled by `make doc-images`.*
+
+**Release 1.1 is in progress and not declared.** It gates every SRAM macro
+clock pin by its port's access, so that a macro is clocked only in a cycle that
+uses it (plan, section "Power recovery"). Run [r09](runs/r09_power_recovery.rst)
+judged it level by level on one build in this checkout, beside the locked
+limits, with `signoff run --record`: `hhd_slice`, `hhd_rollup` and `hhd_top` in the base revision and `hhd_slice` in the ECO revision gave SIGNOFF PASS, with `lock` passing; `hhd_top` in the ECO revision also gave SIGNOFF PASS, with its `[frozen]` table passing. The release run (one `make
+signoff` from a clean checkout, then `make signoff-release`) has not been made,
+so release 1.1 is not signed off. Its figures are in [Release 1.1, run
+r09](#release-11-run-r09) below; the tables after it are release 1.0.1's.
 
 **Release 1.0.1** is declared at commit `7cab607`, and both revisions are
 signed off. One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
@@ -38,7 +47,48 @@ chains after placement (release notes).
 **Release 1.0** is declared at commit `91dd1e0` (run
 [r07](runs/r07_release.rst)) and still builds from there.
 
+## Release 1.1, run r09
+
+Figures of run r09 (partitions at commit `3c76e3f`, tops at `91bb9f3`),
+whose sign-off runs recorded `runs/signoff.csv` (console excerpts in
+`runs/signoff/`). Power is at TT on each bench's workload and rests on the
+macros' abstract Liberty, so it is an estimate. The power targets are the
+specification's for release 1.1 (plan, section "Power recovery", Targets).
+
+| Item | Target | hhd_slice | hhd_rollup | hhd_top | Commit and run |
+|---|---|---|---|---|---|
+| Sign-off verdict, base | SIGNOFF PASS | PASS | PASS | PASS | r09: `signoff run --record` of each level |
+| Sign-off verdict, ECO | SIGNOFF PASS | PASS | (as base) | PASS | r09: `signoff run -D variant=eco --record` |
+| Power (TT, bench workload) | 60 / 23 / 275 mW (release 1.1) | 50.2 mW (own bench) | 19.6 mW (own bench) | 232.7 mW (whole block) | r09: sign-off power and goals |
+| Power in release 1.0.1 | | 91.2 mW | 32.4 mW | 409.7 mW | `7cab607`, r08 |
+| Macro clock pins' share | | 10.4 mW (51.2 in r08) | 0.07 mW (12.8 in r08) | | r09 record, `scripts/power_by_cause.py` |
+| Setup slack at SS | 840 ps, 5% OCV | +5.1 ps | +6.8 ps | +6.3 ps | r09: sign-off slack |
+| Hold slack at FF | 8 ps uncertainty | +9.2 ps | +1.7 ps | +6.5 ps | r09: sign-off slack |
+| Worst hold at a macro input, FF | | +19.0 ps | +18.2 ps | | r09 record (timing session on the routed database) |
+| Static IR drop (level's share) | 1.2% / 1.2% / 1.8% | 0.48% | 0.42% | 0.69% | r09: sign-off ir |
+| Die area | 10,800 / 14,750 / 76,300 um2 | 10,702.9 um2 | 14,448.4 um2 | 75,582.7 um2 | r09: sign-off goals |
+| Pins, pin order, macro places | as release 1.0.1 | equal | equal | equal but 15 top scan pins (0.05 to 1.54 um along the edge) | r09: `make pin-tables`, routed DEFs |
+| Cells at synthesis / placed | | 15,297 / 18,381 | 22,159 / 25,945 | 6,783 / 14,893 | r09: sign-off size, placement |
+| DRC and LVS | clean | clean | clean | clean | r09: sign-off drc, lvs |
+| Line and branch coverage | 90% | 100% / 97.9% | 99.2% / 99.1% | 99.1% / 98.3% | r09: sign-off coverage |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 | 27 / 17 | 29 / 17 | r09: sign-off mutants |
+| Flat timing, func | met | SS setup +10.0 ps, FF hold +8.2 ps | | | r09: `make flat-timing` |
+| Clock spread over all port registers (flat) | 40 ps | 36.7 ps at SS, 34.0 ps at FF | | | r09: `make flat-timing` |
+| ECO slice: moved, added, removed, resized | at most 3% moved | 0.29%; 193, 124, 96 | | | r09: sign-off frozen and goals, ECO |
+| Project checks | pass | all passed (flat timing, targets, floorplan, four-state, scan shift, ECO equivalence, frozen ECO, 38 of 38 mutant proofs) | | | r09: `make flat-timing check-targets check-floorplan fourstate scan-shift-all equiv-eco-hhd_slice scan-shift-eco-hhd_slice frozen-eco-hhd_slice mutant-proofs` |
+
+With the slice's eight write gates held open in a copy of its routed DEF,
+`signoff run --only power,goals` measured 74.7 mW and failed the slice's
+60 mW goal (r09 record), so a gate left open fails the run although no bench
+can see it.
+
+![Routed slice of run r09](doc/images/hhd_slice.png)
+
+*The routed slice of run r09: the memory clock gates stand in the row below
+each macro pair's pin gap.*
+
 ## Targets and results
+
 
 All figures are from run r08 at commit `7cab607`, whose sign-off runs recorded
 `runs/signoff.csv` (console excerpts in `runs/signoff/`). Setup is at SS and
@@ -117,7 +167,7 @@ revisions and passes as above.
 
 ![Routed ECO slice](doc/images/hhd_slice_eco.png)
 
-*The ECO revision's slice of run r08, drawn by the flow.*
+*The ECO revision's slice of run r09, drawn by the flow.*
 
 ### Release bars
 
@@ -130,6 +180,24 @@ revisions and passes as above.
 | hhd_top, ECO | `signoff run signoff/hhd_top.toml -D variant=eco --release` | SIGNOFF PASS | `7cab607`, r08: `make signoff-release` |
 
 ## Open items and known limits
+
+- Release 1.1 is not declared: the release run (`make signoff` from a clean
+  checkout, then `make signoff-release`) has not been made. Run r09 judged
+  each level on one build in this checkout.
+- The macros' clock pins lead the registers' mean arrival by 3.4 to 9.2 ps in
+  the slice (17.4 to 31.1 ps in release 1.0.1) and 24.5 to 34.4 ps in the
+  roll-up, less than the 20 ps aimed at in the slice, because each macro's
+  clock now passes its gate. Hold at the macro inputs is as good as before
+  (r09 record).
+- 15 scan pins of the top's own chains 60 to 67 moved along the south edge by
+  0.05 to 1.54 um (same order, same layer), because the top's scan stitch
+  places them after placement. Every partition pin is frozen at release
+  1.0.1's place; the top's own scan pins are not.
+- The power goal cannot be a sign-off `[[fault]]` (the command takes no goal as
+  a fault's catch). The held-open run was made on the slice only; on the
+  roll-up, the edited DEF gave a SPEF that the timer could not read.
+- The roll-up's hold slack at FF is +1.7 ps, thinner than release 1.0.1's
+  +4.9 ps.
 
 - The top's setup margin is thinner than at release 1.0 (+4.2 ps against
   +11.0 ps at SS), for the reason given above.
@@ -192,6 +260,9 @@ and KLayout, and Python 3 with pytest (`PYTHON3` names the interpreter, `python3
 | `make fourstate`, `make scan-shift LEVEL=...`, `make flat-timing`, `make check-targets`, `make check-floorplan` | The project's own checks of what `signoff` does not judge. `check-floorplan` also holds every wire, via and pin shape of the top's routed layout, in both revisions, within its die. |
 | `make frozen-eco-hhd_slice` | The ECO slice's macros (place and orientation) and every VDD and VSS shape against the routed base slice, which the sign-off's frozen keys cannot judge while cells move. It also spoils a copy of the ECO layout twice (one macro moved, one strap removed) and fails unless each copy fails. |
 | `make mutant-proofs` | The equivalence proofs of the surviving mutants that no output can show, each with a control that must fail (`tests/proofs`). |
+| `scripts/power_by_cause.py RUN --limits signoff/LEVEL.limits.toml` | A sign-off run's power broken down by cause (macro clock pins, fixed macro power, registers, clock tree, logic, leakage); `--compare OLD NEW` gives a before-and-after table. It fails unless the rows add up to the run's `power_mw`. |
+| `scripts/released_pins.py DEF RELEASE OUT.tcl` | The generator of `flow/LEVEL/released_pins.tcl`, the partitions' pin places of release 1.0.1 (from run r08's routed DEFs), which the floorplan puts every signal pin back to. |
+| `tests/faults/hold_gates_open.py DEF PATTERN` | Holds the matching memory clock gates of a routed DEF open (test enable tied high), for showing that the power goal fails (run r09 record). |
 | `make doc-images` | The pictures in `doc/images`, scaled from the flow's pictures of the routed levels. |
 
 The build folder `build/` holds every result and is never committed. Link it
