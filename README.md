@@ -57,25 +57,25 @@ specification's for release 1.1 (plan, section "Power recovery", Targets).
 
 | Item | Target | hhd_slice | hhd_rollup | hhd_top | Commit and run |
 |---|---|---|---|---|---|
-| Sign-off verdict, base | SIGNOFF PASS | PASS | PASS | PASS | r09: `signoff run --record` of each level |
-| Sign-off verdict, ECO | SIGNOFF PASS | PASS | (as base) | PASS | r09: `signoff run -D variant=eco --record` |
-| Power (TT, bench workload) | 60 / 23 / 275 mW (release 1.1) | 50.2 mW (own bench) | 19.6 mW (own bench) | 232.7 mW (whole block) | r09: sign-off power and goals |
+| Sign-off verdict, base | SIGNOFF PASS | PASS | PASS | PASS | `3c76e3f` (partitions), `91bb9f3` (tops), r09: `signoff run --record` of each level |
+| Sign-off verdict, ECO | SIGNOFF PASS | PASS | (as base) | PASS | `3c76e3f` (partitions), `91bb9f3` (tops), r09: `signoff run -D variant=eco --record` |
+| Power (TT, bench workload) | 60 / 23 / 275 mW (release 1.1) | 50.2 mW (own bench) | 19.6 mW (own bench) | 232.7 mW (whole block) | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off power and goals |
 | Power in release 1.0.1 | | 91.2 mW | 32.4 mW | 409.7 mW | `7cab607`, r08 |
-| Macro clock pins' share | | 10.4 mW (51.2 in r08) | 0.07 mW (12.8 in r08) | | r09 record, `scripts/power_by_cause.py` |
-| Setup slack at SS | 840 ps, 5% OCV | +5.1 ps | +6.8 ps | +6.3 ps | r09: sign-off slack |
-| Hold slack at FF | 8 ps uncertainty | +9.2 ps | +1.7 ps | +6.5 ps | r09: sign-off slack |
-| Worst hold at a macro input, FF | | +19.0 ps | +18.2 ps | | r09 record (timing session on the routed database) |
-| Static IR drop (level's share) | 1.2% / 1.2% / 1.8% | 0.48% | 0.42% | 0.69% | r09: sign-off ir |
-| Die area | 10,800 / 14,750 / 76,300 um2 | 10,702.9 um2 | 14,448.4 um2 | 75,582.7 um2 | r09: sign-off goals |
-| Pins, pin order, macro places | as release 1.0.1 | equal | equal | equal but 15 top scan pins (0.05 to 1.54 um along the edge) | r09: `make pin-tables`, routed DEFs |
-| Cells at synthesis / placed | | 15,297 / 18,381 | 22,159 / 25,945 | 6,783 / 14,893 | r09: sign-off size, placement |
-| DRC and LVS | clean | clean | clean | clean | r09: sign-off drc, lvs |
-| Line and branch coverage | 90% | 100% / 97.9% | 99.2% / 99.1% | 99.1% / 98.3% | r09: sign-off coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 | 27 / 17 | 29 / 17 | r09: sign-off mutants |
-| Flat timing, func | met | SS setup +10.0 ps, FF hold +8.2 ps | | | r09: `make flat-timing` |
-| Clock spread over all port registers (flat) | 40 ps | 36.7 ps at SS, 34.0 ps at FF | | | r09: `make flat-timing` |
-| ECO slice: moved, added, removed, resized | at most 3% moved | 0.29%; 193, 124, 96 | | | r09: sign-off frozen and goals, ECO |
-| Project checks | pass | all passed (flat timing, targets, floorplan, four-state, scan shift, ECO equivalence, frozen ECO, 38 of 38 mutant proofs) | | | r09: `make flat-timing check-targets check-floorplan fourstate scan-shift-all equiv-eco-hhd_slice scan-shift-eco-hhd_slice frozen-eco-hhd_slice mutant-proofs` |
+| Macro clock pins' share | | 10.4 mW (51.2 in r08) | 0.07 mW (12.8 in r08) | | `3c76e3f`, r09 record, `scripts/power_by_cause.py` |
+| Setup slack at SS | 840 ps, 5% OCV | +5.1 ps | +6.8 ps | +6.3 ps | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off slack |
+| Hold slack at FF | 8 ps uncertainty | +9.2 ps | +1.7 ps | +6.5 ps | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off slack |
+| Worst hold at a macro input, FF | | +19.0 ps | +18.2 ps | | `3c76e3f`, r09 record (timing session on the routed database) |
+| Static IR drop (level's share) | 1.2% / 1.2% / 1.8% | 0.48% | 0.42% | 0.69% | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off ir |
+| Die area | 10,800 / 14,750 / 76,300 um2 | 10,702.9 um2 | 14,448.4 um2 | 75,582.7 um2 | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off goals |
+| Pins, pin order, macro places | as release 1.0.1 | equal | equal | equal but 15 top scan pins (0.05 to 1.54 um along the edge) | `3c76e3f` (partitions), `91bb9f3` (tops), r09: `make pin-tables`, routed DEFs |
+| Cells at synthesis / placed | | 15,297 / 18,381 | 22,159 / 25,945 | 6,783 / 14,893 | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off size, placement |
+| DRC and LVS | clean | clean | clean | clean | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off drc, lvs |
+| Line and branch coverage | 90% | 100% / 97.9% | 99.2% / 99.1% | 99.1% / 98.3% | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off coverage |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 | 27 / 17 | 29 / 17 | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off mutants |
+| Flat timing, func | met | SS setup +10.0 ps, FF hold +8.2 ps | | | `3c76e3f` (partitions), `91bb9f3` (tops), r09: `make flat-timing` |
+| Clock spread over all port registers (flat) | 40 ps | 36.7 ps at SS, 34.0 ps at FF | | | `3c76e3f` (partitions), `91bb9f3` (tops), r09: `make flat-timing` |
+| ECO slice: moved, added, removed, resized | at most 3% moved | 0.29%; 193, 124, 96 | | | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off frozen and goals, ECO |
+| Project checks | pass | all passed (flat timing, targets, floorplan, four-state, scan shift, ECO equivalence, frozen ECO, 38 of 38 mutant proofs) | | | `3c76e3f` (partitions), `91bb9f3` (tops), r09: `make flat-timing check-targets check-floorplan fourstate scan-shift-all equiv-eco-hhd_slice scan-shift-eco-hhd_slice frozen-eco-hhd_slice mutant-proofs` |
 
 With the slice's eight write gates held open in a copy of its routed DEF,
 `signoff run --only power,goals` measured 74.7 mW and failed the slice's
