@@ -320,3 +320,53 @@ cause and fix where a run decided something.
      - 0
      - 14,893 cells, 2,010 um2, 232.8 mW
      - :doc:`r09_power_recovery`
+   * - r10
+     - hhd_slice
+     - release 1.1 from a clean checkout, whole sign-off and release bars PASS
+     - +5.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 18,381 cells, 2,842 um2, 50.2 mW
+     - :doc:`r10_release_1_1`
+   * - r10
+     - hhd_rollup
+     - release 1.1 from a clean checkout, whole sign-off and release bars PASS
+     - +6.8
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 25,945 cells, 4,494 um2, 19.6 mW
+     - :doc:`r10_release_1_1`
+   * - r10
+     - hhd_top
+     - release 1.1 from a clean checkout, whole sign-off and release bars PASS
+     - +6.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 14,893 cells, 2,010 um2, 232.7 mW
+     - :doc:`r10_release_1_1`
+   * - r10
+     - hhd_slice, ECO
+     - release 1.1 ECO stage, whole sign-off and release bars PASS
+     - +5.3
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 18,450 cells, 2,852 um2, 50.2 mW
+     - :doc:`r10_release_1_1`
+   * - r10
+     - hhd_top, ECO
+     - release 1.1 ECO top, whole sign-off and release bars PASS
+     - +6.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 14,893 cells, 2,010 um2, 232.8 mW
+     - :doc:`r10_release_1_1`

@@ -362,7 +362,7 @@ scan-shift-eco-hhd_slice frozen-eco-hhd_slice mutant-proofs`` exited with 0.
 * ``check-targets``: utilization 52.1% (slice) and 55.2% (roll-up), channels
   11.9 um, SLVT 8.5%, 4.7% and 5.6% (7.3% with four slices), static drop of a
   partition with the top 1.17% and 1.10% on the worst rail (limit 3%), layers
-  within M6 and M7. All 20 items passed.
+  within M6 and M7. All 17 items passed.
 * ``check-floorplan``, the four-state reset simulation, the scan shift of every
   level and of the ECO netlist, the ECO slice's equivalence with the patched
   RTL and the frozen macros and supply shapes of the ECO slice (8 macros,
