@@ -275,7 +275,7 @@ read and a write of one row in one cycle unaffected.
        flip-flops, so a memory gate's output is never a leaf, and its log
        names the driver of each new flop's clock net
      - ECO bench sticky runs and ECO scan shift simulation on the new base,
-       run r09. ECO stage log (new clock sinks)
+       runs r09 and r10 (the release run). ECO stage log (new clock sinks)
    * - P2
      - A memory gate stuck open, through a wiring slip or a mutant that ties
        the write gate's enable high, changes no output, because the macro's
@@ -286,7 +286,8 @@ read and a write of one row in one cycle unaffected.
        goal, which a gate held open exceeds. A mutant of this kind, which no
        bench can show, is answered with that goal's failure on a copy of the
        routed slice whose eight write gates are held open
-     - Power goals of every level, run r09. ``signoff run --only
+     - Power goals of every level, runs r09 and r10 (the release run, also
+       under the release bars). ``signoff run --only
        power,goals`` on the held-open copy: 74.7 mW, goal failed (run r09
        record)
    * - P3
@@ -310,4 +311,5 @@ read and a write of one row in one cycle unaffected.
      - minor
      - Hold at the macro inputs is repaired and measured again on the new
        base
-     - Sign-off hold at FF on the new base, run r09
+     - Sign-off hold at FF on the new base, runs r09 and r10; hold at the
+       macro inputs measured in run r09 (+19.0 and +18.2 ps at FF)

@@ -173,7 +173,7 @@ drop in your grid above M7 comes on top of these figures:
      - r08
 
 The whole block drew 410 mW at TT under the testbench workload (run r08).
-Release 1.1 drew 232.7 mW in run r09 (an estimate, section "Release 1.1").
+Release 1.1 drew 232.7 mW in run r10 (an estimate, section "Release 1.1").
 
 Clocks
 ------
@@ -461,9 +461,10 @@ all views of one release together. In test mode the gates stay closed, so
 ``scan_mode`` holds the macros' clocks off as well as their enables.
 
 The power per partition falls by the idle clocking of the macros' clock pins.
-Run r09 measured the figures below at TT, each partition on its own bench and
-the block on the top bench's workload. They rest on the macros' abstract
-Liberty and are estimates, and release 1.1 is not yet declared.
+Run r10, the release run of release 1.1 (commit ``0884976``), measured the
+figures below at TT, each partition on its own bench and the block on the top
+bench's workload, as run r09 had. They rest on the macros' abstract Liberty
+and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +472,7 @@ Liberty and are estimates, and release 1.1 is not yet declared.
    * - Level
      - Release 1.0.1, TT (run r08)
      - Release 1.1, TT, expected
-     - Release 1.1, TT (run r09)
+     - Release 1.1, TT (run r10)
      - Release 1.1 target
    * - ``hhd_slice``
      - 91.2 mW

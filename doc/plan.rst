@@ -378,7 +378,7 @@ Expected power
 ^^^^^^^^^^^^^^
 
 The figures below are estimates at TT, made before any run of release 1.1.
-Run r09 measured 50.2 mW for the slice, 19.6 mW for the roll-up and 232.7 mW
+Runs r09 and r10 (the release run) measured 50.2 mW for the slice, 19.6 mW for the roll-up and 232.7 mW
 for the block. They rest on the macros' abstract Liberty, which gives a clock pin
 its per-edge charge and nothing else, and on these assumptions:
 

@@ -1,18 +1,20 @@
 Release notes
 =============
 
-Release 1.1 (not yet declared)
-------------------------------
+Release 1.1
+-----------
 
-Release 1.1 is the block's first power recovery. Each SRAM macro clock pin is
-gated by its port's access, so a macro is clocked only in a cycle that reads or
-writes it. The work is on ``main`` from commit ``6ac6929`` on, and run r09
-judged it level by level (``signoff run --record`` of each level and
-revision on one build, then the project's checks). Release 1.1 is not
-declared: the release run (one ``make signoff`` from a clean checkout, then
-``make signoff-release``) has not been made, and one target of release 1.0.1
-is missed (below). Release 1.0.1 stays at ``7cab607`` and release 1.0 at
-``91dd1e0``, and both still build from there.
+Release 1.1 is at commit ``0884976``. It is the block's first power recovery:
+each SRAM macro clock pin is gated by its port's access, so a macro is clocked
+only in a cycle that reads or writes it. One ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of that commit beside the
+locked limits (run r10) rebuilt both revisions of every level, and each
+level and revision gave SIGNOFF PASS with the ``lock`` check and its power
+goal passing; every project check passed, and ``make signoff-release`` then
+passed on each level and revision. Every target in the README's table of
+release 1.0.1 is kept; the macros' clock arrival moved (Still open, below).
+Run r09 had judged the same layouts level by level. Release 1.0.1 stays at
+``7cab607`` and release 1.0 at ``91dd1e0``, and both still build from there.
 
 RTL
 ^^^
@@ -60,7 +62,7 @@ the macros' abstract Liberty:
 
    * - Level
      - Release 1.0.1 (run r08)
-     - Release 1.1 (run r09)
+     - Release 1.1 (run r10)
      - Goal
    * - ``hhd_slice``, own bench
      - 91.2 mW
@@ -81,17 +83,30 @@ tied high in a copy of the DEF by ``tests/faults/hold_gates_open.py``),
 goal. The sign-off command takes no goal as a fault's catch, so this is shown
 by that run and not by a ``[[fault]]`` entry.
 
+Release run and hold buffers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Against release 1.0.1 (run r08), in run r10: setup slack at SS +5.1, +6.8 and
++6.3 ps for the slice, the roll-up and the top (+12.7, +11.7, +4.2), hold
+slack at FF +9.2, +1.7 and +6.5 ps (+6.5, +4.9, +8.0), static drop 0.48%,
+0.42% and 0.69% (0.96%, 0.47%, 1.25%), and 788, 1,673 and 3,335 hold repair
+buffers (974, 1,815, 3,398). The tables are in the run record's generated
+tables (``scripts/release_compare.py``).
+
 Still open
 ^^^^^^^^^^
 
-* The release run has not been made, so release 1.1 is not signed off.
-* The macros' clock pins lead the registers by less than before (3.4 to
-  9.2 ps in the slice, 24.5 to 34.4 ps in the roll-up, at SS), since each
-  macro's clock now passes its gate. Hold at the macro inputs was repaired and
-  measured again (+19.0 ps and +18.2 ps at FF).
+* The macros' clock arrival did not stay as released: the pins lead the
+  registers by less than before (3.4 to 9.2 ps in the slice, 24.5 to 34.4 ps
+  in the roll-up, at SS), since each macro's clock now passes its gate, and
+  the slice misses the plan's 20 ps aim. Hold at the macro inputs was
+  repaired and measured again (+19.0 ps and +18.2 ps at FF).
 * 15 scan pins of the top's own chains moved along the south edge by 0.05 to
   1.54 um, in the same order and on the same layer.
-* The roll-up's hold slack at FF is +1.7 ps (+4.9 ps in release 1.0.1).
+* The roll-up's hold slack at FF is +1.7 ps (+4.9 ps in release 1.0.1), the
+  ECO slice's +4.2 ps (+6.5 ps).
+* The power goal's failure with a gate held open was shown on the slice only,
+  and not as a ``[[fault]]``.
 * The open items of release 1.0.1 that concern the benches and mutants stand
   as listed there.
 

@@ -18,126 +18,89 @@ both.
 
 ![Routed top level: four slices around the roll-up](doc/images/hhd_top.png)
 
-*The routed top level of run r09, drawn by the flow and scaled by `make doc-images`.*
+*The routed top level of release 1.1 (run r10; its pictures are pixel for pixel those of run r09), drawn by the flow and scaled by `make doc-images`.*
 
-**Release 1.1 is in progress and not declared.** It gates every SRAM macro
-clock pin by its port's access, so that a macro is clocked only in a cycle that
-uses it (plan, section "Power recovery"). Run [r09](runs/r09_power_recovery.rst)
-judged it level by level on one build in this checkout, beside the locked
-limits, with `signoff run --record`: `hhd_slice`, `hhd_rollup` and `hhd_top` in the base revision and `hhd_slice` in the ECO revision gave SIGNOFF PASS, with `lock` passing; `hhd_top` in the ECO revision also gave SIGNOFF PASS, with its `[frozen]` table passing. The release run (one `make
-signoff` from a clean checkout, then `make signoff-release`) has not been made,
-so release 1.1 is not signed off. Its figures are in [Release 1.1, run
-r09](#release-11-run-r09) below; the tables after it are release 1.0.1's.
-
-**Release 1.0.1** is declared at commit `7cab607`, and both revisions are
-signed off. One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+**Release 1.1** is declared at commit `0884976`, and both revisions are
+signed off. It gates every SRAM macro clock pin by its port's access, so that
+a macro is clocked only in a cycle that uses it (plan, section "Power
+recovery"). One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 that commit, placed beside the locked limits (run
-[r08](runs/r08_release_1_0_1.rst)), rebuilt both revisions of every level to
+[r10](runs/r10_release_1_1.rst)), rebuilt both revisions of every level to
 GDS, and the whole `signoff run` of `hhd_slice`, `hhd_rollup` and `hhd_top` in
 the base revision and of `hhd_slice` and `hhd_top` in the ECO revision each
-gave SIGNOFF PASS, with the `lock` check passing in every run. Every project
-check passed in the same command. `make signoff-release` then gave SIGNOFF
-PASS on each level and revision under the release bars. Release 1.0.1 changes
-no RTL of either revision, no die and no macro place. The top's own cells and
-clock tree were placed and built again, and 15 scan pins of the top's own
-chains (60 to 67) moved along the south edge by 0.05 to 2.98 um, in the same
-order and on the same layer, because the scan stitch places them at their
-chains after placement (release notes).
+gave SIGNOFF PASS, with the `lock` check and the three power goals passing in
+every run. Every project check passed in the same command. `make
+signoff-release` then gave SIGNOFF PASS on each level and revision under the
+release bars. Run r10 made the same layouts as run
+[r09](runs/r09_power_recovery.rst), which had judged the work level by level,
+and the same sign-off figures but for the simulation's wall time.
 
-**Release 1.0** is declared at commit `91dd1e0` (run
-[r07](runs/r07_release.rst)) and still builds from there.
-
-## Release 1.1, run r09
-
-Figures of run r09 (partitions at commit `3c76e3f`, tops at `91bb9f3`),
-whose sign-off runs recorded `runs/signoff.csv` (console excerpts in
-`runs/signoff/`). Power is at TT on each bench's workload and rests on the
-macros' abstract Liberty, so it is an estimate. The power targets are the
-specification's for release 1.1 (plan, section "Power recovery", Targets).
-
-| Item | Target | hhd_slice | hhd_rollup | hhd_top | Commit and run |
-|---|---|---|---|---|---|
-| Sign-off verdict, base | SIGNOFF PASS | PASS | PASS | PASS | `3c76e3f` (partitions), `91bb9f3` (tops), r09: `signoff run --record` of each level |
-| Sign-off verdict, ECO | SIGNOFF PASS | PASS | (as base) | PASS | `3c76e3f` (partitions), `91bb9f3` (tops), r09: `signoff run -D variant=eco --record` |
-| Power (TT, bench workload) | 60 / 23 / 275 mW (release 1.1) | 50.2 mW (own bench) | 19.6 mW (own bench) | 232.7 mW (whole block) | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off power and goals |
-| Power in release 1.0.1 | | 91.2 mW | 32.4 mW | 409.7 mW | `7cab607`, r08 |
-| Macro clock pins' share | | 10.4 mW (51.2 in r08) | 0.07 mW (12.8 in r08) | | `3c76e3f`, r09 record, `scripts/power_by_cause.py` |
-| Setup slack at SS | 840 ps, 5% OCV | +5.1 ps | +6.8 ps | +6.3 ps | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off slack |
-| Hold slack at FF | 8 ps uncertainty | +9.2 ps | +1.7 ps | +6.5 ps | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off slack |
-| Worst hold at a macro input, FF | | +19.0 ps | +18.2 ps | | `3c76e3f`, r09 record (timing session on the routed database) |
-| Static IR drop (level's share) | 1.2% / 1.2% / 1.8% | 0.48% | 0.42% | 0.69% | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off ir |
-| Die area | 10,800 / 14,750 / 76,300 um2 | 10,702.9 um2 | 14,448.4 um2 | 75,582.7 um2 | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off goals |
-| Pins, pin order, macro places | as release 1.0.1 | equal | equal | equal but 15 top scan pins (0.05 to 1.54 um along the edge) | `3c76e3f` (partitions), `91bb9f3` (tops), r09: `make pin-tables`, routed DEFs |
-| Cells at synthesis / placed | | 15,297 / 18,381 | 22,159 / 25,945 | 6,783 / 14,893 | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off size, placement |
-| DRC and LVS | clean | clean | clean | clean | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off drc, lvs |
-| Line and branch coverage | 90% | 100% / 97.9% | 99.2% / 99.1% | 99.1% / 98.3% | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 | 27 / 17 | 29 / 17 | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off mutants |
-| Flat timing, func | met | SS setup +10.0 ps, FF hold +8.2 ps | | | `3c76e3f` (partitions), `91bb9f3` (tops), r09: `make flat-timing` |
-| Clock spread over all port registers (flat) | 40 ps | 36.7 ps at SS, 34.0 ps at FF | | | `3c76e3f` (partitions), `91bb9f3` (tops), r09: `make flat-timing` |
-| ECO slice: moved, added, removed, resized | at most 3% moved | 0.29%; 193, 124, 96 | | | `3c76e3f` (partitions), `91bb9f3` (tops), r09: sign-off frozen and goals, ECO |
-| Project checks | pass | all passed (flat timing, targets, floorplan, four-state, scan shift, ECO equivalence, frozen ECO, 38 of 38 mutant proofs) | | | `3c76e3f` (partitions), `91bb9f3` (tops), r09: `make flat-timing check-targets check-floorplan fourstate scan-shift-all equiv-eco-hhd_slice scan-shift-eco-hhd_slice frozen-eco-hhd_slice mutant-proofs` |
-
-With the slice's eight write gates held open in a copy of its routed DEF,
-`signoff run --only power,goals` measured 74.7 mW and failed the slice's
-60 mW goal (r09 record), so a gate left open fails the run although no bench
-can see it.
-
-![Routed slice of run r09](doc/images/hhd_slice.png)
-
-*The routed slice of run r09: the memory clock gates stand in the row below
-each macro pair's pin gap.*
+**Release 1.0.1** is declared at commit `7cab607` (run
+[r08](runs/r08_release_1_0_1.rst)), and **release 1.0** at commit `91dd1e0`
+(run [r07](runs/r07_release.rst)). Both still build from there.
 
 ## Targets and results
 
-
-All figures are from run r08 at commit `7cab607`, whose sign-off runs recorded
-`runs/signoff.csv` (console excerpts in `runs/signoff/`). Setup is at SS and
-hold at FF, in `func` and `shift`.
+All figures are from run r10 at commit `0884976`, whose sign-off runs
+recorded `runs/signoff.csv` (equal to run r09's; console excerpts in `runs/signoff/`), unless a row
+names another run. Setup is at SS and hold at FF, in `func` and `shift`. The
+tables against release 1.0.1 (run r08) are in the
+[r10 tables](runs/r10_release_1_1_tables.rst), generated by
+`scripts/release_compare.py` and `scripts/power_by_cause.py`.
 
 ### Base revision
 
 | Item | Target | hhd_slice | hhd_rollup | hhd_top | Commit and run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | `7cab607`, r08: `signoff run` of each level |
-| Setup slack at SS | 840 ps period, 5% OCV | +12.7 ps | +11.7 ps | +4.2 ps | `7cab607`, r08: sign-off slack |
-| Hold slack at FF | 8 ps uncertainty | +6.5 ps | +4.9 ps | +8.0 ps | `7cab607`, r08: sign-off slack |
-| Throughput (top bench) | 2 cycles a key | own bench | own bench | 2.00 | `7cab607`, r08: sign-off bench |
-| Window end to its end word (top bench, worst) | 20,000 cycles | own bench | own bench | 1,563 | `7cab607`, r08: sign-off bench |
-| Cells at synthesis | 117,000 placed in all (plan) | 15,275 | 22,018 | 6,793 | `7cab607`, r08: sign-off size |
-| Cells placed (with taps, scan, buffers) | | 18,618 | 26,017 | 14,898 | `7cab607`, r08: sign-off placement |
-| Die area | 10,800 / 14,750 / 76,300 um2 | 10,702.9 um2 | 14,448.4 um2 | 75,582.7 um2 | `7cab607`, r08: sign-off goals |
-| Utilization of the core | 52% / 54% | 52.2% | 55.2% | | `7cab607`, r08: `make check-targets` |
-| Top outline and channels | 2:1, channels at most 12 um | | | 2.000:1, 11.9 um widest | `7cab607`, r08: `make check-targets` |
-| SLVT share | at most 28% | 10.2% | 6.1% | 5.8% (8.7% with four slices) | `7cab607`, r08: `make check-targets` |
-| Static IR drop (level's share) | 1.2% / 1.2% / 1.8% | 0.96% | 0.47% | 1.25% | `7cab607`, r08: sign-off ir |
-| Static IR drop, level with the top | 3% per rail | 2.21% | 1.72% | | `7cab607`, r08: `make check-targets` |
-| Power (TT, bench workload) | | 91.2 mW (own bench) | 32.4 mW (own bench) | 409.7 mW (whole block) | `7cab607`, r08: sign-off power |
-| DRC and LVS | clean | clean | clean | clean | `7cab607`, r08: sign-off drc, lvs |
-| Line and branch coverage | 90% | 100% / 97.9% | 99.2% / 99.1% | 99.1% / 98.3% | `7cab607`, r08: sign-off coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 | 27 / 17 | 29 / 17 | `7cab607`, r08: sign-off mutants |
-| Flat timing across the hierarchy | met | func SS setup +11.8 ps, FF hold +8.4 ps; shift met | | | `7cab607`, r08: `make flat-timing` |
-| Clock spread over all port registers (flat) | 40 ps | 29.8 ps at SS, 35.6 ps at FF | | | `7cab607`, r08: `make flat-timing`, `make check-targets` |
-| Every shape of the top within its die | all | | | all, in both revisions (1,825 pin, 1,258,830 via, 396,502 wire shapes) | `7cab607`, r08: `make check-floorplan` |
-| Four-state reset, scan shift, floorplan | pass | pass (10, 20 and 68 chains) | | | `7cab607`, r08: `make fourstate`, `scan-shift-all`, `check-floorplan` |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | `0884976`, r10: `signoff run` of each level |
+| Power (TT, bench workload) | 60 / 23 / 275 mW (release 1.1) | 50.2 mW (own bench) | 19.6 mW (own bench) | 232.7 mW (whole block) | `0884976`, r10: sign-off power and goals |
+| Power in release 1.0.1 | | 91.2 mW | 32.4 mW | 409.7 mW | `7cab607`, r08: sign-off power |
+| Macro clock pins' share of the power | | 10.4 mW (51.2 in r08) | 0.07 mW (12.8 in r08) | | `0884976`, r10 tables (`scripts/power_by_cause.py`) |
+| Setup slack at SS | 840 ps period, 5% OCV | +5.1 ps | +6.8 ps | +6.3 ps | `0884976`, r10: sign-off slack |
+| Hold slack at FF | 8 ps uncertainty | +9.2 ps | +1.7 ps | +6.5 ps | `0884976`, r10: sign-off slack |
+| Worst hold at a macro input, FF | | +19.0 ps | +18.2 ps | | `3c76e3f`, r09 record (timing session on the routed database, which r10 rebuilt unchanged) |
+| Throughput (top bench) | 2 cycles a key | own bench | own bench | 2.00 | `0884976`, r10: sign-off bench |
+| Window end to its end word (top bench, worst) | 20,000 cycles | own bench | own bench | 1,563 | `0884976`, r10: sign-off bench |
+| Cells at synthesis | 117,000 placed in all (plan) | 15,297 | 22,159 | 6,783 | `0884976`, r10: sign-off size |
+| Cells placed (with taps, scan, buffers) | | 18,381 | 25,945 | 14,893 | `0884976`, r10: sign-off placement |
+| Die area | 10,800 / 14,750 / 76,300 um2 | 10,702.9 um2 | 14,448.4 um2 | 75,582.7 um2 | `0884976`, r10: sign-off goals |
+| Utilization of the core | 52% / 54% | 52.1% | 55.2% | | `0884976`, r10: `make check-targets` |
+| Top outline and channels | 2:1, channels at most 12 um | | | 2.000:1, 11.9 um widest | `0884976`, r10: `make check-targets` |
+| SLVT share | at most 28% | 8.5% | 4.7% | 5.6% (7.3% with four slices) | `0884976`, r10: `make check-targets` |
+| Static IR drop (level's share) | 1.2% / 1.2% / 1.8% | 0.48% | 0.42% | 0.69% | `0884976`, r10: sign-off ir |
+| Static IR drop, level with the top | 3% per rail | 1.17% | 1.10% | | `0884976`, r10: `make check-targets` |
+| Pins, pin order, macro places | as release 1.0.1 | equal | equal | equal but 15 top scan pins (0.05 to 1.54 um along the edge) | `3c76e3f` (partitions), `91bb9f3` (top), r09: `make pin-tables`, routed DEFs; r10's pin tables equal r09's |
+| DRC and LVS | clean | clean | clean | clean | `0884976`, r10: sign-off drc, lvs |
+| Line and branch coverage | 90% | 100% / 97.9% | 99.2% / 99.1% | 99.1% / 98.3% | `0884976`, r10: sign-off coverage |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 | 27 / 17 | 29 / 17 | `0884976`, r10: sign-off mutants |
+| Flat timing across the hierarchy | met | func SS setup +10.0 ps, FF hold +8.2 ps; shift met | | | `0884976`, r10: `make flat-timing` |
+| Clock spread over all port registers (flat) | 40 ps | 36.7 ps at SS, 34.0 ps at FF | | | `0884976`, r10: `make flat-timing`, `make check-targets` |
+| Every shape of the top within its die | all | | | all, in both revisions (1,825 pin, 1,250,190 via, 393,154 wire shapes) | `0884976`, r10: `make check-floorplan` |
+| Four-state reset, scan shift, floorplan | pass | pass (10, 20 and 68 chains) | | | `0884976`, r10: `make fourstate`, `scan-shift-all`, `check-floorplan` |
+| Mutant proofs | pass | 38 of 38 | | | `0884976`, r10: `make mutant-proofs` |
+
+With the slice's eight write gates held open in a copy of its routed DEF,
+`signoff run --only power,goals` measured 74.7 mW and failed the slice's
+60 mW goal (run r09 record), so a gate left open fails the run although no
+bench can see it.
 
 The slice and the roll-up are judged by their own benches. The slice's bench
-replays slice 0's share of the top workload's keys, so its power (91.2 mW)
-stays that of the top's workload: release 1.0 measured 91.1 mW from the top
-bench's activity of slice 0. The top's bench still tests the slices and the
-roll-up where they stand.
+replays slice 0's share of the top workload's keys, so its power stays that of
+the top's workload. The top's bench still tests the slices and the roll-up
+where they stand.
 
-The cell count is 15,275 x 4 + 22,018 + 6,793 = 89,911 at synthesis and
-115,387 placed, against the plan's 117,000, with `WAYS` at the top of its
+The cell count is 15,297 x 4 + 22,159 + 6,783 = 90,130 at synthesis and
+114,362 placed, against the plan's 117,000, with `WAYS` at the top of its
 accepted range (8). The `cells` figure of each locked limits file (44,000,
 38,000 and 20,000) is not an estimate: it is a ceiling of twice each level's
 estimate (22,000, 19,000 and 10,000), which the size check allows 1.5 times,
 because synthesis settings alone move a count by half. The limits are kept as
 locked.
 
-The top's setup slack fell from +11.0 ps (release 1.0) to +4.2 ps. Removing
-the edge rows placed the top's own cells again and rebuilt its clock tree: in
-flat timing the mean clock arrival at the top's port registers rose from 462
-to 475.9 ps at SS (run r08 record).
+![Routed slice of run r10](doc/images/hhd_slice.png)
+
+*The routed slice of release 1.1 (run r10): the memory clock gates stand in the
+row below each macro pair's pin gap.*
 
 ### ECO revision
 
@@ -149,58 +112,65 @@ revisions and passes as above.
 
 | Item | Target | hhd_slice, ECO | hhd_top, ECO | Commit and run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | `7cab607`, r08: `signoff run -D variant=eco` |
-| Setup slack at SS | 840 ps | +12.3 ps | +4.3 ps | `7cab607`, r08: sign-off slack |
-| Hold slack at FF | 8 ps uncertainty | +6.5 ps | +8.0 ps | `7cab607`, r08: sign-off slack |
-| Static IR drop (level's share) | 1.2% / 1.8% | 0.96% | 1.25% | `7cab607`, r08: sign-off ir |
-| Line and branch coverage (ECO RTL) | 90% | 100% / 98.0% | 99.2% / 98.3% | `7cab607`, r08: sign-off coverage |
-| Mutants caught, all / control (ECO RTL) | 26 of 30 / 14 of 20 | 29 / 19 | 29 / 17 | `7cab607`, r08: sign-off mutants |
-| Mutants at other draws, all / control | 26 of 30 / 14 of 20 | `--seed 2`: 26 / 17, `--seed 3`: 29 / 18 (base: 26 / 17, 28 / 18) | | `56fcbd2` (RTL and bench as at `7cab607`), review draws made before r08 with `signoff run --only mutants --seed N`, not part of r08 (Verification, Level slice testbench) |
-| Instances moved | at most 3% | 38, 0.20% of 18,669 | 0 | `7cab607`, r08: sign-off frozen and goals |
-| Cells added, removed, resized | about 140 gates and 7 flops | 172 (7 flops), 121, 89 | 0, 0, 0 | `7cab607`, r08: sign-off frozen and goals |
-| Nets rerouted | | 741 | | `7cab607`, r08: sign-off frozen |
-| Equivalence with the patched RTL | proved | proved | | `7cab607`, r08: `make equiv-eco-hhd_slice` |
-| Scan shift of the ECO netlist | pass | pass, 10 chains, 3,153 flops | | `7cab607`, r08: `make scan-shift-eco-hhd_slice` |
-| Frozen clock tree (new sinks aside), pins, pin order, outline | unchanged | unchanged | | `7cab607`, r08: sign-off frozen |
-| Frozen macros (place and orientation) and VDD and VSS grid | unchanged | unchanged (8 macros, 72,648 supply shapes) | | `7cab607`, r08: `make frozen-eco-hhd_slice` |
-| Frozen netlist, placement, clock tree, base layers, pins, pin order, outline | unchanged | | unchanged | `7cab607`, r08: sign-off frozen |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | `0884976`, r10: `signoff run -D variant=eco` |
+| Power (TT, bench workload) | 60 / 275 mW (release 1.1) | 50.2 mW | 232.8 mW | `0884976`, r10: sign-off power and goals |
+| Setup slack at SS | 840 ps | +5.3 ps | +6.3 ps | `0884976`, r10: sign-off slack |
+| Hold slack at FF | 8 ps uncertainty | +4.2 ps | +6.5 ps | `0884976`, r10: sign-off slack |
+| Static IR drop (level's share) | 1.2% / 1.8% | 0.48% | 0.69% | `0884976`, r10: sign-off ir |
+| Line and branch coverage (ECO RTL) | 90% | 100% / 98.0% | 99.2% / 98.3% | `0884976`, r10: sign-off coverage |
+| Mutants caught, all / control (ECO RTL) | 26 of 30 / 14 of 20 | 29 / 19 | 29 / 17 | `0884976`, r10: sign-off mutants |
+| Mutants at other draws, all / control | 26 of 30 / 14 of 20 | `--seed 2`: 26 / 17, `--seed 3`: 29 / 18 (base: 26 / 17, 28 / 18) | | `56fcbd2`, on release 1.0.1's RTL, before r08 (Verification, Level slice testbench); not repeated on release 1.1's gated RTL |
+| Instances moved | at most 3% | 54, 0.29% of 18,450 | 0 | `0884976`, r10: sign-off frozen and goals |
+| Cells added, removed, resized | about 140 gates and 7 flops | 193 (7 flops), 124, 96 | 0, 0, 0 | `0884976`, r10: sign-off frozen and goals |
+| Nets rerouted | | 812 | | `0884976`, r10: sign-off frozen |
+| New flops' clock drivers | register-tree leaves, no memory gate | `clkbuf_leaf_35_clk`, `_36_`, `_44_` | | `0884976`, r10: ECO stage log |
+| Equivalence with the patched RTL | proved | proved | | `0884976`, r10: `make equiv-eco-hhd_slice` |
+| Scan shift of the ECO netlist | pass | pass, 10 chains, 3,153 flops | | `0884976`, r10: `make scan-shift-eco-hhd_slice` |
+| Frozen clock tree (new sinks aside), pins, pin order, outline | unchanged | unchanged | | `0884976`, r10: sign-off frozen |
+| Frozen macros (place and orientation) and VDD and VSS grid | unchanged | unchanged (8 macros, 72,648 supply shapes) | | `0884976`, r10: `make frozen-eco-hhd_slice` |
+| Frozen netlist, placement, clock tree, base layers, pins, pin order, outline | unchanged | | unchanged (21 of 21) | `0884976`, r10: sign-off frozen |
 
 ![Routed ECO slice](doc/images/hhd_slice_eco.png)
 
-*The ECO revision's slice of run r09, drawn by the flow.*
+*The ECO revision's slice of release 1.1 (run r10), drawn by the flow.*
 
 ### Release bars
 
 | Level and revision | `signoff run --release` | What it said | Commit and run |
 |---|---|---|---|
-| hhd_slice, base | `signoff run signoff/hhd_slice.toml --release` | SIGNOFF PASS | `7cab607`, r08: `make signoff-release` |
-| hhd_rollup, both revisions | `signoff run signoff/hhd_rollup.toml --release` | SIGNOFF PASS | `7cab607`, r08: `make signoff-release` |
-| hhd_top, base | `signoff run signoff/hhd_top.toml --release` | SIGNOFF PASS | `7cab607`, r08: `make signoff-release` |
-| hhd_slice, ECO | `signoff run signoff/hhd_slice.toml -D variant=eco --release` | SIGNOFF PASS | `7cab607`, r08: `make signoff-release` |
-| hhd_top, ECO | `signoff run signoff/hhd_top.toml -D variant=eco --release` | SIGNOFF PASS | `7cab607`, r08: `make signoff-release` |
+| hhd_slice, base | `signoff run signoff/hhd_slice.toml --release` | SIGNOFF PASS (record 18 of 18, goals 2 of 2) | `0884976`, r10: `make signoff-release` |
+| hhd_rollup, both revisions | `signoff run signoff/hhd_rollup.toml --release` | SIGNOFF PASS (record 15 of 15, goals 2 of 2) | `0884976`, r10: `make signoff-release` |
+| hhd_top, base | `signoff run signoff/hhd_top.toml --release` | SIGNOFF PASS (record 17 of 17, goals 4 of 4) | `0884976`, r10: `make signoff-release` |
+| hhd_slice, ECO | `signoff run signoff/hhd_slice.toml -D variant=eco --release` | SIGNOFF PASS (record 22 of 22, goals 3 of 3) | `0884976`, r10: `make signoff-release` |
+| hhd_top, ECO | `signoff run signoff/hhd_top.toml -D variant=eco --release` | SIGNOFF PASS (record 21 of 21, goals 8 of 8) | `0884976`, r10: `make signoff-release` |
 
 ## Open items and known limits
 
-- Release 1.1 is not declared: the release run (`make signoff` from a clean
-  checkout, then `make signoff-release`) has not been made. Run r09 judged
-  each level on one build in this checkout.
-- The macros' clock pins lead the registers' mean arrival by 3.4 to 9.2 ps in
-  the slice (17.4 to 31.1 ps in release 1.0.1) and 24.5 to 34.4 ps in the
-  roll-up, less than the 20 ps aimed at in the slice, because each macro's
-  clock now passes its gate. Hold at the macro inputs is as good as before
-  (r09 record).
+- The macros' clock arrival did not stay as in release 1.0.1. Each macro's
+  clock now passes its gate, a buffer of its own and a buffer shared by the
+  macros on one tree net, so its pins sit nearer the registers' mean arrival:
+  in the slice they lead it by 3.4 to 9.2 ps at SS and by -1.6 to 3.2 ps at
+  FF (17.4 to 31.1 and -3.5 to 8.0 ps in release 1.0.1), in the roll-up by
+  24.5 to 34.4 and 13.2 to 23.8 ps (42.7 to 73.2 and 20.6 to 38.4 ps). The
+  plan aimed at a lead of 20 ps at SS, which the slice misses. Hold at the
+  macro inputs was repaired again and measured at +19.0 and +18.2 ps at FF
+  (run r09 record).
 - 15 scan pins of the top's own chains 60 to 67 moved along the south edge by
   0.05 to 1.54 um (same order, same layer), because the top's scan stitch
   places them after placement. Every partition pin is frozen at release
   1.0.1's place; the top's own scan pins are not.
 - The power goal cannot be a sign-off `[[fault]]` (the command takes no goal as
-  a fault's catch). The held-open run was made on the slice only; on the
-  roll-up, the edited DEF gave a SPEF that the timer could not read.
-- The roll-up's hold slack at FF is +1.7 ps, thinner than release 1.0.1's
-  +4.9 ps.
-
-- The top's setup margin is thinner than at release 1.0 (+4.2 ps against
-  +11.0 ps at SS), for the reason given above.
+  a fault's catch). The held-open run was made on the slice only, in run r09;
+  on the roll-up, the edited DEF gave a SPEF that the timer could not read.
+- The roll-up's hold slack at FF is +1.7 ps and the ECO slice's +4.2 ps,
+  thinner than release 1.0.1's +4.9 and +6.5 ps.
+- Every power figure is an estimate resting on the macros' abstract Liberty,
+  the specification's fixed macro power and a workload simulated without cell
+  delays.
+- The top's setup margin is thinner than at release 1.0 (+6.3 ps against
+  +11.0 ps at SS): since release 1.0.1 the top's own cells are placed and its
+  tree is built without the edge rows, which put its port registers' clock
+  later (run r08 record).
 - Only sticky thresholds 1 to 3 can ever drop a key, since a drop needs at
   least `T` x 2,097,152 keys into one set in one window (Interface, ECO
   revision). The customer's interpretations listed there await approval.
@@ -215,9 +185,9 @@ revisions and passes as above.
   memories cut at their pins. Top survivor 90 can be reached, but only with
   more than four million keys in one window, past the bench's 40 s
   (Verification, Mutants).
-- The benches run close to their 40 s: in run r08 the top bench's runs took
-  36.0 s (base) and 37.9 s (ECO) together, and the slice bench's ECO runs
-  31.1 s.
+- The benches run close to their 40 s: in run r10 the top bench's runs took
+  36.5 s (base) and 36.4 s (ECO) together, and the slice bench's ECO runs
+  32.2 s.
 - The slice bench's own gaps are listed in Verification, Level slice
   testbench.
 - The top's static drop is measured with each partition's current drawn from
@@ -228,16 +198,19 @@ revisions and passes as above.
 
 ## RTL freeze
 
-The base revision's RTL is frozen at commit `9f8ffda`, whose one change since
+The base revision's RTL was frozen at commit `9f8ffda`, whose one change since
 the first freeze (`8023e12`) keeps a reset register for each partition, for a
-reason that the floorplan review gave. The ECO revision's RTL is the base RTL
-with `eco/hhd_slice_sticky.patch`. The outlines are those of the die-area goals:
+reason that the floorplan review gave. Release 1.1 reopened it for one change,
+with the power report as its reason (run record r08_power_by_cause): commit
+`6ac6929` gates the memory wrappers' clock pins (`hhd_way_ram`,
+`hhd_sp_ram`), and the RTL is frozen there again. The ECO revision's RTL is
+the base RTL with `eco/hhd_slice_sticky.patch`. The outlines are those of the die-area goals:
 
 | Level | Die outline (from the layout) | Area | Goal | Commit and run |
 |---|---|---|---|---|
-| hhd_slice | 133.92 x 79.92 um | 10,702.9 um2 | 10,800 um2 | `7cab607`, r08: sign-off goals |
-| hhd_rollup | 84.672 x 170.64 um | 14,448.4 um2 | 14,750 um2 | `7cab607`, r08: sign-off goals |
-| hhd_top | 388.80 x 194.40 um | 75,582.7 um2 | 76,300 um2 | `7cab607`, r08: sign-off goals |
+| hhd_slice | 133.92 x 79.92 um | 10,702.9 um2 | 10,800 um2 | `0884976`, r10: sign-off goals |
+| hhd_rollup | 84.672 x 170.64 um | 14,448.4 um2 | 14,750 um2 | `0884976`, r10: sign-off goals |
+| hhd_top | 388.80 x 194.40 um | 75,582.7 um2 | 76,300 um2 | `0884976`, r10: sign-off goals |
 
 ## Using the repository
 
@@ -261,6 +234,7 @@ and KLayout, and Python 3 with pytest (`PYTHON3` names the interpreter, `python3
 | `make frozen-eco-hhd_slice` | The ECO slice's macros (place and orientation) and every VDD and VSS shape against the routed base slice, which the sign-off's frozen keys cannot judge while cells move. It also spoils a copy of the ECO layout twice (one macro moved, one strap removed) and fails unless each copy fails. |
 | `make mutant-proofs` | The equivalence proofs of the surviving mutants that no output can show, each with a control that must fail (`tests/proofs`). |
 | `scripts/power_by_cause.py RUN --limits signoff/LEVEL.limits.toml` | A sign-off run's power broken down by cause (macro clock pins, fixed macro power, registers, clock tree, logic, leakage); `--compare OLD NEW` gives a before-and-after table. It fails unless the rows add up to the run's `power_mw`. |
+| `scripts/release_compare.py OLD_BUILD NEW_BUILD` | Before-and-after tables of two release runs' build folders: the sign-off's power groups, timing slack, static drop, cells, area and wire length of each level and revision, and the hold buffers in each routed netlist. It fails when a report, a figure or a netlist is missing. |
 | `scripts/released_pins.py DEF RELEASE OUT.tcl` | The generator of `flow/LEVEL/released_pins.tcl`, the partitions' pin places of release 1.0.1 (from run r08's routed DEFs), which the floorplan puts every signal pin back to. |
 | `tests/faults/hold_gates_open.py DEF PATTERN` | Holds the matching memory clock gates of a routed DEF open (test enable tied high), for showing that the power goal fails (run r09 record). |
 | `make doc-images` | The pictures in `doc/images`, scaled from the flow's pictures of the routed levels. |
