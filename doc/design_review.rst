@@ -288,8 +288,8 @@ read and a write of one row in one cycle unaffected.
        routed slice whose eight write gates are held open
      - Power goals of every level, runs r09 and r10 (the release run, also
        under the release bars). ``signoff run --only
-       power,goals`` on the held-open copy: 74.7 mW, goal failed (run r09
-       record)
+       power,goals`` on the held-open copies: slice 74.7 mW, goal failed
+       (run r09 record); roll-up 32.4 mW, goal failed (run r10 record)
    * - P3
      - The plan opened the read gate for keys only, and a sweep read behind a
        closed gate would return the previous read's data

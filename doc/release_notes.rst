@@ -105,8 +105,9 @@ Still open
   1.54 um, in the same order and on the same layer.
 * The roll-up's hold slack at FF is +1.7 ps (+4.9 ps in release 1.0.1), the
   ECO slice's +4.2 ps (+6.5 ps).
-* The power goal's failure with a gate held open was shown on the slice only,
-  and not as a ``[[fault]]``.
+* The power goal's failure with gates held open was shown by runs on edited
+  copies of the slice (74.7 mW against 60) and the roll-up (32.4 mW against
+  23), not as a ``[[fault]]``, which the sign-off command refuses for a goal.
 * The open items of release 1.0.1 that concern the benches and mutants stand
   as listed there.
 

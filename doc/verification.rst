@@ -652,7 +652,10 @@ enable was drawn. Such a mutant cannot be caught by any bench, because the
 macro's own enable still decides every access. It is answered by the power
 goal of each level's configuration, which a held-open gate fails: with the
 slice's eight write gates held open the slice drew 74.7 mW against its 60 mW
-goal (run r09 record, "A gate held open").
+goal (run r09 record, "A gate held open"), and with the roll-up's four gates
+held open the roll-up drew 32.4 mW against its 23 mW goal, while the same
+run on the unedited layout drew 19.6 mW and passed the power goal (run r10
+record, "A gate held open in the roll-up").
 
 Coverage
 ^^^^^^^^

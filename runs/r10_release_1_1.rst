@@ -249,9 +249,33 @@ proof refuted (it now walks again); the power goal could not be a
 were balanced to the top's port registers; a hold delay cell in the top's
 clock tree broke the clock slew limit (now barred from the tree builder).
 
+A gate held open in the roll-up
+-------------------------------
+
+Run r09 showed the power goal failing on a slice whose eight write gates were
+held open; its try on the roll-up gave a SPEF that the timer could not read,
+and the cause was not found. After the release run the try was made again on
+run r10's routed roll-up, in a clone of commit ``456c182`` whose build folder
+held only the roll-up's synthesis netlist, DEF and GDS copied from run r10:
+``tests/faults/hold_gates_open.py 6_final.def '^u_(bl[01]|cb[01])\.u_gate\.u_icg$'``
+held the four memory clock gates open (``u_bl0``, ``u_bl1``, ``u_cb0``,
+``u_cb1``), and ``signoff run signoff/hhd_rollup.toml --only power,goals``
+measured:
+
+.. code-block:: text
+
+   FAIL  goals        0 of 2 items passed, 0 s
+           fail power_mw: 32.428 (at most 23)
+
+The same command on the unedited DEF measured 19.617 mW, as the release run
+did, and passed the power goal (``goals`` 1 of 2: in a run with ``--only``,
+the die-area goal has no figure and is an error in both runs).
+``scripts/power_by_cause.py`` on the held-open run gives 12.81 mW on the
+macros' clock pins, release 1.0.1's figure. The console output of both runs
+is in ``runs/signoff/held-open-hhd_rollup.txt``.
+
 Not run
 -------
 
-The held-open power run of :doc:`r09_power_recovery` (slice 74.7 mW, goal
-failing) was not repeated; it does not depend on the release run. No roll-up
-held-open run measured (its edited DEF gave an unreadable SPEF).
+The held-open power run of the slice (run r09: 74.7 mW, goal failing) was not
+repeated; the slice's layout is unchanged since.

@@ -81,8 +81,9 @@ tables against release 1.0.1 (run r08) are in the
 
 With the slice's eight write gates held open in a copy of its routed DEF,
 `signoff run --only power,goals` measured 74.7 mW and failed the slice's
-60 mW goal (run r09 record), so a gate left open fails the run although no
-bench can see it.
+60 mW goal (run r09 record), and with the roll-up's four gates held open it
+measured 32.4 mW against the roll-up's 23 mW goal (run r10 record), so a gate
+left open fails the run although no bench can see it.
 
 The slice and the roll-up are judged by their own benches. The slice's bench
 replays slice 0's share of the top workload's keys, so its power stays that of
@@ -160,8 +161,9 @@ revisions and passes as above.
   places them after placement. Every partition pin is frozen at release
   1.0.1's place; the top's own scan pins are not.
 - The power goal cannot be a sign-off `[[fault]]` (the command takes no goal as
-  a fault's catch). The held-open run was made on the slice only, in run r09;
-  on the roll-up, the edited DEF gave a SPEF that the timer could not read.
+  a fault's catch). Its failure with gates held open is shown by
+  `signoff run --only power,goals` on edited copies of the slice (run r09) and
+  the roll-up (run r10 record), not by the sign-off runs themselves.
 - The roll-up's hold slack at FF is +1.7 ps and the ECO slice's +4.2 ps,
   thinner than release 1.0.1's +4.9 and +6.5 ps.
 - Every power figure is an estimate resting on the macros' abstract Liberty,
