@@ -41,6 +41,13 @@ set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
 }
 
+# Only the cells that SYNTH_CELLS names, for a netlist that must map onto a spare pool
+if {[info exists ::env(SYNTH_CELLS)] && $::env(SYNTH_CELLS) ne ""} {
+  set_dont_use *
+  unset_dont_use [concat $::env(SYNTH_CELLS) $macros]
+  puts "synth: only [llength $::env(SYNTH_CELLS)] cell patterns free"
+}
+
 # Registers as written, for the RTL proof at sign-off
 set_register_policy keep
 set_keep_registers
