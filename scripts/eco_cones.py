@@ -203,7 +203,7 @@ def variable(index, count):
 class Netlist:
     """One flat netlist: ports, cells, drivers and loads."""
 
-    def __init__(self, path, masters, functions):
+    def __init__(self, path, masters, functions, leave_out=None):
         self.path = path
         self.lef = masters
         self.functions = functions
@@ -220,9 +220,15 @@ class Netlist:
         self.ports = dict(module.ports)
         self.ranges = {port: module.ranges[port] for port in module.ports if port in module.ranges}
         self.port_bits = {port: module.bits(port) for port in module.ports}
+        left_out = set()
         for raw_name, connections in module.instances.items():
             name = raw_name[1:] if raw_name.startswith("\\") else raw_name
             master = module.masters[raw_name]
+            if leave_out and name.startswith(leave_out):
+                for pin, bits in connections:
+                    if masters.get(master, {}).get("pins", {}).get(pin) == "output":
+                        left_out.update(net[1:] if net.startswith("\\") else net for net in bits)
+                continue
             if master not in masters:
                 raise NetlistError(f"{path}: {name} is a {master}, which no LEF gives")
             directions = masters[master]["pins"]
@@ -238,6 +244,11 @@ class Netlist:
                 for pin_bit, net in zip(pin_bits, bits):
                     cell[pin_bit] = net[1:] if net.startswith("\\") else net
             self.add(name, master, cell)
+
+        # A net that only a left-out cell drove (a spare flop's link in its chain) reads 0
+        for key, net in self.pins.items():
+            if net in left_out:
+                self.pins[key] = "const:0"
 
     def add(self, name, master, cell):
         if name in self.masters:
@@ -507,6 +518,8 @@ def main():
     parser.add_argument("--drop-port", action="append", default=["scan_out"],
                         help="output that only the layout drives, left out of the proofs")
     parser.add_argument("--prefix", default="eco_", help="prefix of new cells and nets")
+    parser.add_argument("--spares", default="spare_",
+                        help="prefix of the layout's spare cells, which are left out of its netlist here")
     args = parser.parse_args()
 
     start = time.time()
@@ -515,7 +528,7 @@ def main():
     functions = read_liberty_functions(args.liberty)
     base = Netlist(args.base, masters, functions)
     eco = Netlist(args.eco, masters, functions)
-    layout = Netlist(args.layout, masters, functions)
+    layout = Netlist(args.layout, masters, functions, leave_out=args.spares)
     for netlist in (base, eco, layout):
         netlist.connect()
     print(f"eco_cones: {len(base.masters)} cells in {args.base}, {len(eco.masters)} in {args.eco}, "
@@ -696,7 +709,7 @@ def main():
             return reused[net] if net in reused else args.prefix + net
 
         # The layout as patched, proved against the ECO netlist
-        patched = Netlist(args.layout, masters, functions)
+        patched = Netlist(args.layout, masters, functions, leave_out=args.spares)
         for name in sorted(copied):
             patched.add(args.prefix + name, copied[name], {pin: net_for(eco.pins[(name, pin)]) for pin in eco.pins_of(name)})
         for net in sorted(inverted):
