@@ -17,7 +17,7 @@ RTL_hhd_rollup ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(wildcard rtl/hhd_
 # Stage scripts common to the levels
 FLOW_COMMON := flow/platform.tcl tools/tools.mk
 FLOOR_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/interface.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/hold_check.tcl flow/picture.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/margin.tcl flow/place.tcl flow/scan_stitch.tcl flow/hold_check.tcl flow/picture.tcl
 VIEW_SCRIPTS := $(FLOW_COMMON) flow/abstract.tcl
 
 # Run a stage only when the hash of its command and inputs changed, or an output is missing.
@@ -60,7 +60,7 @@ floorplan-%: synth-%
 
 # Global placement, scan chains, repair at the slow corner, legal sites
 place-%: floorplan-%
-	$(call stage,place,$*,$(BUILD)/$*/1_floorplan.odb constraints/$*.func.sdc $(PLACE_SCRIPTS) $(wildcard flow/$*/*.tcl),\
+	$(call stage,place,$*,$(BUILD)/$*/1_floorplan.odb constraints/$*.func.sdc $(PLACE_SCRIPTS) $(wildcard flow/$*/*.tcl flow/$*/margin*.sdc),\
 	  $(BUILD)/$*/2_place.odb,\
 	  $(call layout_command,$*,flow/place.tcl,SS,2_place) && $(call layout_command,$*,flow/hold_check.tcl,FF,2_place) && $(call picture_command,$*,2_place))
 
@@ -87,7 +87,7 @@ equiv-%: place-%
 	  $(call equiv_command,$*,$(RTL_$*)))
 
 # Back end: clock tree, global and detailed route, fill and the final files, GDS
-BACK_COMMON := flow/corners.tcl tools/tools.mk tools/layout_hook.tcl
+BACK_COMMON := flow/corners.tcl tools/tools.mk tools/layout_hook.tcl flow/margin.tcl
 CTS_SCRIPTS := $(BACK_COMMON) flow/clock_report.tcl flow/cts.tcl
 GROUTE_SCRIPTS := $(BACK_COMMON) flow/global_route.tcl
 ROUTE_SCRIPTS := $(BACK_COMMON) flow/route.tcl
@@ -96,19 +96,19 @@ GDS_SCRIPTS := tools/tools.mk flow/gds.py flow/picture.tcl
 
 # Clock tree, then setup and hold repair at both corners
 cts-%: place-%
-	$(call stage,cts,$*,$(BUILD)/$*/2_place.odb constraints/$*.func.sdc $(CTS_SCRIPTS) flow/$*/settings.tcl,\
+	$(call stage,cts,$*,$(BUILD)/$*/2_place.odb constraints/$*.func.sdc $(CTS_SCRIPTS) flow/$*/settings.tcl $(wildcard flow/$*/margin*.sdc),\
 	  $(BUILD)/$*/3_cts.odb $(BUILD)/$*/3_cts.def,\
 	  $(call layout_command,$*,flow/cts.tcl,SS,3_cts))
 
 # Global route, repair on the routes, antennas
 groute-%: cts-%
-	$(call stage,groute,$*,$(BUILD)/$*/3_cts.odb constraints/$*.func.sdc $(GROUTE_SCRIPTS) flow/$*/settings.tcl,\
+	$(call stage,groute,$*,$(BUILD)/$*/3_cts.odb constraints/$*.func.sdc $(GROUTE_SCRIPTS) flow/$*/settings.tcl $(wildcard flow/$*/margin*.sdc),\
 	  $(BUILD)/$*/4_groute.odb $(BUILD)/$*/4_groute.def,\
 	  $(call layout_command,$*,flow/global_route.tcl,SS,4_groute))
 
 # Detailed route
 route-%: groute-%
-	$(call stage,route,$*,$(BUILD)/$*/4_groute.odb constraints/$*.func.sdc $(ROUTE_SCRIPTS) flow/$*/settings.tcl,\
+	$(call stage,route,$*,$(BUILD)/$*/4_groute.odb constraints/$*.func.sdc $(ROUTE_SCRIPTS) flow/$*/settings.tcl $(wildcard flow/$*/margin*.sdc),\
 	  $(BUILD)/$*/5_route.odb $(BUILD)/$*/5_route.def,\
 	  $(call layout_command,$*,flow/route.tcl,SS,5_route))
 
@@ -136,25 +136,31 @@ ci:
 # level and revision and the project's own checks. Outside CI.
 SIGNOFF_LEVELS := hhd_slice hhd_rollup hhd_top
 ECO_LEVELS := hhd_slice hhd_top
+METAL_LEVELS := hhd_slice hhd_top
 PROJECT_CHECKS := fourstate scan-shift-all flat-timing check-targets check-floorplan \
-  equiv-eco-hhd_slice scan-shift-eco-hhd_slice frozen-eco-hhd_slice mutant-proofs
+  equiv-eco-hhd_slice scan-shift-eco-hhd_slice frozen-eco-hhd_slice \
+  equiv-metal-hhd_slice scan-shift-metal-hhd_slice frozen-metal-hhd_slice mutant-proofs
 
 .PHONY: signoff signoff-base signoff-eco clean-levels scan-shift-all check-floorplan \
-  $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-eco-,$(ECO_LEVELS))
+  $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-eco-,$(ECO_LEVELS)) $(addprefix signoff-metal-,$(METAL_LEVELS))
 
 clean-levels:
-	rm -rf $(addprefix $(BUILD)/,$(SIGNOFF_LEVELS) eco)
+	rm -rf $(addprefix $(BUILD)/,$(SIGNOFF_LEVELS) eco metal)
 
 signoff: clean-levels
 	$(MAKE) --no-print-directory gds-hhd_slice gds-hhd_rollup views-hhd_slice views-hhd_rollup
 	$(MAKE) --no-print-directory gds-hhd_top
 	$(MAKE) --no-print-directory eco-tb eco-hhd_slice eco-gds-hhd_top
+	$(MAKE) --no-print-directory metal-hhd_slice metal-gds-hhd_top
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \
 	for level in $(ECO_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-eco-$$level || status=1; \
+	done; \
+	for level in $(METAL_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-metal-$$level || status=1; \
 	done; \
 	for check in $(PROJECT_CHECKS); do \
 	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || status=1; \
@@ -169,6 +175,9 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 $(addprefix signoff-eco-,$(ECO_LEVELS)): signoff-eco-%:
 	signoff run signoff/$*.toml -D variant=eco $(SIGNOFF_ARGS)
 
+$(addprefix signoff-metal-,$(METAL_LEVELS)): signoff-metal-%:
+	signoff run signoff/$*.toml -D variant=metal $(SIGNOFF_ARGS)
+
 # The release bars on each level and revision, after a make signoff whose figures were
 # recorded. A release run compares with the record and cannot write it.
 .PHONY: signoff-release
@@ -179,6 +188,9 @@ signoff-release:
 	done; \
 	for level in $(ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml -D variant=eco --release --out $(BUILD)/signoff/release-$$level-eco || status=1; \
+	done; \
+	for level in $(METAL_LEVELS); do \
+	  signoff run signoff/$$level.toml -D variant=metal --release --out $(BUILD)/signoff/release-$$level-metal || status=1; \
 	done; \
 	exit $$status
 
@@ -195,6 +207,9 @@ check-floorplan:
 	  --lef $(BUILD)/hhd_slice/views/hhd_slice.lef --lef $(BUILD)/hhd_rollup/views/hhd_rollup.lef || status=1; \
 	$(PYTHON3) scripts/check_floorplan.py hhd_top $(BUILD)/hhd_top/2_place.def --routed $(BUILD)/eco/hhd_top/8_eco.def \
 	  --lef $(BUILD)/eco/hhd_slice/views/hhd_slice.lef --lef $(BUILD)/hhd_rollup/views/hhd_rollup.lef || status=1; \
+	$(PYTHON3) scripts/check_floorplan.py hhd_slice $(BUILD)/metal/hhd_slice/8_metal.def || status=1; \
+	$(PYTHON3) scripts/check_floorplan.py hhd_top $(BUILD)/hhd_top/2_place.def --routed $(BUILD)/metal/hhd_top/8_metal.def \
+	  --lef $(BUILD)/metal/hhd_slice/views/hhd_slice.lef --lef $(BUILD)/hhd_rollup/views/hhd_rollup.lef || status=1; \
 	exit $$status
 
 # Pictures of the routed levels for the documents, scaled down with ImageMagick

@@ -9,6 +9,7 @@ source flow/$level/settings.tcl
 # Placed design at both corners
 read_db $build/2_place.odb
 read_sdc constraints/$level.func.sdc
+source flow/margin.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -9,6 +9,7 @@ source flow/$level/settings.tcl
 read_db $build/3_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
+source flow/margin.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Keep M5 off the macros' pin edges, from the pins to the macro's own M4 blockage. Where an M5

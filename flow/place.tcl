@@ -8,6 +8,7 @@ source flow/$level/settings.tcl
 # Floorplan and constraints
 read_db $build/1_floorplan.odb
 read_sdc constraints/$level.func.sdc
+source flow/margin.tcl
 set_routing_layers -signal M2-M6 -clock M2-M6
 
 # Stage record: database, DEF and a line of figures

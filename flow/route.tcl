@@ -9,6 +9,7 @@ source flow/$level/settings.tcl
 read_db $build/4_groute.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
+source flow/margin.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Route on the tracks
