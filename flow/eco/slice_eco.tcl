@@ -30,6 +30,44 @@ proc report_slack {label} {
 }
 set slack_before [report_slack "base, extracted"]
 
+# Slack of the registers whose next state the patch changes, for a trial of the patch
+proc endpoint_slacks {names} {
+  set slacks {}
+  foreach name $names {
+    set pin [sta::find_pin "[string map {[ \\[ ] \\]} $name]/D"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no D pin on $name"
+    }
+    set figures {}
+    foreach {scene delay} {slow max fast min} {
+      set paths [find_timing_paths -to $pin -path_delay $delay -scene $scene]
+      lappend figures [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "inf"}]
+    }
+    dict set slacks $name $figures
+  }
+  return $slacks
+}
+set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
+if {$trial} {
+  set reached {}
+  set read_nets {}
+  foreach line [split [string trim [read [set patch [open $patch_file]]]] \n] {
+    if {[lindex $line 0] eq "reconnect"} { lappend reached [lindex $line 1] }
+    if {[lindex $line 0] eq "connect" && [lindex $line 3] eq "net" && [lindex $line 2] ni {Y QN}} {
+      dict set read_nets [lindex $line 4] 1
+    }
+  }
+  close $patch
+  set reached_before [endpoint_slacks $reached]
+
+  # Worst slack through each base net that the patch's logic reads
+  set read_before {}
+  foreach name [dict keys $read_nets] {
+    set paths [find_timing_paths -through [get_nets [string map {[ \\[ ] \\]} $name]] -path_delay max -scene slow]
+    dict set read_before $name [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "inf"}]
+  }
+}
+
 # Note the cells and the pins of every net
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
@@ -442,6 +480,91 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 set slack_edited [report_slack "after the edits, global routes"]
 set slack_placed $slack_edited
+
+# Stop a trial here: the reached registers' slack on global routes against the base's, and the
+# route guides, from which the congestion of the band below the macro row is counted
+if {$trial} {
+  set reached_names [concat $reached [lmap inst $new_registers {plain [$inst getName]}]]
+  set reached_after [endpoint_slacks $reached_names]
+
+  # Buffer the overloaded nets only, every cell held, as spare buffers would take the new loads
+  set insts_before [llength [$block getInsts]]
+  foreach inst [$block getInsts] { $inst setDoNotTouch 1 }
+  global_route -start_incremental
+  repair_design
+  foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+  legalize
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set relief_buffers [expr {[llength [$block getInsts]] - $insts_before}]
+  puts "eco: trial relief, $relief_buffers buffers on overloaded nets"
+  set slack_relieved [report_slack "trial relieved, global routes"]
+  set reached_relieved [endpoint_slacks $reached_names]
+
+  set report [open $out/trial.rpt w]
+  puts $report "relief buffers: $relief_buffers"
+  puts $report [format "%-52s %9s %9s %9s %9s %9s %9s" "register" "setup" "setup" "setup" "hold" "hold" "hold"]
+  puts $report [format "%-52s %9s %9s %9s %9s %9s %9s" "" "base" "trial" "relieved" "base" "trial" "relieved"]
+  dict for {name figures} $reached_after {
+    set before [expr {[dict exists $reached_before $name] ? [dict get $reached_before $name] : {- -}}]
+    set relieved [dict get $reached_relieved $name]
+    puts $report [format "%-52s %9s %9.1f %9.1f %9s %9.1f %9.1f" $name [lindex $before 0] [lindex $figures 0] \
+      [lindex $relieved 0] [lindex $before 1] [lindex $figures 1] [lindex $relieved 1]]
+  }
+  close $report
+  # Margin for the base: each group of reached registers, and each read net on a path that the
+  # trial left under the guard, held to the period less what the trial cost it
+  set guard 20.0
+  set taps {}
+  foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 1000 -endpoint_path_count 20 \
+                  -slack_max $guard] {
+    set previous {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[string match eco_* [get_full_name $pin]] && $previous ne {}} {
+        set net [plain [get_full_name [get_nets -of_objects $previous]]]
+        if {[dict exists $read_before $net]} {
+          set slack [get_property $path slack]
+          if {![dict exists $taps $net] || $slack < [dict get $taps $net]} { dict set taps $net $slack }
+        }
+        break
+      }
+      set previous $pin
+    }
+  }
+  set limits {}
+  foreach net [dict keys $taps] {
+    dict set limits $net [expr {840 - round([dict get $read_before $net] - [dict get $taps $net] + $guard)}]
+  }
+
+  # Keep the limits of the margin that the base was built with, where they are tighter
+  if {[file exists flow/$level/margin_taps.sdc]} {
+    set previous [open flow/$level/margin_taps.sdc]
+    foreach line [split [read $previous] \n] {
+      if {[regexp {^set_max_delay ([0-9]+) -through \[get_nets \{(.*)\}\]$} $line -> limit net]} {
+        if {![dict exists $limits $net] || $limit < [dict get $limits $net]} { dict set limits $net $limit }
+      }
+    }
+    close $previous
+  }
+  set margin [open $out/margin_taps.sdc w]
+  puts $margin "# Margin on the base nets that the sticky rule reads"
+  puts $margin "#   Written by the trial of the metal-only ECO (make metal-trial-hhd_slice), from the paths that"
+  puts $margin "#   it left under [format %.0f $guard] ps at the slow corner on global routes. Each net is held to the period less"
+  puts $margin "#   its slack in the base, the trial's shortfall and that guard, so that it arrives early enough"
+  puts $margin "#   for the rule's spare-cell logic behind it. Sign-off times every path to the full period."
+  foreach net [lsort [dict keys $limits]] {
+    puts $margin "set_max_delay [dict get $limits $net] -through \[get_nets {$net}\]"
+  }
+  close $margin
+  puts "eco: trial margin for [dict size $taps] read nets under the guard, [dict size $limits] in $out/margin_taps.sdc"
+
+  write_guides $out/trial.guide
+  write_db $out/trial.odb
+  write_def $out/trial.def
+  puts "eco: trial written to $out/trial.rpt, .guide, .odb and .def"
+  exit
+}
 
 # Repair on the new cells and their neighbours only, if either corner misses. Every other cell
 # and every clock net is dont_touch, so that the clock tree stays as it is.
