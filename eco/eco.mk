@@ -34,3 +34,4 @@ eco-tb:
 # Layout of the ECO revision
 include eco/layout.mk
 include eco/top.mk
+include eco/metal.mk

@@ -7,6 +7,7 @@
 source flow/top/read.tcl
 set base_def $::env(ECO_TOP_BASE_DEF)
 set out $::env(ECO_TOP_DIR)
+set stage [expr {[info exists ::env(ECO_TOP_STAGE)] ? $::env(ECO_TOP_STAGE) : "8_eco"}]
 
 read_def $base_def
 set block [ord::get_db_block]
@@ -22,7 +23,7 @@ foreach master {hhd_slice hhd_rollup} {
 set slice_lef [[[ord::get_db] findMaster hhd_slice] getLib]
 puts "top_eco: hhd_slice from [$slice_lef getName]"
 
-write_db $out/8_eco.odb
-write_def $out/8_eco.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $out/8_eco.v
-puts "top_eco: wrote $out/8_eco.odb, .def and .v"
+write_db $out/$stage.odb
+write_def $out/$stage.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $out/$stage.v
+puts "top_eco: wrote $out/$stage.odb, .def and .v"
