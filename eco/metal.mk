@@ -5,10 +5,11 @@ METAL_SLICE := $(METAL_BUILD)/hhd_slice
 METAL_TOP := $(METAL_BUILD)/hhd_top
 METAL_VIEWS := $(addprefix $(METAL_SLICE)/views/hhd_slice,.lef _slow.lib _typical.lib _fast.lib)
 
-# Cells of the spare pool, which alone the patched RTL maps onto, with the registers' flop and
-# the clock gates that the RTL instantiates
-METAL_CELLS := $(addsuffix _ASAP7_75t_R,INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 \
-  AOI22x1 OAI22x1 XOR2x1 XNOR2x1 HB1xp67 DFFHQNx1) ICG* TIELO* TIEHI*
+# Cells of the spare pool, which alone the patched RTL maps onto, at the threshold of the
+# spares beside the rule's path, with the registers' flop and the clock gates that the RTL
+# instantiates. The stage matches spares by function, so a gate may also take a grid spare.
+METAL_CELLS := $(addsuffix _ASAP7_75t_SL,INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 \
+  AOI22x1 OAI22x1 XOR2x1 XNOR2x1 HB1xp67) DFFHQNx1_ASAP7_75t_R ICG* TIELO* TIEHI*
 
 .PHONY: metal-hhd_slice metal-synth-hhd_slice metal-cones-hhd_slice metal-layout-hhd_slice metal-gds-hhd_slice \
   metal-views-hhd_slice equiv-metal-hhd_slice scan-shift-metal-hhd_slice frozen-metal-hhd_slice \
