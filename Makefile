@@ -17,7 +17,7 @@ RTL_hhd_rollup ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(wildcard rtl/hhd_
 # Stage scripts common to the levels
 FLOW_COMMON := flow/platform.tcl tools/tools.mk
 FLOOR_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/interface.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/hold_check.tcl flow/picture.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/hold_check.tcl flow/picture.tcl
 VIEW_SCRIPTS := $(FLOW_COMMON) flow/abstract.tcl
 
 # Run a stage only when the hash of its command and inputs changed, or an output is missing.

@@ -25,6 +25,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 save_stage 2_1_global
 
+# Spare cells
+source flow/$level/spares.tcl
+source flow/spares.tcl
+
 # Chains by location
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density

@@ -100,6 +100,10 @@ route_bus_high
 puts "place: global placement at density $place_density"
 global_placement -timing_driven -density $place_density
 
+# Spare cells
+source flow/top/spares.tcl
+source flow/spares.tcl
+
 # Chains by location, then placement again around the new links
 source flow/top/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density

@@ -43,22 +43,29 @@ proc clock_port {inst} {
   return ""
 }
 
-# Sort the scan flops by clock
+# Sort the scan flops by clock, the spares apart
 set core_flops {}
 set ring_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   lassign [$inst getOrigin] x y
   switch [clock_port $inst] {
-    clk { lappend core_flops [list $x $y $inst] }
+    clk {
+      if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops [list $x $y $inst]
+      } else {
+        lappend core_flops [list $x $y $inst]
+      }
+    }
     ring_clk { lappend ring_flops [list $x $y $inst] }
     default { error "scan_stitch: [$inst getName] has no clock from clk or ring_clk" }
   }
 }
 set length [expr {int(ceil([llength $core_flops] / double([llength $core_chains])))}]
-puts "scan_stitch: [llength $core_flops] flops on clk in [llength $core_chains] chains of at most $length,\
+puts "scan_stitch: [llength $core_flops] flops and [llength $spare_flops] spares on clk in [llength $core_chains] chains,\
   [llength $ring_flops] on ring_clk in chain $ring_chain"
-if {$length > $chain_limit || [llength $ring_flops] > $chain_limit} {
+if {[llength $ring_flops] > $chain_limit} {
   error "scan_stitch: a chain would hold more than $chain_limit flops"
 }
 
@@ -210,15 +217,34 @@ proc place_chain_pins {chain flops pitch moving layer} {
   puts [format "scan_stitch: chain %d of %d flops, pins at %.2f um on the south edge" $chain [llength $flops] $x]
 }
 
-# Split the clk flops into strips, then link every chain
+# Split the clk flops into strips, then link every chain. The spares join the strip whose span
+# holds them, and the pins follow the base's flops alone, so that spares move no scan pin.
 set core_flops [lsort -integer -index 0 $core_flops]
-set index 0
-foreach chain $core_chains {
-  set strip [lrange $core_flops [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+set strips {}
+for {set index 0} {$index < [llength $core_chains]} {incr index} {
+  lappend strips [lrange $core_flops [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+}
+set joined [lrepeat [llength $strips] {}]
+foreach spare $spare_flops {
+  set index 0
+  for {set next 1} {$next < [llength $strips]} {incr next} {
+    if {[lindex $spare 0] >= [lindex [lindex $strips $next] 0 0]} {
+      set index $next
+    }
+  }
+  lset joined $index end+1 $spare
+}
+foreach chain $core_chains strip $strips spares $joined {
+  if {[llength $strip] + [llength $spares] > $chain_limit} {
+    error "scan_stitch: chain $chain would hold more than $chain_limit flops"
+  }
   place_chain_pins $chain $strip $pin_pitch $moving $pin_layer_north_south
-  link_chain $chain [loop_order $strip $band]
-  incr index
+  link_chain $chain [loop_order [concat $strip $spares] $band]
+  puts "scan_stitch: chain $chain takes [llength $spares] spares, [expr {[llength $strip] + [llength $spares]}] flops"
 }
 place_chain_pins $ring_chain $ring_flops $pin_pitch $moving $pin_layer_north_south
 link_chain $ring_chain [loop_order $ring_flops $band]
 puts "scan_stitch: chains $core_chains $ring_chain linked"
+
+# Scan pins back at release 1.1's places
+source flow/top/released_scan_pins.tcl

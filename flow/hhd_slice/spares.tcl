@@ -1,0 +1,26 @@
+# Level slice spares
+
+# Cells of the sticky eviction change, by type, before the margin
+set spare_need {
+  SDFHx1 7 INVx1 30 BUFx2 6 BUFx4 6 NAND2x1 40 NOR2x1 30 AND2x2 15 OR2x2 10
+  AOI21x1 20 OAI21x1 20 AOI22x1 15 OAI22x1 10 XOR2x1 6 XNOR2x1 6 HB1xp67 14
+}
+set spare_need_margin 1.5
+
+# The change's registers, which its flops stand beside, and how far around the spare room its
+# cells may go
+set spare_need_registers {write_mask* g_way*u_way.forward_*}
+set spare_need_reach 4.0
+set spare_flop_reach 5.0
+
+# General spares over the rest of the rows
+set spare_layout grid
+set spare_share 0.01
+set spare_cluster_size 10
+set spare_grid_types {
+  SDFHx1 INVx1 INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2
+  AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x1 XNOR2x1 HB1xp67
+}
+
+# Share of the trial route's cells, the most used, that takes no spare
+set spare_hot_share 0.05
