@@ -88,7 +88,7 @@ equiv-%: place-%
 
 # Back end: clock tree, global and detailed route, fill and the final files, GDS
 BACK_COMMON := flow/corners.tcl tools/tools.mk tools/layout_hook.tcl
-CTS_SCRIPTS := $(BACK_COMMON) flow/clock_report.tcl flow/cts.tcl
+CTS_SCRIPTS := $(BACK_COMMON) flow/clock_report.tcl flow/cts.tcl flow/spare_clocks.tcl
 GROUTE_SCRIPTS := $(BACK_COMMON) flow/global_route.tcl
 ROUTE_SCRIPTS := $(BACK_COMMON) flow/route.tcl
 FINISH_SCRIPTS := $(BACK_COMMON) flow/clock_report.tcl flow/finish.tcl

@@ -199,6 +199,8 @@ detailed_placement
 puts [format "cts: tree built, setup WNS %.1f ps, hold WNS %.1f ps (slow) %.1f ps (fast)" \
   [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
 
+source flow/spare_clocks.tcl
+
 # Setup, then hold at both corners
 puts "cts: setup repair"
 repair_design

@@ -254,6 +254,8 @@ dict for {clock_pin arrival} [port_register_arrivals [dict keys $arrivals]] {
 report_stage cts "tree built"
 report_tree_latency
 
+source flow/spare_clocks.tcl
+
 # Setup at the slow corner
 puts "cts: setup repair"
 free_roll_up_relays
