@@ -55,11 +55,12 @@ top_picture_command = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/$(1).de
 TOP_FLOOR_SCRIPTS := flow/top/settings.tcl flow/top/read.tcl flow/top/floorplan.tcl flow/top/pins.tcl \
   flow/top/pin_slots.tcl flow/top/pdn.tcl flow/top/partition_straps.tcl flow/top/picture.tcl flow/interface.tcl flow/scan_swap.tcl tools/top.mk
 TOP_PLACE_SCRIPTS := flow/top/settings.tcl flow/top/read.tcl flow/top/place.tcl flow/top/scan_stitch.tcl \
+  flow/top/spares.tcl flow/spares.tcl flow/top/released_scan_pins.tcl \
   flow/top/pin_slots.tcl flow/top/bus_relays.tcl flow/top/relays.tcl flow/top/stage_procs.tcl \
   flow/top/picture.tcl flow/top/edge_rows.tcl tools/top_place_hook.tcl tools/top_layout_hook.tcl tools/top.mk
 
 TOP_BACK_COMMON := flow/top/settings.tcl flow/top/corners.tcl flow/top/stage_procs.tcl tools/top_layout_hook.tcl tools/top.mk
-TOP_CTS_SCRIPTS := $(TOP_BACK_COMMON) flow/top/cts.tcl
+TOP_CTS_SCRIPTS := $(TOP_BACK_COMMON) flow/top/cts.tcl flow/spare_clocks.tcl
 TOP_GROUTE_SCRIPTS := $(TOP_BACK_COMMON) flow/top/global_route.tcl flow/top/port_buffers.tcl
 TOP_ROUTE_SCRIPTS := $(TOP_BACK_COMMON) flow/top/route.tcl
 TOP_FINISH_SCRIPTS := $(TOP_BACK_COMMON) flow/top/finish.tcl
