@@ -182,7 +182,8 @@ proc deal {types clusters} {
 # Build the pool. The work runs in a proc, so that its names leave the placement script's alone.
 proc spare_pool {} {
   global spare_size spare_need spare_need_margin spare_need_registers spare_need_reach spare_flop_reach
-  global spare_share spare_cluster_size spare_grid_types spare_hot_share spare_layout spare_groups macro_halo
+  global spare_share spare_cluster_size spare_grid_types spare_hot_share spare_layout spare_groups spare_flop_groups
+  global macro_halo
   global block dbu spare_taken spare_row_runs spare_row_orient spare_hot spare_keep_out spare_grid_x spare_grid_y
   global spare_x_origin spare_y_origin spare_site_width spare_row_height spare_row_count spare_clock_net spare_counts
 
@@ -490,6 +491,24 @@ proc spare_pool {} {
       lindex $points [expr {int(($index + 0.5) * [llength $points] / $clusters)}]
     }]
     puts [format "spares: lattice of %d by %d, %d of its points clear" $across $down [llength $points]]
+  }
+
+  # Move the flops to the clusters of the groups that may take them
+  if {[info exists spare_flop_groups]} {
+    set flops {}
+    set dealt [lmap types $dealt {
+      lappend flops {*}[lsearch -all -inline $types SDF*]
+      lsearch -all -inline -not $types SDF*
+    }]
+    set hosts [lsearch -all [lmap centre $centres {expr {"u_[lindex $centre 2]" in $spare_flop_groups}}] 1]
+    if {[llength $flops] && [llength $hosts] == 0} {
+      error "spares: no cluster of $spare_flop_groups to take the spare flops"
+    }
+    set index 0
+    foreach flop $flops {
+      lset dealt [lindex $hosts [expr {$index % [llength $hosts]}]] end+1 $flop
+      incr index
+    }
   }
 
   set numbers {}
