@@ -41,7 +41,7 @@ endef
 
 help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL | cts-LEVEL | groute-LEVEL | route-LEVEL | finish-LEVEL | gds-LEVEL | views-LEVEL, LEVEL one of $(LEVELS)"
-	@echo "make handoff | handoff-base | handoff-eco | pin-tables"
+	@echo "make handoff | handoff-base | handoff-eco | pin-tables | spare-tables"
 
 versions:
 	@$(tool_versions)
@@ -214,6 +214,18 @@ pin-tables:
 	@for entry in $(PIN_TABLE_DEFS); do \
 	  level=$${entry%%:*}; def=$${entry#*:}; \
 	  $(PYTHON3) scripts/pin_order.py $$def doc/pins_$$level.rst || exit 1; \
+	done
+
+# Spare cell tables of the routed levels for the documents, each checked against its placement
+SPARE_TABLE_DEFS := hhd_slice:$(BUILD)/hhd_slice/6_final.def hhd_rollup:$(BUILD)/hhd_rollup/6_final.def \
+  hhd_top:$(BUILD)/hhd_top/7_eco.def
+SPARE_TABLE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: spare-tables
+spare-tables:
+	@for entry in $(SPARE_TABLE_DEFS); do \
+	  level=$${entry%%:*}; def=$${entry#*:}; \
+	  $(PYTHON3) scripts/spare_table.py $$level $$def doc/spares_$$level.rst --placed $(BUILD)/$$level/2_place.def \
+	    $(foreach lef,$(SPARE_TABLE_LEFS),--lef $(lef)) || exit 1; \
 	done
 
 # Hand-off folders of each revision
