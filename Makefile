@@ -17,7 +17,7 @@ RTL_hhd_rollup ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(wildcard rtl/hhd_
 # Stage scripts common to the levels
 FLOW_COMMON := flow/platform.tcl tools/tools.mk
 FLOOR_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/interface.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/margin.tcl flow/place.tcl flow/scan_stitch.tcl flow/hold_check.tcl flow/picture.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/margin.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/hold_check.tcl flow/picture.tcl
 VIEW_SCRIPTS := $(FLOW_COMMON) flow/abstract.tcl
 
 # Run a stage only when the hash of its command and inputs changed, or an output is missing.
@@ -41,7 +41,7 @@ endef
 
 help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL | cts-LEVEL | groute-LEVEL | route-LEVEL | finish-LEVEL | gds-LEVEL | views-LEVEL, LEVEL one of $(LEVELS)"
-	@echo "make handoff | handoff-base | handoff-eco | pin-tables"
+	@echo "make handoff | handoff-base | handoff-eco | pin-tables | spare-tables"
 
 versions:
 	@$(tool_versions)
@@ -88,7 +88,7 @@ equiv-%: place-%
 
 # Back end: clock tree, global and detailed route, fill and the final files, GDS
 BACK_COMMON := flow/corners.tcl tools/tools.mk tools/layout_hook.tcl flow/margin.tcl
-CTS_SCRIPTS := $(BACK_COMMON) flow/clock_report.tcl flow/cts.tcl
+CTS_SCRIPTS := $(BACK_COMMON) flow/clock_report.tcl flow/cts.tcl flow/spare_clocks.tcl
 GROUTE_SCRIPTS := $(BACK_COMMON) flow/global_route.tcl
 ROUTE_SCRIPTS := $(BACK_COMMON) flow/route.tcl
 FINISH_SCRIPTS := $(BACK_COMMON) flow/clock_report.tcl flow/finish.tcl
@@ -229,6 +229,18 @@ pin-tables:
 	@for entry in $(PIN_TABLE_DEFS); do \
 	  level=$${entry%%:*}; def=$${entry#*:}; \
 	  $(PYTHON3) scripts/pin_order.py $$def doc/pins_$$level.rst || exit 1; \
+	done
+
+# Spare cell tables of the routed levels for the documents, each checked against its placement
+SPARE_TABLE_DEFS := hhd_slice:$(BUILD)/hhd_slice/6_final.def hhd_rollup:$(BUILD)/hhd_rollup/6_final.def \
+  hhd_top:$(BUILD)/hhd_top/7_eco.def
+SPARE_TABLE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: spare-tables
+spare-tables:
+	@for entry in $(SPARE_TABLE_DEFS); do \
+	  level=$${entry%%:*}; def=$${entry#*:}; \
+	  $(PYTHON3) scripts/spare_table.py $$level $$def doc/spares_$$level.rst --placed $(BUILD)/$$level/2_place.def \
+	    $(foreach lef,$(SPARE_TABLE_LEFS),--lef $(lef)) || exit 1; \
 	done
 
 # Hand-off folders of each revision
