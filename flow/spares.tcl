@@ -112,9 +112,13 @@ proc scan_enable_net {x y} {
 # Place one cell at the nearest free place and take its sites
 proc spare_cell {name type x y} {
   global block spare_taken spare_row_orient spare_x_origin spare_y_origin spare_site_width spare_row_height
-  set master [[ord::get_db] findMaster ${type}_ASAP7_75t_R]
+  set flavour R
+  if {[string match spare_need* $name] && ![string match SDF* $type] && [info exists ::spare_need_flavour]} {
+    set flavour $::spare_need_flavour
+  }
+  set master [[ord::get_db] findMaster ${type}_ASAP7_75t_$flavour]
   if {$master eq "NULL"} {
-    error "spares: no cell ${type}_ASAP7_75t_R"
+    error "spares: no cell ${type}_ASAP7_75t_$flavour"
   }
   set width [expr {[$master getWidth] / $spare_site_width}]
   lassign [spare_place $x $y $width] row site

@@ -1,11 +1,15 @@
 # Level slice spares
 
-# Cells of the sticky eviction change, by type, before the margin
+# Cells of the sticky eviction change, by type, before the margin: the patch mapped onto the
+# pool in run r11 (249 gates, 7 flops) and the relief buffers and delay cells of its trials
 set spare_need {
-  SDFHx1 7 INVx1 30 BUFx2 6 BUFx4 6 NAND2x1 40 NOR2x1 30 AND2x2 15 OR2x2 10
-  AOI21x1 20 OAI21x1 20 AOI22x1 15 OAI22x1 10 XOR2x1 6 XNOR2x1 6 HB1xp67 14
+  SDFHx1 7 INVx1 40 BUFx2 4 BUFx4 4 NAND2x1 27 NOR2x1 7 AND2x2 21 OR2x2 36
+  AOI21x1 17 OAI21x1 33 AOI22x1 11 OAI22x1 57 HB1xp67 6
 }
 set spare_need_margin 1.5
+
+# Gates of the change at the threshold of the paths that they join, whose cells are mostly SLVT
+set spare_need_flavour SL
 
 # The change's registers, which its flops stand beside, and how far around the spare room its
 # cells may go
