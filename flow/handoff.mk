@@ -13,12 +13,18 @@ HANDOFF_ECO_SLICE ?= $(BUILD)/eco/hhd_slice/8_eco
 HANDOFF_ECO_TOP ?= $(BUILD)/eco/hhd_top/8_eco
 HANDOFF_ECO_TOP_GDS ?= $(BUILD)/eco/hhd_top/8_eco.gds
 
+# Metal-only ECO revision: the slice rewired from its spares, and the top as in the ECO revision
+HANDOFF_METAL_SLICE ?= $(BUILD)/metal/hhd_slice/8_metal
+HANDOFF_METAL_TOP ?= $(BUILD)/metal/hhd_top/8_metal
+HANDOFF_METAL_TOP_GDS ?= $(BUILD)/metal/hhd_top/8_metal.gds
+
 HANDOFF := $(BUILD)/handoff
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := base eco metal
 HANDOFF_LEVELS := hhd_slice hhd_rollup hhd_top
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_KEY_base := BASE
 HANDOFF_KEY_eco := ECO
+HANDOFF_KEY_metal := METAL
 HANDOFF_KEY_hhd_slice := SLICE
 HANDOFF_KEY_hhd_rollup := ROLLUP
 HANDOFF_KEY_hhd_top := TOP
@@ -26,6 +32,7 @@ HANDOFF_KEY_hhd_top := TOP
 # Levels written from their own database, by revision
 HANDOFF_WRITTEN_base := hhd_slice hhd_rollup hhd_top
 HANDOFF_WRITTEN_eco := hhd_slice hhd_top
+HANDOFF_WRITTEN_metal := hhd_slice hhd_top
 HANDOFF_WRITTEN := $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix handoff-$(revision)-,$(HANDOFF_WRITTEN_$(revision))))
 
 # Revision, level, sources and output folder of a target stem such as base-hhd_slice
@@ -47,8 +54,8 @@ handoff_views_environment = $(if $(filter hhd_top,$(call handoff_level,$(1))),\
   $(foreach partition,hhd_slice hhd_rollup,$(call handoff_partition_view,$(HANDOFF)/$(call handoff_revision,$(1)),$(partition))))
 
 # Sources of one folder, as its notes give them
-handoff_note = $(if $(filter eco-hhd_rollup,$(1)),\
-  Copied from $(call handoff_folder,base-hhd_rollup)$(comma) since the roll-up does not change in the ECO revision.,\
+handoff_note = $(if $(filter eco-hhd_rollup metal-hhd_rollup,$(1)),\
+  Copied from $(call handoff_folder,base-hhd_rollup)$(comma) since the roll-up does not change in the $(call handoff_revision,$(1)) revision.,\
   Database $(call handoff_source,$(1)).odb$(comma) netlist $(call handoff_source,$(1)).v$(comma) \
   parasitics $(if $(wildcard $(call handoff_source,$(1)).spef),$(call handoff_source,$(1)).spef,extracted here from the database)$(comma) \
   layout $(call handoff_gds,$(1)).$(if $(filter hhd_top,$(call handoff_level,$(1))), \
@@ -72,7 +79,7 @@ handoff_close = { \
   stat -c '%s %n' $(call handoff_folder,$(1))/* | numfmt --to=iec-i --suffix=B --padding=8 | sed 's/^/handoff-$(1):   /'
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix handoff-sources-,$(HANDOFF_REVISIONS)) \
-  $(HANDOFF_WRITTEN) handoff-eco-hhd_rollup
+  $(HANDOFF_WRITTEN) handoff-eco-hhd_rollup handoff-metal-hhd_rollup
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -95,6 +102,7 @@ $(addprefix handoff-sources-,$(HANDOFF_REVISIONS)): handoff-sources-%:
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(filter handoff-$(revision)-%,$(HANDOFF_WRITTEN)): handoff-sources-$(revision)))
 handoff-base-hhd_top: handoff-base-hhd_slice handoff-base-hhd_rollup
 handoff-eco-hhd_top: handoff-eco-hhd_slice handoff-eco-hhd_rollup
+handoff-metal-hhd_top: handoff-metal-hhd_slice handoff-metal-hhd_rollup
 
 # One level from its database: views at each corner, then the files as built. Where the source
 # has no SPEF, the first session extracts one with the flow's rules. Views of a partition's own
@@ -132,10 +140,10 @@ $(HANDOFF_WRITTEN): handoff-%:
 	$(call handoff_close,$*); \
 	echo "handoff-$*: done in $$(( $$(date +%s) - start )) s"
 
-# The roll-up is the same in both revisions
-handoff-eco-hhd_rollup: handoff-base-hhd_rollup handoff-sources-eco
-	@set -e; rm -rf $(call handoff_folder,eco-hhd_rollup); mkdir -p $(call handoff_folder,eco-hhd_rollup); \
+# The roll-up is the same in every revision
+handoff-eco-hhd_rollup handoff-metal-hhd_rollup: handoff-%-hhd_rollup: handoff-base-hhd_rollup handoff-sources-%
+	@set -e; rm -rf $(call handoff_folder,$*-hhd_rollup); mkdir -p $(call handoff_folder,$*-hhd_rollup); \
 	cp $$(ls -d $(call handoff_folder,base-hhd_rollup)/* | grep -v '/README.txt$$\|/MANIFEST.sha256$$') \
-	  $(call handoff_folder,eco-hhd_rollup)/; \
-	$(call handoff_close,eco-hhd_rollup); \
-	echo "handoff-eco-hhd_rollup: copied from the base revision"
+	  $(call handoff_folder,$*-hhd_rollup)/; \
+	$(call handoff_close,$*-hhd_rollup); \
+	echo "handoff-$*-hhd_rollup: copied from the base revision"

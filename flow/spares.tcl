@@ -185,7 +185,7 @@ proc deal {types clusters} {
 
 # Build the pool. The work runs in a proc, so that its names leave the placement script's alone.
 proc spare_pool {} {
-  global spare_size spare_need spare_need_margin spare_need_registers spare_need_reach spare_flop_reach
+  global spare_size spare_need spare_relief spare_need_margin spare_need_registers spare_need_reach spare_flop_reach
   global spare_share spare_cluster_size spare_grid_types spare_hot_share spare_layout spare_groups spare_flop_groups
   global macro_halo
   global block dbu spare_taken spare_row_runs spare_row_orient spare_hot spare_keep_out spare_grid_x spare_grid_y
@@ -415,6 +415,27 @@ proc spare_pool {} {
     }
     lappend spare_keep_out [list [expr {$room_left - $reach}] [expr {$room_bottom - $reach}] \
       [expr {$room_right + $reach}] [expr {$room_top + $reach}]]
+  }
+
+  # Buffers of the change beside base registers that it reads far from the spare room, so that a
+  # weak register can hand its new loads to a buffer at its side
+  if {[info exists spare_relief]} {
+    set number 0
+    foreach {pattern types} $spare_relief {
+      set places [lmap inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        $inst getLocation
+      }]
+      if {[llength $places] == 0} {
+        error "spares: no register matches $pattern"
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+      spare_cluster [format spare_relief%02d $number] $types $x $y
+      puts [format "spares: %d relief buffers beside %s, at (%.2f, %.2f) um" [llength $types] $pattern \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr number
+    }
   }
 
   # General spares, the types dealt turn by turn

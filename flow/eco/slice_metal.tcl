@@ -305,7 +305,8 @@ dict for {name spare} $spare_of {
 }
 foreach pass {1 2 3 4 5 6 7 8 9 10} {
   set moves 0
-  dict for {name spare} $spare_of {
+  foreach name [dict keys $spare_of] {
+    set spare [dict get $spare_of $name]
     set class [cell_class [[$spare getMaster] getName]]
     lassign [dict get $centres $spare] here_x here_y
     set here [wire_cost $name $here_x $here_y]
@@ -344,6 +345,9 @@ foreach pass {1 2 3 4 5 6 7 8 9 10} {
   }
   puts "metal: placement pass $pass, $moves new cells moved to nearer spares"
   if {$moves == 0} break
+}
+if {[llength [lsort -unique [dict values $spare_of]]] != [dict size $spare_of]} {
+  error "metal: a spare stands for two cells"
 }
 set used_spares {}
 dict for {name spare} $spare_of {
@@ -449,7 +453,7 @@ set slack_edited [report_slack "after the edits, global routes"]
 # Relief of the nets on failing paths: a base net gives its new loads, a new net with several
 # loads gives them all, to the free spare buffer nearest its driver. A relief is kept only where
 # the slack on extracted wires improves.
-proc relieve {net loads where} {
+proc relieve {net loads where {class BUF}} {
   global block
   set driver [$net getFirstOutput]
   if {$where eq "loads" || $driver eq "NULL"} {
@@ -465,7 +469,7 @@ proc relieve {net loads where} {
   } else {
     lassign [$driver getAvgXY] found x y
   }
-  set buffer [take_spare BUF $x $y]
+  set buffer [take_spare $class $x $y]
   $buffer setDoNotTouch 0
   set tie [[$buffer findITerm A] getNet]
   set relieved [odb::dbNet_create $block "metal_relief_[$buffer getName]"]
@@ -478,7 +482,7 @@ proc relieve {net loads where} {
   }
   return [list $buffer $tie $relieved]
 }
-proc undo_relief {net loads buffer tie relieved} {
+proc undo_relief {net loads buffer tie relieved {class BUF}} {
   global free_spares
   foreach iterm $loads {
     $iterm disconnect
@@ -489,13 +493,13 @@ proc undo_relief {net loads buffer tie relieved} {
   [$buffer findITerm A] connect $tie
   odb::dbNet_destroy $relieved
   $buffer setDoNotTouch 1
-  dict lappend free_spares BUF $buffer
+  dict lappend free_spares $class $buffer
 }
 set new_net_names [dict keys $net_members]
 proc relief_candidates {tried} {
   global block base_loads new_net_names route_setup_margin
   set candidates {}
-  foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 20 -endpoint_path_count 1 \
+  foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 50 -endpoint_path_count 1 \
                   -slack_max $route_setup_margin] {
     foreach point [get_property $path points] {
       set net [$block findNet [get_full_name [get_nets -of_objects [get_property $point pin]]]]
@@ -555,7 +559,7 @@ proc route_nets {nets} {
 set slack_routed [report_slack "routed, before relief"]
 lassign [extracted_slack] worst total
 set routed_tried {}
-for {set step 0} {$step < 40 && $worst < $route_setup_margin} {incr step} {
+for {set step 0} {$step < 80 && $worst < $route_setup_margin} {incr step} {
   set candidates [relief_candidates $routed_tried]
   if {[llength $candidates] == 0} break
   lassign [lindex $candidates 0] pins net loads
@@ -577,6 +581,45 @@ for {set step 0} {$step < 40 && $worst < $route_setup_margin} {incr step} {
     }
     global_route -start_incremental
     undo_relief $net $loads $buffer $tie $relieved
+    global_route -end_incremental
+    set violations [route_nets [list $net $tie]]
+    lassign [extracted_slack] worst total
+  }
+}
+
+# Hold at the fast corner: a spare delay cell in front of a register that the patch feeds, kept
+# only where hold improves and setup stays at its margin
+set hold_tried {}
+set hold_cells {}
+for {set step 0} {$step < 20} {incr step} {
+  set hold_worst [sta::worst_slack -min -scene fast]
+  if {$hold_worst >= $route_hold_margin} break
+  set candidate {}
+  foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 20 -endpoint_path_count 1 \
+                  -slack_max $route_hold_margin] {
+    set pin [get_property $path endpoint]
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [dict exists $hold_tried [$net getName]] || [plain [$net getName]] ni $new_net_names} continue
+    set candidate [list $net [lindex [sta::sta_to_db_pin $pin] 0]]
+    break
+  }
+  if {$candidate eq {}} break
+  lassign $candidate net load
+  dict set hold_tried [$net getName] 1
+  set setup_before [sta::worst_slack -max -scene slow]
+  global_route -start_incremental
+  lassign [relieve $net [list $load] loads HB1] cell tie delayed
+  global_route -end_incremental
+  set violations [route_nets [list $net $tie $delayed]]
+  lassign [extracted_slack] worst total
+  set hold_after [sta::worst_slack -min -scene fast]
+  if {$violations == 0 && $hold_after > $hold_worst + 0.5 && $worst >= min($setup_before, $route_setup_margin)} {
+    lappend hold_cells [list [plain [$net getName]] [$cell getName] [[$cell getMaster] getName]]
+    puts [format "metal: %s takes %s for hold, hold WNS %.1f ps at the fast corner" [plain [$net getName]] \
+      [$cell getName] $hold_after]
+  } else {
+    global_route -start_incremental
+    undo_relief $net [list $load] $cell $tie $delayed HB1
     global_route -end_incremental
     set violations [route_nets [list $net $tie]]
     lassign [extracted_slack] worst total
@@ -650,6 +693,7 @@ foreach {figure value} [list \
     "spare cells in the base" $spare_count \
     "spares used by the patch" [llength $used_spares] \
     "spare buffers used for relief" [llength $relief] \
+    "spare delay cells used for hold" [llength $hold_cells] \
     "base cells retired to the pool" [llength $retired] \
     "cells added" [llength $added] \
     "cells removed" $removed_count \
@@ -678,8 +722,11 @@ foreach entry $used_spares {
     [[$spare getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 puts $report ""
-puts $report "relief: base net, spare buffer, its cell"
+puts $report "relief: net, spare buffer, its cell, loads moved"
 foreach entry $relief { puts $report "  [join $entry {  }]" }
+puts $report ""
+puts $report "hold: net, spare delay cell, its cell"
+foreach entry $hold_cells { puts $report "  [join $entry {  }]" }
 puts $report ""
 puts $report "base cells retired to the pool"
 foreach entry $retired { puts $report "  [join $entry {  }]" }
