@@ -4,6 +4,7 @@ set level $::env(LEVEL)
 set build build/$level
 source flow/corners.tcl
 source flow/$level/settings.tcl
+source flow/input_hold.tcl
 
 # Clock tree and budgets that follow it
 read_db $build/3_cts.odb
@@ -58,6 +59,7 @@ foreach scene {slow fast} {
 global_route -start_incremental
 repair_electrical $slew_repair_margin
 repair_timing -setup_margin $setup_repair_margin -hold_margin $hold_repair_margin
+trim_input_hold $hold_repair_margin $setup_repair_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/4_groute.congestion.rpt
 check_placement -verbose

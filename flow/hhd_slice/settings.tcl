@@ -44,8 +44,10 @@ set macro_clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_gate ICGx5_ASAP7_75t_L
 set macro_clock_lead 20
 
-# Repair after the tree and on global routes
-set setup_repair_margin 5
+# Repair after the tree and on global routes. Repair sizes every cell for slack and area and
+# takes setup down to its margin on paths that met, hold delay cells included, so the margin is
+# about the setup slack that the layout keeps: 12 ps, for 10 ps at sign-off.
+set setup_repair_margin 12
 
 # Slew and load kept 15% inside their limits on estimated routes, since extraction after
 # detailed routing read up to 8% more slew on a weak driver with a wide fanout
@@ -58,5 +60,5 @@ set hold_repair_margin 8
 #   where only M5 and M6 are free. Detailed routing closed with no violation.
 #   On the extracted wires, ends that the estimates missed are repaired to these margins.
 set route_layer_adjustments {}
-set route_setup_margin 5
+set route_setup_margin 12
 set route_hold_margin 3
