@@ -9,6 +9,19 @@ proc clock_arrival {pin scene} {
   expr {($early + $late) / 2}
 }
 
+# Registers that capture from an input or launch to an output, by name
+proc port_registers {} {
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_name $port}] {^scan_(en|mode)$}]
+  set names {}
+  foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
+    dict set names [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    dict set names [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  return [dict keys $names]
+}
+
 # Print, for each corner, the mean clock arrival at the registers, their spread, and the port
 # register furthest from the mean. Macros and clock gates are no registers here.
 proc report_clock_arrivals {stage} {
@@ -19,15 +32,7 @@ proc report_clock_arrivals {stage} {
     if {$master eq $::macro_master || [string match ICG* $master]} continue
     dict set registers [get_full_name $cell] $pin
   }
-  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_name $port}] {^scan_(en|mode)$}]
-  set port_registers {}
-  foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-  }
-  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-  }
-  set port_registers [lsearch -all -inline [dict keys $port_registers] *]
+  set port_registers [port_registers]
   foreach scene {slow fast} {
     set arrivals [dict map {name pin} $registers {clock_arrival $pin $scene}]
     set values [dict values $arrivals]

@@ -156,6 +156,84 @@ dict for {name gate_pins} $gate_clock_pins {
   puts [format "cts: %s clock pins %.1f ps ahead of the mean" $name [expr {$mean - [macro_clock_arrival $name]}]]
 }
 
+# Resize the tree buffers above the port registers that lie further than the tolerance from the
+# mean at the slow corner. The tree builder spends skew on timing and left the roll-up's register
+# bus registers 9 to 12 ps late at the end of a deep branch. A late port register raises its
+# input's hold at FF, and the hold delay that buys that back costs about 2.5 times as much setup
+# at SS. Each step takes the one size of one buffer that brings the furthest port register
+# nearest the mean, and all steps are undone if the registers' spread grows.
+proc port_register_offset {names} {
+  set mean [mean_clock_arrival clk slow]
+  set worst 0.0
+  set worst_name ""
+  foreach name $names {
+    set offset [expr {abs([clock_arrival [get_pins $name/CLK] slow] - $mean)}]
+    if {$offset > $worst} {
+      set worst $offset
+      set worst_name $name
+    }
+  }
+  list $worst $worst_name
+}
+proc register_spread {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq $::macro_master || [string match ICG* $master]} continue
+    lappend arrivals [clock_arrival $pin slow]
+  }
+  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+set tree_port_registers {}
+foreach name [port_registers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+  if {[dict exists $levels [[[$inst findITerm CLK] getNet] getName]]} {
+    lappend tree_port_registers $name
+  }
+}
+set spread [register_spread]
+lassign [port_register_offset $tree_port_registers] worst worst_name
+puts [format "cts: port registers at most %.1f ps from the mean (%s), registers spread %.1f ps" $worst $worst_name $spread]
+set resized {}
+while {$worst > $port_register_tolerance && [dict size $resized] < 8} {
+  set net [[[$block findInst $worst_name] findITerm CLK] getNet]
+  set best {}
+  set best_worst $worst
+  while {[dict get $levels [$net getName]] > 1} {
+    set buffer [[$net getFirstOutput] getInst]
+    set original [[$buffer getMaster] getName]
+    foreach size $tree_buffers {
+      if {$size eq $original} continue
+      replace_cell [$buffer getName] $size
+      estimate_parasitics -placement
+      set trial [lindex [port_register_offset $tree_port_registers] 0]
+      if {$trial < $best_worst - 0.5} {
+        set best [list [$buffer getName] $size]
+        set best_worst $trial
+      }
+    }
+    replace_cell [$buffer getName] $original
+    set net [[$buffer findITerm A] getNet]
+  }
+  if {$best eq {}} break
+  lassign $best name size
+  if {![dict exists $resized $name]} {
+    dict set resized $name [[[$block findInst $name] getMaster] getName]
+  }
+  replace_cell $name $size
+  estimate_parasitics -placement
+  lassign [port_register_offset $tree_port_registers] worst worst_name
+  puts [format "cts: %s to %s, port registers at most %.1f ps from the mean" $name $size $worst]
+}
+if {[dict size $resized] && [register_spread] > $spread + 1.0} {
+  dict for {name original} $resized {
+    replace_cell $name $original
+  }
+  estimate_parasitics -placement
+  puts "cts: tree buffer sizes restored, since the registers' spread grew"
+}
+
 # Bring the mean clock arrival up to the target that both partitions share at the slow corner,
 # so that the top balances its interface registers to one figure. The faster tree gets buffers
 # at its root, each kept only if it brings the mean nearer.

@@ -34,6 +34,8 @@ set place_density 0.62
 set tree_max_skew 20
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
                   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Port registers kept within this many ps of the mean arrival at the slow corner
+set port_register_tolerance 5
 # Delay cells that may raise the mean arrival at the root, one step at a time
 set tree_delay_cells {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
