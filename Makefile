@@ -90,7 +90,7 @@ equiv-%: place-%
 BACK_COMMON := flow/corners.tcl tools/tools.mk tools/layout_hook.tcl
 CTS_SCRIPTS := $(BACK_COMMON) flow/clock_report.tcl flow/cts.tcl
 GROUTE_SCRIPTS := $(BACK_COMMON) flow/global_route.tcl flow/input_hold.tcl
-ROUTE_SCRIPTS := $(BACK_COMMON) flow/route.tcl
+ROUTE_SCRIPTS := $(BACK_COMMON) flow/route.tcl flow/input_hold.tcl
 FINISH_SCRIPTS := $(BACK_COMMON) flow/clock_report.tcl flow/finish.tcl
 GDS_SCRIPTS := tools/tools.mk flow/gds.py flow/picture.tcl
 

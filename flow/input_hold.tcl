@@ -30,6 +30,13 @@ proc cell_setup_slack {cell} {
   get_property [lindex $paths 0] slack
 }
 
+# Worst fast-corner hold slack of the paths from the inputs
+proc input_hold_worst {} {
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_name $port}] \
+    {^scan_(en|mode)$}]
+  tcl::mathfunc::min {*}[lmap name $inputs {input_slack [get_ports $name] min fast}]
+}
+
 # Hold delay cells and hold buffers on the worst fast-corner hold path from a port
 proc input_delay_cells {port} {
   set cells {}

@@ -4,6 +4,7 @@ set level $::env(LEVEL)
 set build build/$level
 source flow/corners.tcl
 source flow/$level/settings.tcl
+source flow/input_hold.tcl
 
 # Global routes
 read_db $build/4_groute.odb
@@ -27,11 +28,18 @@ set hold_worst [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack
 puts [format "detailed_route: setup WNS %.1f ps, hold WNS %.1f ps on extracted wires" $setup_worst $hold_worst]
 set limit_misses [electrical_misses]
 puts "detailed_route: $limit_misses slew and load misses on extracted wires"
-if {$setup_worst < $route_setup_margin || $hold_worst < $route_hold_margin || $limit_misses > 0} {
+set input_worst [input_hold_worst]
+puts [format "detailed_route: input hold WNS %.1f ps at FF on extracted wires" $input_worst]
+if {$setup_worst < $route_setup_margin || $hold_worst < $route_hold_margin || $limit_misses > 0
+    || $input_worst < $input_hold_margin} {
   puts "detailed_route: repair to $route_setup_margin ps of setup and $route_hold_margin ps of hold, then routing the changed nets"
   global_route -start_incremental
   repair_electrical $slew_repair_margin
   repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+
+  # Set the inputs' hold delay cells again on the extracted wires, which read inputs trimmed on
+  # global routes up to 2.3 ps lower
+  trim_input_hold $input_hold_margin $route_setup_margin
 
   # Repair hold alone once more where the joint pass stopped short of the margin. On release
   # 1.1's base slice it left a register bus input at -0.9 ps at FF.

@@ -61,3 +61,7 @@ set hold_repair_margin 8
 set route_layer_adjustments {}
 set route_setup_margin 12
 set route_hold_margin 3
+
+# Hold of the inputs at FF on the extracted wires, with their delay cells trimmed or topped up to
+# it. Sign-off read the roll-up's inputs 2.2 ps below the flow, and the top needs 5 ps.
+set input_hold_margin 10
