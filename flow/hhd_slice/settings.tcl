@@ -34,6 +34,8 @@ set place_density 0.62
 set tree_max_skew 20
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
                   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Port registers kept within this many ps of the mean arrival at the slow corner
+set port_register_tolerance 5
 # Delay cells that may raise the mean arrival at the root, one step at a time
 set tree_delay_cells {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
@@ -44,8 +46,10 @@ set macro_clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_gate ICGx5_ASAP7_75t_L
 set macro_clock_lead 20
 
-# Repair after the tree and on global routes
-set setup_repair_margin 5
+# Repair after the tree and on global routes. Repair sizes every cell for slack and area and
+# takes setup down to its margin on paths that met, hold delay cells included, so the margin is
+# about the setup slack that the layout keeps: 12 ps, for 10 ps at sign-off.
+set setup_repair_margin 12
 
 # Slew and load kept 15% inside their limits on estimated routes, since extraction after
 # detailed routing read up to 8% more slew on a weak driver with a wide fanout
@@ -58,5 +62,9 @@ set hold_repair_margin 8
 #   where only M5 and M6 are free. Detailed routing closed with no violation.
 #   On the extracted wires, ends that the estimates missed are repaired to these margins.
 set route_layer_adjustments {}
-set route_setup_margin 5
+set route_setup_margin 12
 set route_hold_margin 3
+
+# Hold of the inputs at FF on the extracted wires, with their delay cells trimmed or topped up to
+# it. Sign-off read the roll-up's inputs 2.2 ps below the flow, and the top needs 5 ps.
+set input_hold_margin 10
