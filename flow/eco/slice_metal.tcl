@@ -196,6 +196,15 @@ while {[gets $patch line] >= 0} {
 close $patch
 puts "metal: the patch adds [dict size $gates] gates and [dict size $registers] registers, [llength $reconnects] registers take a new D"
 
+# Worst slack through each base net that the patch reads, before the edits
+set read_before {}
+foreach record $connects {
+  lassign $record name pin kind net_name
+  if {$kind ne "net" || $pin in {Y QN} || [dict exists $read_before $net_name]} continue
+  set paths [find_timing_paths -through [get_nets [string map {[ \\[ ] \\]} $net_name]] -path_delay max -scene slow]
+  dict set read_before $net_name [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "inf"}]
+}
+
 # Place each new gate and register, by the mean of its nets' other pins, in passes so that new
 # cells pull on each other
 set net_members {}
@@ -680,6 +689,44 @@ read_sdc constraints/$level.func.sdc
 set slack_final [report_slack "final, extracted"]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   > $out/8_metal.setup.rpt
+
+# Margin for the next base: each base net that the patch reads, where the paths through it end
+# under the guard, held to the period less its slack in the base, what the ECO cost it and the
+# guard; the limits that the base was built with stay where they are tighter
+set guard 15.0
+set limits {}
+if {[file exists flow/$level/margin_taps.sdc]} {
+  set previous [open flow/$level/margin_taps.sdc]
+  foreach line [split [read $previous] \n] {
+    if {[regexp {^set_max_delay ([0-9]+) -through \[get_nets \{(.*)\}\]$} $line -> limit net_name]} {
+      dict set limits $net_name $limit
+    }
+  }
+  close $previous
+}
+set short 0
+dict for {net_name before} $read_before {
+  if {$before eq "inf"} continue
+  set paths [find_timing_paths -through [get_nets [string map {[ \\[ ] \\]} $net_name]] -path_delay max -scene slow]
+  if {![llength $paths]} continue
+  set after [get_property [lindex $paths 0] slack]
+  if {$after >= $guard} continue
+  incr short
+  set limit [expr {840 - round($before - $after + $guard)}]
+  if {![dict exists $limits $net_name] || $limit < [dict get $limits $net_name]} { dict set limits $net_name $limit }
+}
+set margin [open $out/margin_taps.sdc w]
+puts $margin "# Margin on the base nets that the sticky rule reads"
+puts $margin "#   Written by the metal-only ECO stage (make metal-layout-hhd_slice) from the paths through each"
+puts $margin "#   net that it left under [format %.0f $guard] ps at the slow corner on extracted wires, merged with the limits"
+puts $margin "#   that the base was built with. Each net is held to the period less its slack in the base, the"
+puts $margin "#   ECO's cost and that guard, so that the rule's spare-cell logic and loads fit behind it. Sign-off"
+puts $margin "#   times every path to the full period."
+foreach net_name [lsort [dict keys $limits]] {
+  puts $margin "set_max_delay [dict get $limits $net_name] -through \[get_nets {$net_name}\]"
+}
+close $margin
+puts "metal: $short read nets under the guard, [dict size $limits] limits in $out/margin_taps.sdc"
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   > $out/8_metal.hold.rpt
 
