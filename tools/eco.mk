@@ -9,7 +9,8 @@ ECO_PROOF = python3 tools/eco_proof.py --tool $(EQ_TOOL) --threads $(THREADS) --
   $(foreach lib,$(call eq_libs,hhd_slice),--lib $(lib))
 
 # Equivalence of a routed ECO database with the patched RTL, set up as equiv_command does for the
-# base: $(call eco_equiv_command,LEVEL,DATABASE,RTL_FILES,FOLDER)
+# base, with the netlist's cells renamed first where a NAMES file (old and new name a line) is given:
+# $(call eco_equiv_command,LEVEL,DATABASE,RTL_FILES,FOLDER[,NAMES])
 eco_equiv_command = folder=$$(realpath -m $(4)) && rm -rf $$folder && mkdir -p $$folder/in && \
   echo "equiv-eco-$(1): reference from the patched RTL" && \
   $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(call eq_libs,$(1)),--lib $(lib)) --remove-port scan_out \
@@ -21,6 +22,7 @@ eco_equiv_command = folder=$$(realpath -m $(4)) && rm -rf $$folder && mkdir -p $
     "}" \
     "write_verilog -remove_cells {$(EQ_PHYSICAL_CELLS) FILLER*} $$folder/in/$(1).v" > $$folder/netlist.tcl && \
   $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $$folder/netlist.tcl && \
+  $(if $(5),python3 scripts/rename_cells.py $(5) $$folder/in/$(1).v &&) \
   printf "%s\n" "input_paths:" "  - [in/ref.v, in/ref.v.boxes]" "  - [in/$(1).v, in/ref.v.boxes]" \
     "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
     "liberty_files: [$(subst $(eq_space),$(eq_comma) ,$(strip $(call eq_libs,$(1))))]" \
