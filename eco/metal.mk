@@ -39,7 +39,7 @@ metal-layout-hhd_slice: metal-cones-hhd_slice
 	$(call stage,layout,metal/hhd_slice,$(ECO_SLICE_BASE)/6_final.odb $(ECO_SLICE_BASE)/6_final.spef \
 	  $(METAL_SLICE)/cones/eco_patch.txt constraints/hhd_slice.func.sdc flow/eco/slice_metal.tcl $(BACK_COMMON) \
 	  flow/hhd_slice/settings.tcl scripts/metal_layers.py scripts/def_shapes.py,\
-	  $(addprefix $(METAL_SLICE)/8_metal,.odb .def .v .spef .eco.rpt .layers.rpt),\
+	  $(addprefix $(METAL_SLICE)/8_metal,.odb .def .v .spef .eco.rpt .layers.rpt .registers.txt),\
 	  ECO_DIR=$(METAL_SLICE) ECO_PATCH=$(METAL_SLICE)/cones/eco_patch.txt \
 	    $(call layout_command,hhd_slice,flow/eco/slice_metal.tcl,SS,8_metal) && \
 	  python3 scripts/metal_layers.py $(ECO_SLICE_BASE)/6_final.def $(METAL_SLICE)/8_metal.def \
@@ -62,9 +62,10 @@ metal-views-hhd_slice: metal-layout-hhd_slice
 
 # Equivalence of the metal database with the patched RTL, scan held off
 equiv-metal-hhd_slice: metal-layout-hhd_slice
-	$(call stage,equiv,metal/hhd_slice,$(METAL_SLICE)/8_metal.odb $(RTL_ECO_hhd_slice) tools/tools.mk tools/eco.mk,\
+	$(call stage,equiv,metal/hhd_slice,$(METAL_SLICE)/8_metal.odb $(RTL_ECO_hhd_slice) tools/tools.mk tools/eco.mk scripts/rename_cells.py,\
 	  $(METAL_SLICE)/eq/report.json,\
-	  $(call eco_equiv_command,hhd_slice,$(METAL_SLICE)/8_metal.odb,$(RTL_ECO_hhd_slice),$(METAL_SLICE)/eq))
+	  $(call eco_equiv_command,hhd_slice,$(METAL_SLICE)/8_metal.odb,$(RTL_ECO_hhd_slice),$(METAL_SLICE)/eq,\
+	    $(METAL_SLICE)/8_metal.registers.txt))
 
 # Scan shift through the metal netlist
 METAL_SIM_BUILD := $(SIM_BUILD)/metal

@@ -1,5 +1,5 @@
-# hhd_top sign-off configuration, of the base revision or, with -D variant=eco, of the ECO
-# revision
+# hhd_top sign-off configuration, of the base revision or, with -D variant=eco or metal, of the
+# all-layer or metal-only ECO revision
 include = ["signoff/hhd_top.limits.toml", "signoff/hhd_top.$variant.toml"]
 patience = 3
 

@@ -108,15 +108,23 @@ dict for {class insts} $free_spares {
 set free_before $free_spares
 
 # Take the free spare of a class nearest to a place, and keep its tie net for the inputs
-proc take_spare {class x y} {
+proc take_spare {class x y {master *}} {
   global free_spares
   if {![dict exists $free_spares $class] || [llength [dict get $free_spares $class]] == 0} {
     error "metal: no free spare of class $class is left"
   }
+  set matching [lmap inst [dict get $free_spares $class] {
+    if {![string match $master [[$inst getMaster] getName]]} continue
+    set inst
+  }]
   set best -1
   set best_distance inf
   set index 0
   foreach inst [dict get $free_spares $class] {
+    if {[llength $matching] && $inst ni $matching} {
+      incr index
+      continue
+    }
     lassign [inst_center $inst] spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
     if {$distance < $best_distance} {
@@ -365,6 +373,13 @@ dict for {name spare} $spare_of {
 }
 puts "metal: [llength $used_spares] spares taken"
 
+# The spare flops that stand for the patch's registers, for proofs that pair registers by name
+set names [open $out/8_metal.registers.txt w]
+foreach name [dict keys $registers] {
+  puts $names "[plain [[dict get $spare_of $name] getName]] $name"
+}
+close $names
+
 # A register's output keeps its chain net, which the new logic joins
 set alias {}
 foreach record $connects {
@@ -462,8 +477,8 @@ set slack_edited [report_slack "after the edits, global routes"]
 # Relief of the nets on failing paths: a base net gives its new loads, a new net with several
 # loads gives them all, to the free spare buffer nearest its driver. A relief is kept only where
 # the slack on extracted wires improves.
-proc relieve {net loads where {class BUF}} {
-  global block
+proc relieve {net loads where {class BUF} {master *}} {
+  global block new_net_names
   set driver [$net getFirstOutput]
   if {$where eq "loads" || $driver eq "NULL"} {
     set sum_x 0
@@ -478,10 +493,11 @@ proc relieve {net loads where {class BUF}} {
   } else {
     lassign [$driver getAvgXY] found x y
   }
-  set buffer [take_spare $class $x $y]
+  set buffer [take_spare $class $x $y $master]
   $buffer setDoNotTouch 0
   set tie [[$buffer findITerm A] getNet]
   set relieved [odb::dbNet_create $block "metal_relief_[$buffer getName]"]
+  lappend new_net_names [$relieved getName]
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $relieved
@@ -595,6 +611,58 @@ for {set step 0} {$step < 80 && $worst < $route_setup_margin} {incr step} {
     lassign [extracted_slack] worst total
   }
 }
+
+# Slew: the net of the worst pin over its limit gives its new loads, or the far half of a new
+# net's loads, to a spare BUFx4 among them
+set slew_tried {}
+for {set step 0} {$step < 20 && [sta::max_slew_violation_count] > 0} {incr step} {
+  report_check_types -max_slew -violators > $out/8_metal.slew.rpt
+  set net {}
+  foreach line [split [read [set report [open $out/8_metal.slew.rpt]]] \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set candidate [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $line 0]]]]]
+    if {$candidate ne "NULL" && ![dict exists $slew_tried [$candidate getName]]} {
+      set net $candidate
+      break
+    }
+  }
+  close $report
+  if {$net eq {}} break
+  dict set slew_tried [$net getName] 1
+  if {[dict exists $base_loads [$net getName]]} {
+    set loads [dict get $base_loads [$net getName]]
+  } else {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set ranked [lsort -real -decreasing -index 0 [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm
+    }]]
+    set loads [lmap entry [lrange $ranked 0 [expr {max(0, [llength $ranked] / 2 - 1)}]] {lindex $entry 1}]
+  }
+  if {[llength $loads] == 0} continue
+  set count_before [sta::max_slew_violation_count]
+  set setup_before [sta::worst_slack -max -scene slow]
+  global_route -start_incremental
+  lassign [relieve $net $loads loads BUF BUFx4*] buffer tie relieved
+  global_route -end_incremental
+  set violations [route_nets [list $net $tie $relieved]]
+  lassign [extracted_slack] worst total
+  set count_after [sta::max_slew_violation_count]
+  if {$violations == 0 && $count_after < $count_before && $worst >= min($setup_before, $route_setup_margin) - 0.5} {
+    if {[dict exists $base_loads [$net getName]]} { dict unset base_loads [$net getName] }
+    lappend relief [list [plain [$net getName]] [$buffer getName] [[$buffer getMaster] getName] [llength $loads]]
+    puts [format "metal: %s gives %d loads to %s for slew, %d pins over their limit, setup WNS %.1f ps" \
+      [plain [$net getName]] [llength $loads] [$buffer getName] $count_after $worst]
+  } else {
+    global_route -start_incremental
+    undo_relief $net $loads $buffer $tie $relieved
+    global_route -end_incremental
+    set violations [route_nets [list $net $tie]]
+    lassign [extracted_slack] worst total
+  }
+}
+puts "metal: [sta::max_slew_violation_count] pins over their slew limit"
 
 # Hold at the fast corner: a spare delay cell in front of a register that the patch feeds, kept
 # only where hold improves and setup stays at its margin
@@ -747,6 +815,7 @@ foreach {figure value} [list \
     "cells resized" [llength $resized] \
     "cells moved" [llength $moved] \
     "nets routed again" [dict size $rerouted] \
+    "pins over their slew limit" [sta::max_slew_violation_count] \
     "router violations" $violations \
     "router check markers" $markers \
     "wiring faults" $faults] {
