@@ -41,7 +41,7 @@ endef
 
 help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL | cts-LEVEL | groute-LEVEL | route-LEVEL | finish-LEVEL | gds-LEVEL | views-LEVEL, LEVEL one of $(LEVELS)"
-	@echo "make handoff | handoff-base | handoff-eco | pin-tables | spare-tables"
+	@echo "make handoff | handoff-base | handoff-eco | handoff-metal | pin-tables | spare-tables"
 
 versions:
 	@$(tool_versions)

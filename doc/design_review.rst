@@ -2,11 +2,12 @@ Design review
 =============
 
 The plan was reviewed twice before design work, by reviewers who had no part
-in it and worked from the requirements and the plan alone. The ECO revision
-and the power recovery of release 1.1 were reviewed once each. Each finding
-below names the case that broke the plan, its severity, the fix that the plan
-or the specification now carries, and the test or run that shows the fix. A
-row whose last column says "open" has no test or run yet.
+in it and worked from the requirements and the plan alone. The ECO revision,
+the power recovery of release 1.1 and the spare pool of release 1.2 were
+reviewed once each. Each finding below names the case that broke the plan, its
+severity, the fix that the plan or the specification now carries, and the test
+or run that shows the fix. A row whose last column says "open" has no test or
+run yet.
 
 First review
 ------------
@@ -313,3 +314,82 @@ read and a write of one row in one cycle unaffected.
        base
      - Sign-off hold at FF on the new base, runs r09 and r10; hold at the
        macro inputs measured in run r09 (+19.0 and +18.2 ps at FF)
+
+Spare cells and metal-only ECO review
+-------------------------------------
+
+The spare pool and the metal-only ECO of release 1.2 (:doc:`plan`, section
+"Spare cells and a metal-only ECO (release 1.2)") were reviewed by a reviewer
+who had no part in them. The reviewer recomputed the utilization figures
+(slice about 53%, roll-up about 55.7%, the roll-up 0.3 points from its bound)
+and found that leakage does not threaten the power goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The all-layer ECO's edit read -134 ps at global route and closed only by
+       resizing 96 cells. A metal-only ECO keeps every master, so fixed-size
+       spares a few microns away leave the forward-register path negative,
+       and a trial on release 1.1 says nothing of the base that is taped out
+     - serious
+     - The flow's own constraints hold the registers that the rule reaches to
+       the period less what the trial cost them, and the base nets that the
+       rule reads to limits written from the trial's shortfall. The gates of
+       the need are SLVT, as the path's cells are, with relief buffers beside
+       the registers that the rule reads far away. The whole metal ECO is
+       mapped, routed and extracted on the released base
+     - Trials and attempts in run r11; the metal revision's sign-off setup at
+       SS in the release run (:doc:`/runs/r12_release_1_2`)
+   * - M2
+     - The nearest leaf to the rule's flops is a way register's gated clock, so
+       a threshold write in an idle cycle is lost, or the net that feeds a
+       memory clock gate, whose later clock thins the hold of about 72 macro
+       inputs
+     - serious
+     - Every spare flop hangs on ``clk`` before the tree and is balanced as a
+       sink of the register tree. ``flow/spare_clocks.tcl`` fails the clock
+       tree stage if one is behind a clock gate or on a net that feeds a
+       memory gate or its buffer. The ECO changes no clock net, and the
+       ``clock_tree`` key is frozen with no exception
+     - The clock tree stage of every level (the check failed on a spoiled
+       copy, run r11); the metal sign-off's ``frozen``, ``equiv`` and ``rtl``;
+       the ECO bench's ``sticky_registers`` run, whose first thresholds are
+       written before any key flows
+   * - M3
+     - A spare flop spliced into a chain by its scan input alone keeps its scan
+       enable low, so in shift it loads D, and seven flops placed together
+       would all join one chain
+     - moderate
+     - Spare flops are made before the chains are stitched by location, with
+       their scan enable on the scan enable net, and are counted in the chain
+       lengths. The ECO rewires only their data input and output
+     - ``make scan-shift-all`` on the base and ``make
+       scan-shift-metal-hhd_slice`` on the metal netlist; ``make
+       check-floorplan`` counts the chains
+   * - M4
+     - A grid weighted by cell density puts most spares and their tie nets in
+       the band below the macro row, which congests first and where the ECO's
+       nets must pass
+     - moderate
+     - The grid is spread evenly and kept out of the macro halos, the pin gaps
+       and mouths and the 5% most used gcells of a trial global route. The
+       need stands in and around the spare room
+     - The base's global route overflow (0 after the first routes' 3,279
+       tracks in run r11) and the band's demand; the metal stage's router
+       violations and the metal sign-off's ``routing`` and ``drc``
+   * - M5
+     - An ECO net that escapes to M7 breaks the partitions' layer target and
+       meets the top's M7 straps
+     - minor
+     - The metal stage routes on M2 to M6 only, and
+       ``scripts/metal_layers.py`` fails its stage on a changed supply shape
+       or a layer above M6
+     - The metal stage's layer report; ``make check-floorplan`` on the metal
+       database (wires within M1 to M6); the metal sign-off's ``routing``

@@ -689,3 +689,98 @@ therefore verified in three ways:
   revision's results, and thresholds at which no drop can happen. A run that
   reaches a drop by traffic alone needs a window of at least 4,194,305 cycles
   and has to run outside that set.
+
+Spare cells and a metal-only ECO (release 1.2)
+----------------------------------------------
+
+The base revision ships without the sticky rule. Release 1.2 puts spare cells
+into the base layout of every level and adds a third revision, ``metal``: the
+same sticky RTL, built on the routed base slice by rewiring spares only, so
+that every cell keeps its master and its place and a respin of the metal and
+via masks alone takes the rule. The all-layer ECO (``eco``) stays for a respin
+of every mask. Neither the base RTL nor the ECO patch changes.
+
+Pool
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pool
+     - Placement
+   * - ``hhd_slice``
+     - The rule mapped onto the pool's types, each type's need plus half
+       again, relief buffers beside the count thresholds, and a grid of about
+       1% of the placed cells
+     - The need in and around the spare room, its flops within a few microns
+       of ``write_mask`` and the forward registers; the grid spread evenly
+   * - ``hhd_rollup``
+     - A grid of about 1% of the placed cells
+     - Spread evenly
+   * - ``hhd_top``
+     - About 1% of the top's own placed cells
+     - Beside its bus stages, key (window timer), register bus, ring node and
+       report output
+
+The types are the scan flop ``SDFHx1``, ``INVx1``, ``INVx2``, ``BUFx2``,
+``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI21x1``,
+``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``XNOR2x1`` and the delay
+cell ``HB1xp67``, none on the flow's dont-use list. The grid is RVT. The
+slice's need is SLVT, the threshold of most cells on the forward path. Spares
+stand in clusters of about ten, each with its own tie-low cell, out of macro
+halos, pin gaps and the most used gcells of a trial global route.
+
+Gates are dont-touch, with every input tied low and the output open. Flops are
+not, because the tree builder stops on a dont-touch flop: each hangs on
+``clk`` before the tree, so that it becomes a balanced sink of a free leaf,
+never behind a clock gate or on a net that feeds a memory clock gate, and each
+is stitched into a scan chain with its scan enable on ``scan_en`` and counted
+in the chain's length. Its data input is tied low. The ECO therefore changes
+no clock net and no chain.
+
+Spares count in the placed cells and in utilization, not in the synthesized
+cell count or the plan's size. At about 1% of the cells plus the slice's need
+they raise utilization by about a point: the slice from 52.1% to about 53%,
+the roll-up from 55.2% to about 55.6%, both within two points of their
+targets. Power rises by their leakage and the spare flops' clock pins.
+
+Metal-only ECO
+^^^^^^^^^^^^^^
+
+The patched RTL is synthesized onto the pool's SLVT gates. Only the registers
+whose next state changes and the logic between them and nets of the routed
+base are taken, because every new gate costs a spare. Each new gate takes the
+free spare of its function nearest to its connections, and gates then move
+between spares of their function while that shortens their wires. A base cell
+that the patch no longer needs is tied and joins the pool. The seven new
+registers are spare flops, already clocked and in their chains.
+
+Timing is repaired only by rewiring, each try routed and extracted: a spare
+buffer takes a slow net's new loads beside its driver or among its loads, a
+spare BUFx4 takes the loads of a net over its slew limit, and a spare delay
+cell stands in front of a register whose hold at FF is short. The touched nets
+are routed again on M2 to M6 with fill in place.
+
+Margin for the rule
+^^^^^^^^^^^^^^^^^^^
+
+A metal-only ECO can resize nothing, so the base keeps margin for it in the
+flow's own constraints, which sign-off never reads. The forward registers,
+``way_stale`` and ``write_mask`` are held to the period less what the rule's
+spare-cell logic cost them in the trial on release 1.1's slice (255, 205 and
+371 ps). The rule's logic hangs ten gates behind base nets that arrive late in
+the forward match, so those nets are also held to limits written from the
+trial's shortfall. The whole metal ECO is mapped, routed and extracted on the
+released base before the base is released.
+
+Hazards
+^^^^^^^
+
+* The spare room lies in the band below the macro row, where routing is
+  densest. The base keeps no overflow there, and the touched nets must route
+  with no new DRC marker.
+* New flops need hold at FF from spare delay cells near their data inputs.
+* Spares change the base layers of every level, so release 1.2's base is a new
+  layout. Pins (the top's own scan pins included), pin order, outlines, macro
+  places, the grid and the channels stay as in release 1.1.

@@ -91,15 +91,16 @@ def describe(level, def_path, spares, sizes, command):
             problems.append(f"{name}: no size for {master}")
             continue
         width, height = sizes[master]
-        clusters[match.group("cluster")].append((cell_type, x, y, x + width, y + height))
+        threshold = {"R": "RVT", "L": "LVT", "SL": "SLVT"}[master.rsplit("_", 1)[1]]
+        clusters[match.group("cluster")].append((cell_type, x, y, x + width, y + height, threshold))
 
     counts = defaultdict(int)
     holders = defaultdict(lambda: defaultdict(set))
     for cluster, cells in clusters.items():
-        for cell_type, *_ in cells:
+        for cell_type, *_, threshold in cells:
             if cell_type != "TIELOx1":
-                counts[cell_type] += 1
-                holders[cell_type][family(cluster)].add(cluster)
+                counts[(cell_type, threshold)] += 1
+                holders[(cell_type, threshold)][family(cluster)].add(cluster)
     family_clusters = defaultdict(list)
     for cluster in clusters:
         family_clusters[family(cluster)].append(cluster)
@@ -118,9 +119,9 @@ def describe(level, def_path, spares, sizes, command):
     for cell_type in sorted(counts):
         where = ", ".join(f"{name} {len(holders[cell_type][name])} of {len(family_clusters[name])}"
                           for name in sorted(holders[cell_type]))
-        rows.append((cell_type, counts[cell_type], drive(cell_type), where))
-    rows.append(("Total", gates, "", ""))
-    lines += table(("Type", "Count", "Drive", "Clusters holding it"), rows)
+        rows.append((cell_type[0], cell_type[1], counts[cell_type], drive(cell_type[0]), where))
+    rows.append(("Total", "", gates, "", ""))
+    lines += table(("Type", "Threshold", "Count", "Drive", "Clusters holding it"), rows)
     lines += ["", "Regions", "-------", "",
               "The clusters of a region share a name (spare_REGION and a number). Each box runs from the lower "
               "left to the upper right corner of the cells, in um.", ""]
