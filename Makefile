@@ -220,6 +220,9 @@ doc-images:
 	convert $(BUILD)/hhd_slice/6_final.png -resize 800x doc/images/hhd_slice.png
 	convert $(BUILD)/hhd_rollup/6_final.png -resize 400x doc/images/hhd_rollup.png
 	convert $(BUILD)/eco/hhd_slice/8_eco.png -resize 800x doc/images/hhd_slice_eco.png
+	convert $(BUILD)/metal/hhd_slice/8_metal.png -resize 800x doc/images/hhd_slice_metal.png
+	QT_QPA_PLATFORM=offscreen LEVEL=hhd_slice STAGE=6_final $(PICTURE_TOOL) -no_splash -exit flow/spare_picture.tcl
+	convert $(BUILD)/hhd_slice/6_final_spares.png -resize 800x doc/images/hhd_slice_spares.png
 
 # Pin tables of the routed levels for the documents
 PIN_TABLE_DEFS := hhd_slice:$(BUILD)/hhd_slice/6_final.def hhd_rollup:$(BUILD)/hhd_rollup/6_final.def \

@@ -332,6 +332,41 @@ cycles leaves the flag set). The other checks of the slice bench were seen to
 fail on the base revision's runs (Verification, Level slice testbench, Checks
 seen to fail).
 
+Metal-only revision
+-------------------
+
+The metal revision (``variant metal``, from release 1.2) has the ECO
+revision's RTL and benches, so its sign-off runs the same bench runs on the
+RTL and the gate-level runs on its own netlist, in which the rule's seven
+registers are spare flops and its gates are spare cells. What differs is
+checked on the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+   * - ``make equiv-metal-hhd_slice``
+     - The metal database equals the patched RTL, with scan enable held low.
+       The spare flops that stand for the rule's registers are named for them
+       in the proof's copy of the netlist, from the stage's list
+   * - ``make scan-shift-metal-hhd_slice``
+     - Every chain of the metal netlist shifts, the spare flops with it
+   * - ``make frozen-metal-hhd_slice``
+     - Macros and supply shapes equal the base's; two spoiled copies fail
+   * - Sign-off ``frozen``
+     - Ports, placement, base layers (every cell, fill and tap in its place),
+       pins, pin order, outline and clock tree equal the routed base slice's,
+       with no exception; goals of 0 cells added, removed, resized and moved
+   * - The stage's layer report
+     - Only metal and via layers up to M6 changed, and no supply shape
+
+The ``sticky_registers`` run writes the first thresholds 100 cycles after
+reset, before any key flows and so before any key has opened a way's clock gate. A
+threshold flop on a gated clock would lose that write, which is the case that
+the review's finding M2 names. The run passes on the metal netlist in the
+sign-off's gate-level runs.
+
 Open points
 -----------
 
