@@ -46,6 +46,30 @@ check_placement -verbose
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -global_routing
 report_stage global_route "repaired"
+
+# Port buffers come after repair, which never sizes them. Those on paths short of the margin
+# take the stronger cell: the sign-off timed an input's path through a BUFx2 port buffer into a
+# lane clock gate's enable 9 ps tighter than this stage does, and missed by 3 ps.
+set short_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match port_buffer* [$inst getName]] || [[$inst getMaster] getName] ne $port_buffer_cell} continue
+  set paths [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay max -scene slow]
+  if {[llength $paths] && [get_property [lindex $paths 0] slack] < $port_buffer_setup_margin} {
+    lappend short_buffers $inst
+  }
+}
+if {[llength $short_buffers]} {
+  global_route -start_incremental
+  foreach inst $short_buffers {
+    $inst swapMaster [[ord::get_db] findMaster $port_buffer_strong_cell]
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/4_groute_congestion.txt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+}
+puts "global_route: [llength $short_buffers] port buffers short of $port_buffer_setup_margin ps take $port_buffer_strong_cell"
+report_stage global_route "port buffers sized"
 report_tree_latency
 
 # Save

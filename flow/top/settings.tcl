@@ -63,6 +63,8 @@ set hold_repair_margin 8
 # buffer at each port that still meets logic after repair
 set route_layer_adjustments {}
 set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_buffer_strong_cell BUFx4_ASAP7_75t_L
+set port_buffer_setup_margin 20
 
 # Repair on extracted wires after detailed routing
 set routed_setup_margin 5
