@@ -370,3 +370,53 @@ cause and fix where a run decided something.
      - 0
      - 14,893 cells, 2,010 um2, 232.8 mW
      - :doc:`r10_release_1_1`
+   * - r11
+     - hhd_slice, trial
+     - sticky patch on RVT pool gates, release 1.1's slice, global route
+     - -215.2
+     - -6,806.7
+     - +8.0
+     -
+     -
+     - 248 cells of the patch
+     - :doc:`r11_spares_metal_eco`
+   * - r11
+     - hhd_slice, trial
+     - sticky patch on SLVT pool gates, release 1.1's slice, global route
+     - -35.6
+     - -605.0
+     - +8.0
+     -
+     -
+     - 256 cells of the patch
+     - :doc:`r11_spares_metal_eco`
+   * - r11
+     - hhd_slice, metal
+     - metal-only ECO on RVT spares, routed and extracted
+     - -351.0
+     - -16,080.3
+     - +8.2
+     -
+     - 0
+     - 0 cells changed
+     - :doc:`r11_spares_metal_eco`
+   * - r11
+     - hhd_slice, metal
+     - metal-only ECO on the SLVT need, spares moved, relief on extracted wires
+     - -43.3
+     - -179.8
+     - +5.0
+     -
+     - 0
+     - 0 cells changed
+     - :doc:`r11_spares_metal_eco`
+   * - r11
+     - hhd_slice, metal
+     - relief buffers beside the thresholds, slew relief, base with input trim (``b7f787b``)
+     - +14.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 0 cells changed, 256 spares and 7 relief buffers used
+     - :doc:`r11_spares_metal_eco`
