@@ -71,5 +71,8 @@ set routed_setup_margin 5
 set routed_hold_margin 5
 
 # Repair on the finished database
+#   Hold to 14 ps: the flat timing across the hierarchy read the core reset's removal check into
+#   the slices' reset registers 8.7 ps tighter than the top's own timing, and missed by 0.7 ps
+#   in shift mode at FF with a 5 ps margin here.
 set eco_setup_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 14
