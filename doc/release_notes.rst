@@ -1,6 +1,88 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 puts a designed pool of spare cells into the base layout of every
+level and delivers the sticky rule a second way, as a metal-only ECO (revision
+``metal``) on the routed base slice that changes only metal and via layers.
+Its candidate is commit ``7c90174``, which is not declared. One ``make
+signoff SIGNOFF_ARGS=--record`` from a clean checkout of that commit beside the
+locked limits (run r12) rebuilt the three revisions of every level, and each
+of the seven sign-off runs gave SIGNOFF PASS with the ``lock`` check and its
+power goal passing. Two project checks missed on the top's clock at FF: flat
+timing reads -0.1 ps hold in shift mode and the port registers' clock spread
+41.4 ps against 40 ps (README, Open items). Release 1.1 stays at
+``0884976``, release 1.0.1 at ``7cab607`` and release 1.0 at ``91dd1e0``.
+
+Layout
+^^^^^^
+
+* Spare pool (plan, section "Spare cells and a metal-only ECO (release
+  1.2)"): 603 spares in the slice (the rule's need in SLVT, half again of each
+  type, in and around the spare room, ten relief buffers beside the count
+  thresholds, and a grid of about 1%), 232 in the roll-up and 111 in the top,
+  in clusters of about ten with a tie-low cell each. Spare flops are sinks of
+  the register tree and links of the scan chains. The tables per level are in the integration notes.
+* The flow holds the registers that the rule reaches, and six base nets that
+  the rule reads, to the margin that the trial of the rule measured
+  (``flow/hhd_slice/margin*.sdc``, read by the flow only).
+* Partition inputs' hold delay cells are trimmed or topped up to the hold that
+  FF needs, after global route and again on extracted wires
+  (``flow/input_hold.tcl``), and the partitions repair setup to 12 ps. Tree
+  buffers above port registers far from the registers' mean arrival are
+  resized.
+* The top sizes its port buffers where their paths stay short at global route,
+  and repairs hold to 14 ps on its finished database.
+* Setup at SS and hold at FF: slice +23.9 / +7.2 ps, roll-up +16.3 / +8.7 ps,
+  top +11.4 / +12.1 ps (release 1.1: +5.1 / +9.2, +6.8 / +1.7, +6.3 / +6.5).
+* Pins, pin order, outlines, macro places and orientations, the grid and the
+  channels are release 1.1's: the pin tables are unchanged and the routed
+  DEFs' pins, dies and macro and partition places equal release 1.1's.
+
+Metal-only ECO
+^^^^^^^^^^^^^^
+
+* ``make metal-hhd_slice`` maps the patched RTL onto the pool's SLVT gates,
+  gives each new cell and register a spare of its function, ties the base
+  logic that the rule frees, relieves slow and overloaded nets with spare
+  buffers and routes the touched nets again on M2 to M6. In run r12 it used 256 spares
+  and 7 relief buffers, tied 121 freed base cells, and changed no cell: the
+  metal slice's sign-off read +18.3 ps setup at SS and +7.3 ps hold at FF.
+* ``make metal-gds-hhd_top`` reads the base top against the metal slices'
+  abstract. ``make handoff`` writes all three revisions.
+* The all-layer ECO is reapplied on the new base as before (``make
+  eco-hhd_slice``): 189 cells added, 127 removed, 113 resized and 24 moved
+  (0.12%); it takes no spare.
+
+Power
+^^^^^
+
+Figures at TT on the bench workload, estimates resting on the macros'
+abstract Liberty. The spares add their leakage and the spare flops' clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and revision
+     - Release 1.1 (run r10)
+     - Release 1.2 candidate (run r12)
+     - Goal
+   * - ``hhd_slice``, own bench
+     - 50.2 mW
+     - 50.4 mW (``eco`` 50.5, ``metal`` 50.5)
+     - 60 mW
+   * - ``hhd_rollup``, own bench
+     - 19.6 mW
+     - 19.6 mW
+     - 23 mW
+   * - ``hhd_top``, top bench
+     - 232.7 mW
+     - 233.7 mW (``eco`` 233.9, ``metal`` 233.9)
+     - 275 mW
+
+
 Release 1.1
 -----------
 

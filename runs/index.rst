@@ -420,3 +420,83 @@ cause and fix where a run decided something.
      - 0
      - 0 cells changed, 256 spares and 7 relief buffers used
      - :doc:`r11_spares_metal_eco`
+   * - r12
+     - hhd_top
+     - release 1.2 first try (``b7f787b``), whole sign-off FAIL on one gating check
+     - -3.0
+     - -3.0
+     -
+     -
+     - 0
+     -
+     - :doc:`r12_release_1_2`
+   * - r12
+     - hhd_slice
+     - release 1.2 candidate (``7c90174``) from a clean checkout, whole sign-off PASS
+     - +23.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 19,706 cells, 3,004 um2, 50.4 mW, 603 spares
+     - :doc:`r12_release_1_2`
+   * - r12
+     - hhd_rollup
+     - release 1.2 candidate, whole sign-off PASS
+     - +16.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 26,424 cells, 4,544 um2, 19.6 mW, 232 spares
+     - :doc:`r12_release_1_2`
+   * - r12
+     - hhd_top
+     - release 1.2 candidate, whole sign-off PASS; flat timing and port clock spread missed at FF
+     - +11.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 14,042 cells, 1,962 um2, 233.7 mW, 111 spares
+     - :doc:`r12_release_1_2`
+   * - r12
+     - hhd_slice, ECO
+     - release 1.2 candidate ECO stage, whole sign-off PASS
+     - +24.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 19,768 cells, 3,013 um2, 50.5 mW
+     - :doc:`r12_release_1_2`
+   * - r12
+     - hhd_top, ECO
+     - release 1.2 candidate ECO top, whole sign-off PASS
+     - +11.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 14,042 cells, 1,962 um2, 233.9 mW
+     - :doc:`r12_release_1_2`
+   * - r12
+     - hhd_slice, metal
+     - release 1.2 candidate metal stage, whole sign-off PASS, 0 cells changed
+     - +18.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 19,706 cells, 3,004 um2, 50.5 mW, 263 spares used
+     - :doc:`r12_release_1_2`
+   * - r12
+     - hhd_top, metal
+     - release 1.2 candidate metal top, whole sign-off PASS
+     - +11.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 14,042 cells, 1,962 um2, 233.9 mW
+     - :doc:`r12_release_1_2`
