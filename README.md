@@ -242,14 +242,15 @@ the first freeze (`8023e12`) keeps a reset register for each partition, for a
 reason that the floorplan review gave. Release 1.1 reopened it for one change,
 with the power report as its reason (run record r08_power_by_cause): commit
 `6ac6929` gates the memory wrappers' clock pins (`hhd_way_ram`,
-`hhd_sp_ram`), and the RTL is frozen there again. The ECO revision's RTL is
-the base RTL with `eco/hhd_slice_sticky.patch`. The outlines are those of the die-area goals:
+`hhd_sp_ram`), and the RTL is frozen there again; release 1.2 changes no RTL. The
+RTL of both ECO revisions (`eco` and `metal`) is the base RTL with
+`eco/hhd_slice_sticky.patch`. The outlines are those of the die-area goals:
 
 | Level | Die outline (from the layout) | Area | Goal | Commit and run |
 |---|---|---|---|---|
-| hhd_slice | 133.92 x 79.92 um | 10,702.9 um2 | 10,800 um2 | `0884976`, r10: sign-off goals |
-| hhd_rollup | 84.672 x 170.64 um | 14,448.4 um2 | 14,750 um2 | `0884976`, r10: sign-off goals |
-| hhd_top | 388.80 x 194.40 um | 75,582.7 um2 | 76,300 um2 | `0884976`, r10: sign-off goals |
+| hhd_slice | 133.92 x 79.92 um | 10,702.9 um2 | 10,800 um2 | `7c90174`, r12: sign-off goals |
+| hhd_rollup | 84.672 x 170.64 um | 14,448.4 um2 | 14,750 um2 | `7c90174`, r12: sign-off goals |
+| hhd_top | 388.80 x 194.40 um | 75,582.7 um2 | 76,300 um2 | `7c90174`, r12: sign-off goals |
 
 ## Using the repository
 
