@@ -163,6 +163,10 @@ Project checks
    * - ``make mutant-proofs``
      - pass, 38 of 38 proofs and controls
 
+``make handoff`` then wrote the hand-off folders of all three revisions from
+the release build (379 to 380 MB each); the base partitions' views equalled
+those that the top was built from.
+
 Both failures come from the top's clock at FF. The top balances its
 partitions' clock pins and its own port registers at SS alone. At FF the
 clock reaches slices 1 and 3 4.5 ps after slices 0 and 2 (their pins hang on

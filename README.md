@@ -156,6 +156,7 @@ metal-gds-hhd_top`).
 | Equivalence with the patched RTL | proved | proved, the 7 spare flops named for the rule's registers | | `7c90174`, r12: `make equiv-metal-hhd_slice` |
 | Scan shift of the metal netlist | pass | pass, 10 chains, 3,169 flops | | `7c90174`, r12: `make scan-shift-metal-hhd_slice` |
 | Frozen macros and VDD and VSS grid | unchanged | unchanged (8 macros, 72,648 supply shapes); both spoiled copies fail | | `7c90174`, r12: `make frozen-metal-hhd_slice` |
+| Hand-off folders | all three revisions | | written by `make handoff` (base, `eco`, `metal`) | `7c90174`, r12 build |
 | Metal database's layers and floorplan | wires within M1 to M6 | pass (19 of 19) | pass (38 of 38), every shape within the die | `7c90174`, r12: `make check-floorplan` |
 
 ![Routed metal slice](doc/images/hhd_slice_metal.png)
