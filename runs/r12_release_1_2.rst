@@ -12,7 +12,7 @@ checks failed, both on the top's clock at FF: the flat timing across the
 hierarchy (hold -0.1 ps in shift mode) and ``make check-targets`` (port
 registers' clock spread 41.4 ps against 40 ps). The command therefore exited
 with 2, and release 1.2 is not declared; both misses stand in
-``signoff/pending``. ``make signoff-release`` passed on the first 3 of seven when this record was written.
+``signoff/pending``. ``make signoff-release`` passed on the first 6 of seven when this record was written.
 
 Two tries came first
 --------------------
@@ -200,16 +200,16 @@ Release bars
      - SIGNOFF PASS (record 17 of 17, goals 4 of 4)
    * - hhd_slice, ECO
      - ``signoff run signoff/hhd_slice.toml -D variant=eco --release``
-     - not run before this record was written
+     - SIGNOFF PASS (record 22 of 22, goals 3 of 3)
    * - hhd_top, ECO
      - ``signoff run signoff/hhd_top.toml -D variant=eco --release``
-     - not run before this record was written
+     - SIGNOFF PASS (record 21 of 21, goals 8 of 8)
    * - hhd_slice, metal
      - ``signoff run signoff/hhd_slice.toml -D variant=metal --release``
-     - not run before this record was written
+     - SIGNOFF PASS (record 22 of 22, goals 6 of 6)
    * - hhd_top, metal
      - ``signoff run signoff/hhd_top.toml -D variant=metal --release``
-     - not run before this record was written
+     - not finished when this record was written, and stopped with the session
 
 Not run or not checked
 ----------------------

@@ -35,7 +35,7 @@ changes no cell (0 added, removed, resized or moved) and closes at +18.3 ps
 setup and +7.3 ps hold. Two project checks missed, both on the top's clock at
 FF: the flat timing across the hierarchy (hold -0.1 ps in shift mode) and the
 port registers' clock spread (41.4 ps against 40 ps). They stand in
-`signoff/pending`, so release 1.1 stays the declared release. `make signoff-release` gave SIGNOFF PASS on the 3 levels and revisions that it had judged when this was written; the others are marked in the release bars' table.
+`signoff/pending`, so release 1.1 stays the declared release. `make signoff-release` gave SIGNOFF PASS on the 6 levels and revisions that it had judged when this was written; the others are marked in the release bars' table.
 
 **Release 1.1** is declared at commit `0884976` (run
 [r10](runs/r10_release_1_1.rst)), **release 1.0.1** at commit `7cab607` (run
@@ -170,10 +170,10 @@ metal-gds-hhd_top`).
 | hhd_slice, base | `signoff run signoff/hhd_slice.toml --release` | SIGNOFF PASS (record 18 of 18, goals 2 of 2) | `7c90174`, r12: `make signoff-release` |
 | hhd_rollup, every revision | `signoff run signoff/hhd_rollup.toml --release` | SIGNOFF PASS (record 15 of 15, goals 2 of 2) | `7c90174`, r12: `make signoff-release` |
 | hhd_top, base | `signoff run signoff/hhd_top.toml --release` | SIGNOFF PASS (record 17 of 17, goals 4 of 4) | `7c90174`, r12: `make signoff-release` |
-| hhd_slice, ECO | `signoff run signoff/hhd_slice.toml -D variant=eco --release` | not run before this record was written | `7c90174`, r12 |
-| hhd_top, ECO | `signoff run signoff/hhd_top.toml -D variant=eco --release` | not run before this record was written | `7c90174`, r12 |
-| hhd_slice, metal | `signoff run signoff/hhd_slice.toml -D variant=metal --release` | not run before this record was written | `7c90174`, r12 |
-| hhd_top, metal | `signoff run signoff/hhd_top.toml -D variant=metal --release` | not run before this record was written | `7c90174`, r12 |
+| hhd_slice, ECO | `signoff run signoff/hhd_slice.toml -D variant=eco --release` | SIGNOFF PASS (record 22 of 22, goals 3 of 3) | `7c90174`, r12: `make signoff-release` |
+| hhd_top, ECO | `signoff run signoff/hhd_top.toml -D variant=eco --release` | SIGNOFF PASS (record 21 of 21, goals 8 of 8) | `7c90174`, r12: `make signoff-release` |
+| hhd_slice, metal | `signoff run signoff/hhd_slice.toml -D variant=metal --release` | SIGNOFF PASS (record 22 of 22, goals 6 of 6) | `7c90174`, r12: `make signoff-release` |
+| hhd_top, metal | `signoff run signoff/hhd_top.toml -D variant=metal --release` | not finished when this record was written, and stopped with the session | `7c90174`, r12 |
 
 ## Open items and known limits
 
