@@ -423,8 +423,23 @@ if {!$::clock_tree_built} {
       fail "no port registers of $group to measure"
       continue
     }
-    set arrivals [lsearch -all -inline -not [lmap pin $pins {late_arrival $pin}] {}]
-    if {![llength $arrivals]} continue
+    set timed {}
+    foreach pin $pins {
+      set arrival [late_arrival $pin]
+      if {$arrival ne ""} {
+        lappend timed [list [get_full_name $pin] $arrival]
+      }
+    }
+    if {![llength $timed]} continue
+    set arrivals [lmap entry $timed {lindex $entry 1}]
+    # The three earliest and latest registers of the group, to say where the spread comes from
+    set sorted [lsort -real -index 1 $timed]
+    foreach entry [lrange $sorted 0 2] {
+      result early $group [lindex $entry 0] [format %.1f [lindex $entry 1]]
+    }
+    foreach entry [lrange $sorted end-2 end] {
+      result late $group [lindex $entry 0] [format %.1f [lindex $entry 1]]
+    }
     lappend all_arrivals {*}$arrivals
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     result insertion $group [llength $arrivals] registers [format "min %.1f mean %.1f max %.1f" \

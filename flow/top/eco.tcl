@@ -18,6 +18,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 report_stage eco "before"
 
+# Delay in front of the top's port registers that routing left far before the others
+set cells_before [llength [$block getInsts]]
+source flow/top/clock_trim.tcl
+if {[llength $trim_cells]} {
+  report_stage eco "clock trimmed"
+}
+
 # Repair the ends that extraction after fill left short of the margins, on the routed database:
 # sign-off reads setup some 7 ps worse than this extraction. Fill comes out first to give the
 # repair room, and goes back once the changed nets are routed.
@@ -26,7 +33,6 @@ set hold_worst [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack
 if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin} {
   puts [format "eco: setup %.1f ps, hold %.1f ps, repair to %s and %s ps" $setup_worst $hold_worst \
     $eco_setup_margin $eco_hold_margin]
-  set cells_before [llength [$block getInsts]]
   remove_fillers
   free_roll_up_relays
   route_bus_high
@@ -39,6 +45,12 @@ if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin} {
   puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells more than before, fill included"
 } else {
   puts [format "eco: setup %.1f ps and hold %.1f ps are within the margins and need no repair" $setup_worst $hold_worst]
+  if {[llength $trim_cells]} {
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+    check_placement -verbose
+    puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells more than before, fill included"
+  }
 }
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} {

@@ -76,3 +76,10 @@ set routed_hold_margin 5
 #   in shift mode at FF with a 5 ps margin here.
 set eco_setup_margin 10
 set eco_hold_margin 14
+# Clock trim before that repair (flow/top/clock_trim.tcl): a port register whose clock comes
+# more than this lead before the mean of the top's port registers at either corner, and more
+# than half of it at both, gets delay cells. 18 ps at SS and 10 at FF, about the ratio of the
+# cells' delays between the corners. In run r12 six registers stood 14 ps (SS) and 22 ps (FF)
+# below that mean, and an east bus lane 23 and 12 ps; the key stage registers, 13 ps below at
+# FF but above the mean at SS, are left as they are.
+set trim_leads {slow 18 fast 10}

@@ -27,6 +27,33 @@ proc report_partition_insertion {} {
   }
 }
 
+# Clock pins of the top's port registers, those at the chip's data ports and those facing a
+# partition, as the keys of a dictionary
+proc top_port_registers {} {
+  set block [ord::get_db_block]
+  set partition_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set port [regsub {\[.*} [[$iterm getMTerm] getName] {}]
+      if {[$iterm getNet] eq "NULL" || $port in {clk scan_en scan_mode scan_in scan_out slice_id VDD VSS}} continue
+      lappend partition_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set chip_ports [get_ports [lsearch -all -inline -not -regexp \
+    [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_name $port}] {^(scan_|ring_|rst_n)}]]
+  set port_registers {}
+  foreach pin [concat [get_fanin -to $partition_pins -startpoints_only] [get_fanout -from $partition_pins -endpoints_only] \
+      [get_fanout -from $chip_ports -endpoints_only] [get_fanin -to $chip_ports -startpoints_only]] {
+    if {[get_property $pin is_port] || [regexp {^u_(slice[0-3]|rollup)/} [get_full_name $pin]]} continue
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_sequential] && ![string match ICG* [get_property $cell ref_name]]} {
+      dict set port_registers [get_full_name $cell]/CLK 1
+    }
+  }
+  return $port_registers
+}
+
 # Early and late arrival of the rising clock edge at a pin
 proc clock_pin_arrival {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
