@@ -346,7 +346,7 @@ and found that leakage does not threaten the power goals.
        the registers that the rule reads far away. The whole metal ECO is
        mapped, routed and extracted on the released base
      - Trials and attempts in run r11; the metal revision's sign-off setup at
-       SS in the release run (:doc:`/runs/r12_release_1_2`)
+       SS in the release run (:doc:`/runs/r13_release_1_2`)
    * - M2
      - The nearest leaf to the rule's flops is a way register's gated clock, so
        a threshold write in an idle cycle is lost, or the net that feeds a

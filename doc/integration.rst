@@ -212,7 +212,12 @@ clock pin, or of a clock gate or register of the top whose port registers come
 far before the others. Flat timing of the whole block then puts the partitions'
 port registers at means of 458.6 to 480.3 ps after the ``clk`` pin at SS and
 the top's at 475.9 ps, and the clock arrival over all port registers spreads by
-29.8 ps at SS and 35.6 ps at FF (run r08).
+29.8 ps at SS and 35.6 ps at FF (run r08). That clock stage works on placement
+estimates; since release 1.2 the top's finished-design stage also puts one
+delay cell in front of the highest tree buffer or clock gate above any of its
+port registers that the routed, extracted tree leaves more than 18 ps at SS or
+10 ps at FF before their mean (and more than half that at both corners), and
+routes the change (``flow/top/clock_trim.tcl``).
 
 Your registers that meet the block's ports must be clocked at about the
 block's own insertion, because the port budgets below count from the mean

@@ -500,3 +500,73 @@ cause and fix where a run decided something.
      - 0
      - 14,042 cells, 1,962 um2, 233.9 mW
      - :doc:`r12_release_1_2`
+   * - r13
+     - hhd_slice
+     - release 1.2 (``47c70b0``) from a clean checkout, whole sign-off PASS, layout equal to r12
+     - +23.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 19,706 cells, 3,004 um2, 50.4 mW, 603 spares
+     - :doc:`r13_release_1_2`
+   * - r13
+     - hhd_rollup
+     - release 1.2, whole sign-off PASS, layout equal to r12
+     - +16.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 26,424 cells, 4,544 um2, 19.6 mW, 232 spares
+     - :doc:`r13_release_1_2`
+   * - r13
+     - hhd_top
+     - release 1.2, whole sign-off PASS; clock trim of early port registers, flat timing and port clock spread met
+     - +10.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 14,050 cells, 1,963 um2, 233.7 mW, 111 spares
+     - :doc:`r13_release_1_2`
+   * - r13
+     - hhd_slice, ECO
+     - release 1.2 ECO stage, whole sign-off PASS
+     - +24.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 19,768 cells, 3,013 um2, 50.5 mW
+     - :doc:`r13_release_1_2`
+   * - r13
+     - hhd_top, ECO
+     - release 1.2 ECO top, whole sign-off PASS
+     - +10.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 14,050 cells, 1,963 um2, 233.9 mW
+     - :doc:`r13_release_1_2`
+   * - r13
+     - hhd_slice, metal
+     - release 1.2 metal stage, whole sign-off PASS, 0 cells changed
+     - +18.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 19,706 cells, 3,004 um2, 50.5 mW, 263 spares used
+     - :doc:`r13_release_1_2`
+   * - r13
+     - hhd_top, metal
+     - release 1.2 metal top, whole sign-off PASS
+     - +10.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 14,050 cells, 1,963 um2, 233.9 mW
+     - :doc:`r13_release_1_2`

@@ -70,54 +70,54 @@ hhd_slice-metal,timed_endpoints,13094
 hhd_slice-metal,wire_length_um,177320
 hhd_top,bench_cycles_per_key,2
 hhd_top,bench_report_cycles,1563
-hhd_top,cell_area_um2,1962.28
+hhd_top,cell_area_um2,1962.89
 hhd_top,core_area_um2,75372.8
 hhd_top,die_area_um2,75582.7
 hhd_top,excepted_endpoints,6184
 hhd_top,exceptions,18
-hhd_top,hold_slack_ns,0.012123
+hhd_top,hold_slack_ns,0.009953
 hhd_top,max_delays_ns,0.84
 hhd_top,period_ns,0.84
-hhd_top,power_mw,233.733
-hhd_top,setup_slack_ns,0.01135
+hhd_top,power_mw,233.739
+hhd_top,setup_slack_ns,0.010712
 hhd_top,synth_cells,6779
 hhd_top,timed_endpoints,11606
-hhd_top,wire_length_um,428170
+hhd_top,wire_length_um,428177
 hhd_top-eco,bench_cycles_per_key,2
 hhd_top-eco,bench_report_cycles,1563
-hhd_top-eco,cell_area_um2,1962.28
+hhd_top-eco,cell_area_um2,1962.89
 hhd_top-eco,core_area_um2,75372.8
 hhd_top-eco,die_area_um2,75582.7
 hhd_top-eco,excepted_endpoints,6184
 hhd_top-eco,exceptions,18
-hhd_top-eco,hold_slack_ns,0.012123
+hhd_top-eco,hold_slack_ns,0.009953
 hhd_top-eco,max_delays_ns,0.84
 hhd_top-eco,period_ns,0.84
-hhd_top-eco,power_mw,233.853
-hhd_top-eco,setup_slack_ns,0.01135
+hhd_top-eco,power_mw,233.859
+hhd_top-eco,setup_slack_ns,0.010712
 hhd_top-eco,synth_cells,6779
 hhd_top-eco,timed_endpoints,11606
 hhd_top-eco,top_cells_added,0
 hhd_top-eco,top_cells_moved,0
 hhd_top-eco,top_cells_removed,0
 hhd_top-eco,top_cells_resized,0
-hhd_top-eco,wire_length_um,428170
+hhd_top-eco,wire_length_um,428177
 hhd_top-metal,bench_cycles_per_key,2
 hhd_top-metal,bench_report_cycles,1563
-hhd_top-metal,cell_area_um2,1962.28
+hhd_top-metal,cell_area_um2,1962.89
 hhd_top-metal,core_area_um2,75372.8
 hhd_top-metal,die_area_um2,75582.7
 hhd_top-metal,excepted_endpoints,6184
 hhd_top-metal,exceptions,18
-hhd_top-metal,hold_slack_ns,0.012123
+hhd_top-metal,hold_slack_ns,0.009953
 hhd_top-metal,max_delays_ns,0.84
 hhd_top-metal,period_ns,0.84
-hhd_top-metal,power_mw,233.918
-hhd_top-metal,setup_slack_ns,0.01135
+hhd_top-metal,power_mw,233.923
+hhd_top-metal,setup_slack_ns,0.010712
 hhd_top-metal,synth_cells,6779
 hhd_top-metal,timed_endpoints,11606
 hhd_top-metal,top_cells_added,0
 hhd_top-metal,top_cells_moved,0
 hhd_top-metal,top_cells_removed,0
 hhd_top-metal,top_cells_resized,0
-hhd_top-metal,wire_length_um,428170
+hhd_top-metal,wire_length_um,428177
