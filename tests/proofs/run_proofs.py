@@ -105,7 +105,7 @@ write_aiger -zinit -map miter.aig.map miter.aig
 """
 
 # Changed copies, each from changes/slice_NAME.diff or changes/rollup_NAME.diff
-SLICE_CHANGES = ["m26", "m103", "m97", "m28", "s98"]
+SLICE_CHANGES = ["m26", "m103", "m97", "m28", "s98", "m105"]
 ROLLUP_CHANGES = ["m5", "m5_control", "m19", "m19_control", "m96", "m96_control", "m98", "m98_control",
                   "m110", "m110_control"]
 
@@ -117,6 +117,7 @@ CELLS = ["hhd_clock_gate.sv", "hhd_rollup_cell.sv"]
 
 # Outcome of a proof that holds, by kind or engine
 PROVED = {"invariant": "holds in one cycle from every state", "lost_reset": "holds in one cycle from every state",
+          "empty_stage": "holds in one cycle from every state",
           "whole": "proved by PDR", "aiger": "proved by PDR", "abc pdr": "proved by PDR",
           "smtbmc yices": "proved by k-induction"}
 
@@ -130,6 +131,7 @@ def slice_proofs(revision):
     way2 = [f"g_way[2].u_way.{field}" for field in ("compare_entry", "compare_stale", "compare_heavy", "compare_hit")]
     stage4 = ("g_way[0].u_way.stage4_valid", "g_way[0].u_way.stage3_valid")
     dropped = ("dropped_later", "stage5_valid")
+    keys = {"stage4_key": stage4[0], "stage5_key": "stage5_valid"}
     return [
         dict(name="m26", revision=revision, kind="invariant", change="m26", tight=(), expect="PASS", limit=1500,
              what="way register gate of way 6 always enabled, one-cycle invariant"),
@@ -157,6 +159,12 @@ def slice_proofs(revision):
              expect="PASS", limit=1500, what="dropped_later loses its reset, second reset cycle with stage 5 empty"),
         dict(name="m28-control", revision=revision, kind="lost_reset", change="m28", lemma=1, target=dropped,
              open=True, expect="FAIL", limit=600, what="second reset cycle without the empty stage 5"),
+        dict(name="m105", revision=revision, kind="empty_stage", change="m105", registers=keys, expect="PASS",
+             limit=1500, what="stage4_key loses its reset, keys apart only in empty stages 4 and 5"),
+        dict(name="m105-control1", revision=revision, kind="empty_stage", change="m105", registers=keys,
+             tight=("stage4_key",), expect="FAIL", limit=600, what="same lemma with stage4_key equal in every cycle"),
+        dict(name="m105-control2", revision=revision, kind="empty_stage", change="m105", registers=keys,
+             free=tuple(keys), expect="FAIL", limit=600, what="same lemma with both keys apart also in valid stages"),
     ]
 
 
@@ -420,6 +428,9 @@ class Runner:
         step = slice_miter.Step(gold_json, gate_json)
         if proof["kind"] == "invariant":
             text, checked = slice_miter.invariant(step, proof["tight"])
+        elif proof["kind"] == "empty_stage":
+            text, checked = slice_miter.empty_stage(step, proof["registers"], proof.get("tight", ()),
+                                                    proof.get("free", ()))
         else:
             register, stage = proof["target"]
             lemmas = slice_miter.lost_reset(step, register, stage, open_second=proof.get("open", False))
@@ -480,7 +491,7 @@ class Runner:
     def execute(self, proof):
         taken = self.slots.take(weight(proof))
         try:
-            if proof["kind"] in ("invariant", "lost_reset", "whole"):
+            if proof["kind"] in ("invariant", "lost_reset", "empty_stage", "whole"):
                 status, detail, seconds = self.run_slice(proof)
             else:
                 status, detail, seconds = self.run_rollup(proof)

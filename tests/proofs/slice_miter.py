@@ -233,3 +233,21 @@ def lost_reset(step, register, stage, open_second=False):
     assumptions = [f"{reset} == 1'b0"] + ([] if open_second else [f"{valid} == 1'b0"])
     second, checked_second = step.lemma(own_state={register + ".q": None}, assumptions=assumptions)
     return (first, checked_first), (second, checked_second)
+
+
+def empty_stage(step, registers, tight=(), free=()):
+    """Lemma for registers that the two slices may hold apart while their stage is empty (mutant 105).
+
+    registers maps each register to the valid register of its stage. A register in tight is required equal
+    in every cycle, and one in free may differ in every cycle, also while its stage is valid.
+    """
+    for reg in list(registers.values()) + list(registers) + list(tight) + list(free):
+        if reg + ".q" not in step.index:
+            raise SystemExit(f"slice_miter: no register {reg}")
+    own_state, loose = {}, {}
+    for reg, valid in registers.items():
+        if reg in tight:
+            continue
+        own_state[reg + ".q"] = None if reg in free else "{" + valid + ".q}"
+        loose[reg + ".d"] = "1'b0" if reg in free else "{" + valid + ".d}"
+    return step.lemma(own_state=own_state, loose=loose)
