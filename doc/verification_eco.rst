@@ -318,6 +318,13 @@ Level slice testbench):
 * Mutant 98 (control) keeps the clock gate of way 5's register always open,
   which costs power and changes no output. The proof ``s98`` holds in this
   revision too (138 s).
+* Mutant 105 (control) drops the reset of ``stage4_key``, which then loads
+  ``stage3_key`` in reset. The sign-off's own proof settled it as equivalent in
+  run r12 and in run r13's metal slice, but left it a survivor in run r13's
+  ECO slice (18 of 20). The proof ``m105`` of ``make mutant-proofs`` lets ``stage4_key`` and
+  ``stage5_key`` differ only while their stages are empty and shows every
+  other state and every output equal one cycle on. Its controls, the first
+  key held equal and both keys free in valid stages, fail.
 
 The survivors of the ``--seed 2`` and ``--seed 3`` draws are listed with the
 base revision's (Verification, Level slice testbench).
