@@ -7,14 +7,15 @@ Release 1.2
 Release 1.2 puts a designed pool of spare cells into the base layout of every
 level and delivers the sticky rule a second way, as a metal-only ECO (revision
 ``metal``) on the routed base slice that changes only metal and via layers.
-Its candidate is commit ``7c90174``, which is not declared. One ``make
-signoff SIGNOFF_ARGS=--record`` from a clean checkout of that commit beside the
-locked limits (run r12) rebuilt the three revisions of every level, and each
-of the seven sign-off runs gave SIGNOFF PASS with the ``lock`` check and its
-power goal passing. Two project checks missed on the top's clock at FF: flat
-timing reads -0.1 ps hold in shift mode and the port registers' clock spread
-41.4 ps against 40 ps (README, Open items). Release 1.1 stays at
-``0884976``, release 1.0.1 at ``7cab607`` and release 1.0 at ``91dd1e0``.
+It is at commit ``47c70b0``. One ``make signoff SIGNOFF_ARGS=--record`` from
+a clean checkout of that commit beside the locked limits (run r13) rebuilt the
+three revisions of every level, each of the seven sign-off runs gave SIGNOFF
+PASS with the ``lock`` check and its power goal passing, and every project
+check passed. ``make signoff-release`` then passed on every level and revision. Every
+target of release 1.1 is kept (README, Targets and results). The first candidate, ``7c90174`` (run r12), missed the
+flat timing's hold at FF by 0.1 ps and the port clock spread at FF (41.4 ps
+against 40 ps). Release 1.1 stays at ``0884976``, release 1.0.1 at ``7cab607``
+and release 1.0 at ``91dd1e0``.
 
 Layout
 ^^^^^^
@@ -35,8 +36,14 @@ Layout
   resized.
 * The top sizes its port buffers where their paths stay short at global route,
   and repairs hold to 14 ps on its finished database.
+* On its finished database the top puts a delay cell in front of the highest
+  tree buffer or clock gate above port registers that the routed tree leaves
+  more than 18 ps (SS) or 10 ps (FF) before their mean, and routes the change
+  (``flow/top/clock_trim.tcl``). In run r13 it took four cells. The port clock
+  spread over all levels is 17.0 ps at SS and 30.9 ps at FF, and flat timing's
+  hold at FF +9.1 ps.
 * Setup at SS and hold at FF: slice +23.9 / +7.2 ps, roll-up +16.3 / +8.7 ps,
-  top +11.4 / +12.1 ps (release 1.1: +5.1 / +9.2, +6.8 / +1.7, +6.3 / +6.5).
+  top +10.7 / +10.0 ps (release 1.1: +5.1 / +9.2, +6.8 / +1.7, +6.3 / +6.5).
 * Pins, pin order, outlines, macro places and orientations, the grid and the
   channels are release 1.1's: the pin tables are unchanged and the routed
   DEFs' pins, dies and macro and partition places equal release 1.1's.
@@ -47,7 +54,7 @@ Metal-only ECO
 * ``make metal-hhd_slice`` maps the patched RTL onto the pool's SLVT gates,
   gives each new cell and register a spare of its function, ties the base
   logic that the rule frees, relieves slow and overloaded nets with spare
-  buffers and routes the touched nets again on M2 to M6. In run r12 it used 256 spares
+  buffers and routes the touched nets again on M2 to M6. In run r13 it used 256 spares
   and 7 relief buffers, tied 121 freed base cells, and changed no cell: the
   metal slice's sign-off read +18.3 ps setup at SS and +7.3 ps hold at FF.
 * ``make metal-gds-hhd_top`` reads the base top against the metal slices'
@@ -55,6 +62,16 @@ Metal-only ECO
 * The all-layer ECO is reapplied on the new base as before (``make
   eco-hhd_slice``): 189 cells added, 127 removed, 113 resized and 24 moved
   (0.12%); it takes no spare.
+
+Verification
+^^^^^^^^^^^^
+
+* With its memory gates held open, the roll-up measures 32.4 mW against its
+  23 mW goal, and the slice 71.8 mW against 60 mW with seven of its eight
+  write gates open (run r13).
+* ``make mutant-proofs`` has a proof of the ECO slice's control mutant 105
+  (``stage4_key`` without its reset), which the sign-off's mutant check left
+  undecided in run r13: 44 proofs and controls pass.
 
 Power
 ^^^^^
@@ -67,7 +84,7 @@ abstract Liberty. The spares add their leakage and the spare flops' clock pins.
 
    * - Level and revision
      - Release 1.1 (run r10)
-     - Release 1.2 candidate (run r12)
+     - Release 1.2 (run r13)
      - Goal
    * - ``hhd_slice``, own bench
      - 50.2 mW
