@@ -12,8 +12,10 @@ project check passed, and the command exited with 0. ``make signoff-release``
 then ran on the same build (release bars below).
 
 The only change from run r12's candidate (``7c90174``) to the build is the
-top's clock trim on its finished database (commit ``47c70b0``); the slice and
-the roll-up came out equal to run r12's, figure for figure.
+top's clock trim on its finished database (commit ``47c70b0``). The slice's
+and the roll-up's routed DEFs came out byte for byte equal to run r12's, the
+top's pins, die and partition places equal run r12's (which equal release
+1.1's), and ``make pin-tables`` on this build leaves the pin tables unchanged.
 
 What r12 missed, and why
 ------------------------
