@@ -9,6 +9,12 @@ include tools/tools.mk
 LEVELS := hhd_slice hhd_rollup
 BUILD := build
 
+# Core clock period in ps that the layout closes to, the faster grade's. Each sign-off
+# configuration sets its own grade's period.
+CLK_PERIOD_PS ?= 800
+SYNTH_PERIOD_PS ?= $(CLK_PERIOD_PS)
+export CLK_PERIOD_PS
+
 # RTL of each partition, the package first
 RTL_PACKAGE := rtl/hhd_pkg.sv
 RTL_hhd_slice ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(wildcard rtl/hhd_slice*.sv rtl/hhd_way_ram.sv rtl/hhd_clock_gate.sv))

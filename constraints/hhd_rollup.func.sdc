@@ -3,8 +3,13 @@
 # Units are ps and fF, from the cell libraries.
 source /opt/signoff/sdc.tcl
 
+# Core clock period in ps, by grade: 840 (1,190.5 MHz) or 800 (1,250 MHz). The flow and the
+# 1,250 MHz sign-off set CLK_PERIOD_PS, and every budget below keeps its share of the period.
+if {[info exists ::env(CLK_PERIOD_PS)]} { set clk_period $::env(CLK_PERIOD_PS) } else { set clk_period 840 }
+if {![string is integer -strict $clk_period] || $clk_period <= 0} { error "CLK_PERIOD_PS is not a period in ps: $clk_period" }
+
 # Core clock
-create_clock -name clk -period 840 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -18,7 +23,7 @@ set_load 10 [all_outputs]
 
 # Budgets from the mean clock arrival at the registers
 set outside [at_mean_arrival clk]
-set budget 504
+set budget [expr {round(0.6 * $clk_period)}]
 set hold_margin -40
 
 # Candidates from the slices

@@ -2,8 +2,13 @@
 
 set_units -time ps -capacitance fF
 
+# Core clock period in ps, by grade: 840 (1,190.5 MHz) or 800 (1,250 MHz). The flow and the
+# 1,250 MHz sign-off set CLK_PERIOD_PS, and every budget below keeps its share of the period.
+if {[info exists ::env(CLK_PERIOD_PS)]} { set clk_period $::env(CLK_PERIOD_PS) } else { set clk_period 840 }
+if {![string is integer -strict $clk_period] || $clk_period <= 0} { error "CLK_PERIOD_PS is not a period in ps: $clk_period" }
+
 # Clocks
-create_clock -name clk -period 840 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -31,27 +36,33 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 # Count port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
+
+# Interface budgets, each its share of the core period
+set key_budget [expr {round($clk_period * 340 / 840.0)}]
+set bus_budget [expr {round($clk_period * 420 / 840.0)}]
+set report_budget [expr {round($clk_period * 460 / 840.0)}]
+set port_budget [expr {round($clk_period * 420 / 840.0)}]
 set ring [at_mean_arrival ring_clk]
 
 # Key input, west
 set key_in [get_ports {key_valid key_data[*]}]
-set_input_delay {*}$core -max 340 $key_in
+set_input_delay {*}$core -max $key_budget $key_in
 set_input_delay {*}$core -min 0 $key_in
 
 # Pass-through bus, in at the west, out at the east
 set bus_in [get_ports {bus_in_data[*] bus_in_side[*]}]
-set_input_delay {*}$core -max 420 $bus_in
+set_input_delay {*}$core -max $bus_budget $bus_in
 set_input_delay {*}$core -min 0 $bus_in
 set bus_out [get_ports {bus_out_data[*] bus_out_side[*]}]
-set_output_delay {*}$core -max 420 $bus_out
+set_output_delay {*}$core -max $bus_budget $bus_out
 set_output_delay {*}$core -min 0 $bus_out
 
 # Report stream, north
 set report_in [get_ports rpt_ready]
-set_input_delay {*}$core -max 460 $report_in
+set_input_delay {*}$core -max $report_budget $report_in
 set_input_delay {*}$core -min 0 $report_in
 set report_out [get_ports {rpt_valid rpt_data[*]}]
-set_output_delay {*}$core -max 460 $report_out
+set_output_delay {*}$core -max $report_budget $report_out
 set_output_delay {*}$core -min 0 $report_out
 
 # Register ring, south
@@ -72,15 +83,15 @@ for {set chain 0} {$chain < $ring_chain} {incr chain} {
 }
 set scan_core_in [get_ports $core_chain_in]
 set scan_core_out [get_ports $core_chain_out]
-set_input_delay {*}$core -max 420 $scan_core_in
+set_input_delay {*}$core -max $port_budget $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
-set_output_delay {*}$core -max 420 $scan_core_out
+set_output_delay {*}$core -max $port_budget $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
 set scan_ring_in [get_ports "scan_in\[$ring_chain\]"]
 set scan_ring_out [get_ports "scan_out\[$ring_chain\]"]
-set_input_delay {*}$ring -max 420 $scan_ring_in
+set_input_delay {*}$ring -max $port_budget $scan_ring_in
 set_input_delay {*}$ring -min 0 $scan_ring_in
-set_output_delay {*}$ring -max 420 $scan_ring_out
+set_output_delay {*}$ring -max $port_budget $scan_ring_out
 set_output_delay {*}$ring -min 0 $scan_ring_out
 
 # Partition chains
@@ -101,7 +112,7 @@ set_false_path -setup -through $partition_scan_out -to [get_ports {scan_out[*]}]
 # within a cycle, and skip hold, which the synchronizers make moot. Their paths
 # to output ports, where a reset only drops a valid at once, stay untimed.
 set resets [get_ports {rst_n ring_rst_n}]
-set_max_delay 840 -ignore_clock_latency -from $resets -to [all_registers]
+set_max_delay $clk_period -ignore_clock_latency -from $resets -to [all_registers]
 set_false_path -hold -from $resets
 
 # Ring crossing
@@ -109,7 +120,7 @@ set_false_path -hold -from $resets
 # through two-flop synchronizers with its data held stable, so only the wire
 # and logic delay of the crossing is bounded, to one core period, and hold is
 # not checked on it.
-set_max_delay 840 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 840 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

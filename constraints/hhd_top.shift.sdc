@@ -2,6 +2,11 @@
 
 set_units -time ps -capacitance fF
 
+# Core clock period in ps, by grade: 840 (1,190.5 MHz) or 800 (1,250 MHz). The flow and the
+# 1,250 MHz sign-off set CLK_PERIOD_PS, and every budget below keeps its share of the period.
+if {[info exists ::env(CLK_PERIOD_PS)]} { set clk_period $::env(CLK_PERIOD_PS) } else { set clk_period 840 }
+if {![string is integer -strict $clk_period] || $clk_period <= 0} { error "CLK_PERIOD_PS is not a period in ps: $clk_period" }
+
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -63,14 +68,14 @@ set_output_delay {*}$core -min 0 $core_out
 # within a cycle, and skip hold, which the synchronizers make moot. Their paths
 # to output ports, where a reset only drops a valid at once, stay untimed.
 set resets [get_ports {rst_n ring_rst_n}]
-set_max_delay 840 -ignore_clock_latency -from $resets -to [all_registers]
+set_max_delay $clk_period -ignore_clock_latency -from $resets -to [all_registers]
 set_false_path -hold -from $resets
 
 # Ring crossing
 # The two clocks stay asynchronous in shift, and no chain crosses between them.
 # The functional crossing keeps its bound of one core period so that the same
 # wires pass in both modes, and hold is not checked on it.
-set_max_delay 840 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 840 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
