@@ -8,7 +8,7 @@ FLAT_CORNERS := SS FF
 
 # One session of the flat timing script, its log kept whole and its own lines shown:
 # $(call flat_command,ENVIRONMENT,LOG)
-flat_command = $(1) FLAT_DIR=$(FLAT_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl \
+flat_command = $(1) CLK_PERIOD_PS=$(CLK_PERIOD_PS) FLAT_DIR=$(FLAT_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl \
   2>&1 | tee $(2) | { grep -E '^flat_timing:|ERROR' || true; }
 
 .PHONY: flat-timing check-targets

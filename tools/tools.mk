@@ -10,11 +10,11 @@ PICTURE_TOOL ?= openroad
 
 # Synthesis, then a second build with the units kept apart that only counts their cells:
 # $(call synth_command,LEVEL,OUTPUT_DIR,SDC,COUNT_FILE,RTL_FILES)
-synth_command = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) && \
-  BY_UNIT=1 THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2)/units $(3) $(4) $(5)
+synth_command = CLK_PERIOD_PS=$(SYNTH_PERIOD_PS) THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) && \
+  CLK_PERIOD_PS=$(SYNTH_PERIOD_PS) BY_UNIT=1 THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2)/units $(3) $(4) $(5)
 
 # Layout stage: $(call layout_command,LEVEL,SCRIPT,CORNER,STAGE)
-layout_command = LEVEL=$(1) CORNER=$(3) STAGE=$(4) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(2)
+layout_command = CLK_PERIOD_PS=$(CLK_PERIOD_PS) LEVEL=$(1) CORNER=$(3) STAGE=$(4) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(2)
 
 # Picture: $(call picture_command,LEVEL,STAGE)
 picture_command = QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=$(2) $(PICTURE_TOOL) -no_splash -exit flow/picture.tcl

@@ -42,7 +42,7 @@ TOP_MEMORY_LIBS := $(TOP_LIB_DIR)/fakeregfile_128x64.lib $(TOP_LIB_DIR)/fakeram_
 # Synthesis by flags, with the same barred cells and register policy as the partitions. Stop on
 # anything guessed, such as a partition view whose pins differ from the RTL, but for the
 # assertions, which synthesis leaves out by design.
-top_synth_command = $(SYNTH_TOOL) --no-guess --allow GUESS-109 --top hhd_top --threads $(THREADS) \
+top_synth_command = CLK_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTH_TOOL) --no-guess --allow GUESS-109 --top hhd_top --threads $(THREADS) \
   $(foreach lib,$(TOP_CELL_LIBS) $(HHD_SLICE_LIB_SLOW) $(HHD_ROLLUP_LIB_SLOW) $(TOP_MEMORY_LIBS),--lib $(lib)) \
   --sdc $(TOP_SDC) --sdc-dir /opt/signoff --same-polarity --registers keep \
   $(foreach cell,DFFHQx4_* DFFLQ* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*,--dont-use '$(cell)') \
