@@ -143,12 +143,18 @@ ci:
 SIGNOFF_LEVELS := hhd_slice hhd_rollup hhd_top
 ECO_LEVELS := hhd_slice hhd_top
 METAL_LEVELS := hhd_slice hhd_top
-PROJECT_CHECKS := fourstate scan-shift-all flat-timing check-targets check-floorplan \
+
+# Configurations of both grades: LEVEL at 840 ps, LEVEL_1250 at 800 ps, on the same layouts
+SIGNOFF_CONFIGS := $(SIGNOFF_LEVELS) $(addsuffix _1250,$(SIGNOFF_LEVELS))
+ECO_CONFIGS := $(ECO_LEVELS) $(addsuffix _1250,$(ECO_LEVELS))
+METAL_CONFIGS := $(METAL_LEVELS) $(addsuffix _1250,$(METAL_LEVELS))
+PROJECT_CHECKS := fourstate scan-shift-all flat-timing-840 flat-timing-800 check-targets-840 check-targets-800 \
+  check-floorplan grade-configs-check \
   equiv-eco-hhd_slice scan-shift-eco-hhd_slice frozen-eco-hhd_slice \
   equiv-metal-hhd_slice scan-shift-metal-hhd_slice frozen-metal-hhd_slice mutant-proofs
 
 .PHONY: signoff signoff-base signoff-eco clean-levels scan-shift-all check-floorplan \
-  $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-eco-,$(ECO_LEVELS)) $(addprefix signoff-metal-,$(METAL_LEVELS))
+  $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix signoff-eco-,$(ECO_CONFIGS)) $(addprefix signoff-metal-,$(METAL_CONFIGS))
 
 clean-levels:
 	rm -rf $(addprefix $(BUILD)/,$(SIGNOFF_LEVELS) eco metal)
@@ -159,13 +165,13 @@ signoff: clean-levels
 	$(MAKE) --no-print-directory eco-tb eco-hhd_slice eco-gds-hhd_top
 	$(MAKE) --no-print-directory metal-hhd_slice metal-gds-hhd_top
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(SIGNOFF_CONFIGS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \
-	for level in $(ECO_LEVELS); do \
+	for level in $(ECO_CONFIGS); do \
 	  $(MAKE) --no-print-directory signoff-eco-$$level || status=1; \
 	done; \
-	for level in $(METAL_LEVELS); do \
+	for level in $(METAL_CONFIGS); do \
 	  $(MAKE) --no-print-directory signoff-metal-$$level || status=1; \
 	done; \
 	for check in $(PROJECT_CHECKS); do \
@@ -175,13 +181,13 @@ signoff: clean-levels
 
 # Static patterns, since make applies no implicit rule to a phony target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	signoff run signoff/$*.toml $(SIGNOFF_ARGS)
 
-$(addprefix signoff-eco-,$(ECO_LEVELS)): signoff-eco-%:
+$(addprefix signoff-eco-,$(ECO_CONFIGS)): signoff-eco-%:
 	signoff run signoff/$*.toml -D variant=eco $(SIGNOFF_ARGS)
 
-$(addprefix signoff-metal-,$(METAL_LEVELS)): signoff-metal-%:
+$(addprefix signoff-metal-,$(METAL_CONFIGS)): signoff-metal-%:
 	signoff run signoff/$*.toml -D variant=metal $(SIGNOFF_ARGS)
 
 # The release bars on each level and revision, after a make signoff whose figures were
@@ -189,13 +195,13 @@ $(addprefix signoff-metal-,$(METAL_LEVELS)): signoff-metal-%:
 .PHONY: signoff-release
 signoff-release:
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$level.toml --release --out $(BUILD)/signoff/release-$$level || status=1; \
 	done; \
-	for level in $(ECO_LEVELS); do \
+	for level in $(ECO_CONFIGS); do \
 	  signoff run signoff/$$level.toml -D variant=eco --release --out $(BUILD)/signoff/release-$$level-eco || status=1; \
 	done; \
-	for level in $(METAL_LEVELS); do \
+	for level in $(METAL_CONFIGS); do \
 	  signoff run signoff/$$level.toml -D variant=metal --release --out $(BUILD)/signoff/release-$$level-metal || status=1; \
 	done; \
 	exit $$status
@@ -204,6 +210,14 @@ scan-shift-all:
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory scan-shift LEVEL=$$level || status=1; done; \
 	exit $$status
+
+# 1,250 MHz configurations and design descriptions, written from their 1,190.5 MHz twins
+.PHONY: grade-configs grade-configs-check
+grade-configs:
+	$(PYTHON3) scripts/grade_configs.py
+
+grade-configs-check:
+	$(PYTHON3) scripts/grade_configs.py --check
 
 check-floorplan:
 	@status=0; \

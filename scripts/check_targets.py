@@ -244,8 +244,8 @@ def slvt_counts(design):
 
 
 # Static drop of each level from the sign-off report of its current layout
-def ir_drop(build, level):
-    path = os.path.join(build, "signoff", level, "report.json")
+def ir_drop(build, level, grade=""):
+    path = os.path.join(build, "signoff", level + grade, "report.json")
     if not os.path.isfile(path):
         raise NotMeasured(f"no sign-off report {path}")
     data = json.load(open(path))
@@ -310,6 +310,7 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     parser.add_argument("--report", default="build/checks/targets.txt")
+    parser.add_argument("--grade", default="", help="suffix of the grade's sign-off runs, such as _1250")
     args = parser.parse_args()
     report = Report(args.report)
 
@@ -381,7 +382,7 @@ def main():
     drops = {}
     for level in LEVELS:
         try:
-            drops[level] = ir_drop(args.build, level)
+            drops[level] = ir_drop(args.build, level, args.grade)
         except NotMeasured as error:
             report.missing(f"static IR {level}", str(error))
     for level in PARTITIONS:
