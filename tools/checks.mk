@@ -11,7 +11,7 @@ FLAT_CORNERS := SS FF
 flat_command = $(1) CLK_PERIOD_PS=$(CLK_PERIOD_PS) FLAT_DIR=$(FLAT_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl \
   2>&1 | tee $(2) | { grep -E '^flat_timing:|ERROR' || true; }
 
-.PHONY: flat-timing check-targets
+.PHONY: flat-timing check-targets flat-timing-840 flat-timing-800 check-targets-840 check-targets-800
 
 # Each level's netlist and parasitics from its latest database, then one session for each
 # mode and corner. Every session runs, so that all results are printed before make fails.
@@ -33,3 +33,12 @@ flat-timing:
 check-targets:
 	@mkdir -p $(CHECKS)
 	python3 scripts/check_targets.py --build $(BUILD) --flat $(FLAT_DIR) --report $(CHECKS)/targets.txt
+
+# Both at each grade: 840 ps against the 1,190.5 MHz runs, 800 ps against the 1,250 MHz ones
+flat-timing-840 flat-timing-800: flat-timing-%:
+	$(MAKE) --no-print-directory flat-timing CLK_PERIOD_PS=$* FLAT_DIR=$(CHECKS)/flat_$*
+
+check-targets-840 check-targets-800: check-targets-%:
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_targets.py --build $(BUILD) --flat $(CHECKS)/flat_$* --report $(CHECKS)/targets_$*.txt \
+	  $(if $(filter 800,$*),--grade _1250)
