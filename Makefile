@@ -246,6 +246,12 @@ spare-tables:
 	    $(foreach lef,$(SPARE_TABLE_LEFS),--lef $(lef)) || exit 1; \
 	done
 
+# Memory clock gates held open in a routed DEF (tests/faults): the edit's own test on the slice
+HELD_OPEN_DEF ?= $(BUILD)/hhd_slice/6_final.def
+.PHONY: test-held-open
+test-held-open:
+	$(PYTHON3) tests/faults/test_hold_gates_open.py $(HELD_OPEN_DEF)
+
 # Hand-off folders of each revision
 include flow/handoff.mk
 
