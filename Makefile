@@ -246,11 +246,17 @@ spare-tables:
 	    $(foreach lef,$(SPARE_TABLE_LEFS),--lef $(lef)) || exit 1; \
 	done
 
-# Memory clock gates held open in a routed DEF (tests/faults): the edit's own test on the slice
+# Memory clock gates held open in a routed DEF (tests/faults): the edit's own test on the slice,
+# and the power goal's demonstration for one level and configuration in a clone of this commit,
+# e.g. make held-open-power LEVEL=hhd_slice CONFIG=hhd_slice_1250 SOURCE_BUILD=/path/to/build
 HELD_OPEN_DEF ?= $(BUILD)/hhd_slice/6_final.def
-.PHONY: test-held-open
+.PHONY: test-held-open held-open-power
 test-held-open:
 	$(PYTHON3) tests/faults/test_hold_gates_open.py $(HELD_OPEN_DEF)
+
+held-open-power:
+	@test -n "$(LEVEL)" -a -n "$(CONFIG)" || { echo "held-open-power: give LEVEL and CONFIG"; exit 1; }
+	THREADS=$(THREADS) $(if $(SOURCE_BUILD),SOURCE_BUILD=$(SOURCE_BUILD)) bash tests/faults/held_open_power.sh $(LEVEL) $(CONFIG) $(VARIANT)
 
 # Hand-off folders of each revision
 include flow/handoff.mk
