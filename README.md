@@ -283,7 +283,9 @@ and KLayout, and Python 3 with pytest (`PYTHON3` names the interpreter, `python3
 | `scripts/power_by_cause.py RUN --limits signoff/LEVEL.limits.toml` | A sign-off run's power broken down by cause (macro clock pins, fixed macro power, registers, clock tree, logic, leakage); `--compare OLD NEW` gives a before-and-after table. It fails unless the rows add up to the run's `power_mw`. |
 | `scripts/release_compare.py OLD_BUILD NEW_BUILD` | Before-and-after tables of two release runs' build folders: the sign-off's power groups, timing slack, static drop, cells, area and wire length of each level and revision, and the hold buffers in each routed netlist. It fails when a report, a figure or a netlist is missing. |
 | `scripts/released_pins.py DEF RELEASE OUT.tcl` | The generator of `flow/LEVEL/released_pins.tcl`, the partitions' pin places of release 1.0.1 (from run r08's routed DEFs), which the floorplan puts every signal pin back to. |
-| `tests/faults/hold_gates_open.py DEF PATTERN` | Holds the matching memory clock gates of a routed DEF open (test enable tied high), for showing that the power goal fails (run r09 record). |
+| `tests/faults/hold_gates_open.py DEF PATTERN` | Holds the matching memory clock gates of a routed DEF open (test enable tied high: each tie-low cell becomes a tie-high cell, and where the tie net's wire lands on the tie-low pin below the tie-high pin, a short M1 wire within the old pin joins it to the new one), for showing that the power goal fails (run r09 record). It writes the DEF only after openroad has extracted the edited copy, the timer has read the SPEF back and every edited net has its tie-high pin and test enable connected. |
+| `make test-held-open [HELD_OPEN_DEF=...]` | The edit's test on a routed slice DEF (default `build/hhd_slice/6_final.def`): the old edit, which left wires as drawn, refused on ways 3 and 5, a tie net with a second load refused, way 3 held open and connected. |
+| `make held-open-power LEVEL=hhd_slice CONFIG=hhd_slice [VARIANT=eco] [SOURCE_BUILD=...]` | `tests/faults/held_open_power.sh`: the power goal's demonstration in a clone of the checkout's commit whose build folder holds only the configuration's synthesis netlist, DEF and GDS from `SOURCE_BUILD`, with the level's memory gates held open, then `signoff run signoff/CONFIG.toml --only power,goals`. It passes when the goal fails (`CONTROL=1`: without the edit, when it holds). |
 | `make doc-images` | The pictures in `doc/images`, scaled from the flow's pictures of the routed levels, and the slice's spares drawn by `flow/spare_picture.tcl`. |
 
 The build folder `build/` holds every result and is never committed. Link it
