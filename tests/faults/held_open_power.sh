@@ -7,7 +7,7 @@
 #   VARIANT  its variant, given to the sign-off command as -D variant=VARIANT (eco, metal)
 # environment:
 #   SOURCE_BUILD   build folder that holds the routed level (default: this checkout's build)
-#   HELD_OPEN_DIR  where the clone goes (default /var/cache/porthcawl-hhd/held_open)
+#   HELD_OPEN_DIR  where the clone goes (default $TMPDIR/held_open or /tmp/held_open)
 #   PATTERN        gate pattern instead of the level's own
 #   CONTROL=1      the same run without the edit, whose power goal should pass
 #   THREADS        cores for the layout tool and the sign-off command (default 4)
@@ -40,7 +40,7 @@ if [ -n "$(git -C "$root" status --porcelain --untracked-files=no)" ]; then
 fi
 name=held-open-$config${variant:+-$variant}
 [ "${CONTROL:-0}" = 1 ] && name=unedited-$config${variant:+-$variant}
-work=${HELD_OPEN_DIR:-/var/cache/porthcawl-hhd/held_open}/$name
+work=${HELD_OPEN_DIR:-${TMPDIR:-/tmp}/held_open}/$name
 clone=$work/checkout
 
 say "$name: clone of $commit in $clone, layout from $source_build"
