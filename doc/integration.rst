@@ -178,7 +178,10 @@ Release 1.1 drew 232.7 mW in run r10 (an estimate, section "Release 1.1").
 Clocks
 ------
 
-Drive ``clk`` at 840 ps in function and at 10 ns in scan shift, and
+The block comes in two speed grades from one layout: 1,190.5 MHz, with ``clk``
+at 840 ps, and 1,250 MHz, with ``clk`` at 800 ps. The layout was closed at
+800 ps and is signed off against the limits of each grade. Drive ``clk`` at
+your grade's period in function and at 10 ns in scan shift, and
 ``ring_clk`` at 10 ns from a source that is unrelated to ``clk``. The block was
 closed with 25 ps of setup and 8 ps of hold uncertainty on both clocks and 5% of
 on-chip variation on cells and nets.
@@ -231,37 +234,46 @@ Port timing
 The block was closed against these budgets outside it, counted from the mean
 clock arrival at its registers, with a ``BUFx2_ASAP7_75t_R`` driving every input
 and 10 fF on every output. Hold was checked with 0 ps outside on every port.
+Each interface keeps its share of the period, rounded to the picosecond, so the
+1,250 MHz grade's budgets are 800/840 of the others.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Edge
-     - Budget outside, function
-     - Budget outside, shift
+     - Function, 840 ps
+     - Function, 800 ps
+     - Shift
    * - ``key_valid``, ``key_data``
      - west
      - 340 ps
+     - 324 ps
      - 4 ns of 10 ns
    * - ``bus_in_*``, ``bus_out_*``
      - west, east
      - 420 ps
+     - 400 ps
      - 4 ns of 10 ns
    * - ``rpt_valid``, ``rpt_data``, ``rpt_ready``
      - north
      - 460 ps
+     - 438 ps
      - 4 ns of 10 ns
    * - ``ring_*``
      - south
      - 4 ns of 10 ns
      - 4 ns of 10 ns
+     - 4 ns of 10 ns
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - south
      - 420 ps
+     - 400 ps
      - 4 ns of 10 ns
 
-``rpt_ready`` acts in the same cycle, so 355 ps of the period are left inside
-the block for its buffer tree and the output register's load enable.
+``rpt_ready`` acts in the same cycle, so 355 ps of the period (337 ps at
+800 ps) are left inside the block for its buffer tree and the output register's
+load enable.
 
 Inside the block, every partition port is registered on both sides. Each
 partition was closed alone against the budgets below, counted from the mean
@@ -275,9 +287,12 @@ you place a partition yourself.
    * - Mode
      - Inputs, setup and hold outside
      - Outputs, setup and hold outside
-   * - Function
+   * - Function, 840 ps
      - 504 ps (60% of the period) and -40 ps
      - 504 ps and 0 ps
+   * - Function, 800 ps
+     - 480 ps and -40 ps
+     - 480 ps and 0 ps
    * - Shift
      - 4 ns and -40 ps
      - 4 ns and 0 ps
@@ -288,7 +303,7 @@ Resets
 ``rst_n`` resets the core and ``ring_rst_n`` the ring side of the ring node.
 Both are asserted low asynchronously, without a clock, and released through a
 two-flop synchronizer in their own domain. The block bounds the path from each
-reset pin to its registers to one core period (840 ps), so that a release
+reset pin to its registers to one core period (840 or 800 ps), so that a release
 reaches every synchronizer within one cycle. The partitions' resets are
 synchronous and come from a register of the top, which clears together with
 the core reset.
@@ -307,7 +322,8 @@ Follow this sequence after power-up:
    ``STATUS.ready`` reads 1 from edge 300, where the first window starts.
 #. Ring accesses get an error answer until both halves of the ring crossing are
    out of reset. An access whose header is sampled at ring edge 3 or later is
-   handled normally. Then set ``WINDOW_LEN`` (11,905,000 for 10 ms) and any
+   handled normally. Then set ``WINDOW_LEN`` (11,905,000 for 10 ms at
+   1,190.5 MHz, 12,500,000 at 1,250 MHz) and any
    other register that your service needs.
 
 A core reset alone leaves the ring node forwarding frames, and a ring reset

@@ -181,9 +181,11 @@ Window ``k`` (from 0 after a core reset) holds the keys sampled at edges
 ``S_k`` to ``S_k + L_k - 1``, with ``S_0`` = 300 and ``S_{k+1} = S_k + L_k``.
 ``L_k`` is the value of ``WINDOW_LEN`` at edge ``S_k``: a write to
 ``WINDOW_LEN`` takes effect at the next window's start. Its reset value is
-32,768, the shortest window, and software writes 11,905,000 for 10 ms in
-service. A window's end word leaves within 20,000 cycles of the window's end
-while ``rpt_ready`` is high.
+32,768, the shortest window. For 10 ms in service, software writes
+11,905,000 in the 1,190.5 MHz grade (``clk`` at 840 ps) and 12,500,000 in the
+1,250 MHz grade (800 ps). A window's end word leaves within 20,000 cycles of
+the window's end while ``rpt_ready`` is high, which is 16.8 us in the first
+grade and 16.0 us in the second.
 
 Pass-through bus
 ----------------
