@@ -10,9 +10,11 @@ LEVELS := hhd_slice hhd_rollup
 BUILD := build
 
 # Core clock period in ps that the layout closes to, the faster grade's. Each sign-off
-# configuration sets its own grade's period.
+# configuration sets its own grade's period. Synthesis keeps the slower grade's: at 800 ps it gave
+# the slice 32 um2 more cell area after routing, past its utilization bound, and the layout's
+# repair closes 800 ps from the 840 ps netlists.
 CLK_PERIOD_PS ?= 800
-SYNTH_PERIOD_PS ?= $(CLK_PERIOD_PS)
+SYNTH_PERIOD_PS ?= 840
 export CLK_PERIOD_PS
 
 # RTL of each partition, the package first
