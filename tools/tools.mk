@@ -76,7 +76,7 @@ CI_JOBS ?= 4
 CI_DIR = $(BUILD)/ci
 CI_TOP_LAYOUT ?= $(BUILD)/hhd_top/2_place.def
 CI_STEPS ?= flow-hhd_slice flow-hhd_rollup \
-  function-hhd_top function-hhd_slice function-hhd_rollup function-eco model \
+  function-hhd_top function-hhd_slice function-hhd_rollup function-eco function-1250 model \
   equiv-hhd_slice early-hhd_slice floorplan-hhd_slice \
   equiv-hhd_rollup early-hhd_rollup floorplan-hhd_rollup \
   flow-hhd_top early-hhd_top floorplan-hhd_top
@@ -94,6 +94,10 @@ ci_model = $(PYTHON3) -m pytest -q -p no:cacheprovider model
 ci_function-hhd_top = $(call ci_function,hhd_top)
 ci_function-hhd_slice = $(call ci_function,hhd_slice)
 ci_function-hhd_rollup = $(call ci_function,hhd_rollup)
+ci_function-1250 = $(MAKE) --no-print-directory grade-configs-check && \
+  for config in hhd_top_1250 hhd_slice_1250 hhd_rollup_1250; do \
+    signoff run signoff/$$config.toml --only lock,design,bench --out $(CI_DIR)/$$config-function || exit 1; \
+  done
 ci_function-eco = $(MAKE) --no-print-directory eco-rtl eco-tb && \
   signoff run signoff/hhd_slice.toml -D variant=eco --only lock,design,bench --out $(CI_DIR)/hhd_slice-eco-function
 ci_flow-hhd_slice = $(MAKE) --no-print-directory place-hhd_slice
