@@ -393,3 +393,81 @@ and found that leakage does not threaten the power goals.
        or a layer above M6
      - The metal stage's layer report; ``make check-floorplan`` on the metal
        database (wires within M1 to M6); the metal sign-off's ``routing``
+
+Second speed grade review
+-------------------------
+
+The plan of the 1,250 MHz grade (:doc:`plan`, section "Second speed grade")
+was reviewed before its closure work. Rows whose run is only the trial
+(:doc:`/runs/r14_trial_1_3`) are not yet shown on a released layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The slice stands at 53.8% against its 54% bound, about 20 um2 of
+       spare area, and faster cells shorten hold paths, so one more hold cell
+       on half of the 640 macro inputs would pass the bound
+     - serious
+     - Area-neutral fixes first, cells on paths with slack sized down, hold
+       repair within an area budget that the trial states. Synthesis keeps
+       the 840 ps netlists, since at 800 ps they finished 32 um2 larger
+     - Trial r14 (5,268 um2 at 800 ps against 5,271 at 840 ps); ``make
+       check-targets-800`` and ``check-targets-840`` on the release build:
+       open
+   * - G2
+     - The metal slice closed at +18.3 ps at 840 ps, so about -22 ps at
+       800 ps, and it can resize nothing
+     - moderate
+     - The base's margins on the rule's cones are measured again by the metal
+       trial on the 800 ps base
+     - Trial r14 (metal slice -2.3 ps with release 1.2's margins); the metal
+       trial and sign-off at 800 ps: open
+   * - G3
+     - Six margins named nets that synthesis numbered (``_14046_`` and
+       others), which a rebuilt base gives to other logic
+     - moderate
+     - The count bits that the rule reads are kept under their RTL names and
+       the margins name them; a margin that matches nothing stops the flow
+     - The margin check on the slice's placement: open until merged
+   * - G4
+     - Gating the east lanes by ``bus_in_side[0]`` would leave old data, and a
+       report register fed by ``rpt_ready`` alone would show a word twice
+     - moderate
+     - No structural change. The west lanes' gates lose the DC family's
+       60 to 70 ps of enable setup, and the top's inputs' hold cells are
+       sized to the hold margin
+     - Trial r14 (clock gate enables from +4.8 to +126 ps at the top); the
+       top's sign-off setup at 800 ps and flat timing: open
+   * - G5
+     - Every design description gave ``clk`` at 0.84 ns to the benches and the
+       power run
+     - moderate
+     - The 1,250 MHz configurations name design descriptions of their own
+       with a 0.80 ns clock, written by ``scripts/grade_configs.py``
+     - CI step ``function-1250`` (lock, design and bench of the three
+       configurations at 800 ps); the power check of every 1,250 MHz run: open
+   * - G6
+     - Spare places kept from release 1.2 do not fit a re-placed band
+     - moderate
+     - The pool's places are found again by the same queries on the 1.3
+       placement before the margin trial
+     - The metal trial's congestion figures and the metal sign-off: open
+   * - G7
+     - Power goals scaled in full would fail a slice that meets its 840 ps goal
+     - minor
+     - Only the dynamic part scales: 61.4, 23.5 and 281.7 mW
+     - ``make grade-configs-check``; the power goals at both grades: open
+   * - G8
+     - A macro clock lead costs setup at the macro inputs and eases their hold
+     - minor
+     - Kept as in release 1.2. A lead of 10 to 15 ps cost 5.6 ps on the
+       slice's register and port paths through the shared trunk and returned
+       65 of 755 hold cells
+     - Trial r14, the lead experiment

@@ -784,3 +784,67 @@ Hazards
 * Spares change the base layers of every level, so release 1.2's base is a new
   layout. Pins (the top's own scan pins included), pin order, outlines, macro
   places, the grid and the channels stay as in release 1.1.
+
+Second speed grade (release 1.3)
+--------------------------------
+
+Release 1.3 adds a grade with ``clk`` at 800 ps (1,250 MHz) at SS, 0.63 V and
+100 C, cycle for cycle the same as the 840 ps grade. One layout of each level
+and revision serves both: it is closed at 800 ps and signed off against each
+grade's limits (``signoff/LEVEL_1250.toml`` beside ``signoff/LEVEL.toml``).
+Every interface keeps its share of the period, rounded to the picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1,190.5 MHz
+     - 1,250 MHz
+   * - ``clk`` in function
+     - 840 ps
+     - 800 ps
+   * - Key in
+     - 340 ps
+     - 324 ps
+   * - Bus in and out, other top ports
+     - 420 ps
+     - 400 ps
+   * - Report in and out
+     - 460 ps
+     - 438 ps
+   * - Partition ports outside (60%)
+     - 504 ps
+     - 480 ps
+   * - Reset and crossing bound
+     - 840 ps
+     - 800 ps
+   * - Window register for 10 ms
+     - 11,905,000
+     - 12,500,000
+   * - Power goals (slice, roll-up, block)
+     - 60, 23, 275 mW
+     - 61.4, 23.5, 281.7 mW
+
+The constraints read the period from ``CLK_PERIOD_PS`` and write every budget
+and one-period bound from it. The power goals scale only the dynamic part,
+since the macros' fixed power (32, 12 and 140 mW) does not. Synthesis keeps
+the 840 ps netlists, because the slice has 0.2 points of utilization to spare
+and its 800 ps netlist finished 32 um2 larger.
+
+Release 1.2 closed at +23.9, +16.3 and +10.7 ps (slice, roll-up, top), so each
+level was expected to need 26 to 39 ps. The trial (:doc:`/runs/r14_trial_1_3`)
+showed that the flow's own repair at 800 ps finds the partitions' share with
+no area, and that the top's lies in two places: the DC clock gates' 60 to
+70 ps of enable setup on the bus lanes, which are now barred at the top, and
+the hold cells on the top's inputs, which are now sized to the hold margin as
+in the partitions. The report output keeps its structure.
+
+The 20 ps aim for the way macros' clock lead is withdrawn. Climbing to the
+tree's first level gave 10 to 15 ps of lead and returned 65 hold cells, but
+the macro buffers then loaded the trunk and the slice's register and port
+paths lost 5.6 ps of setup, which 800 ps cannot spare.
+
+The sticky rule's margins name the count bits of the minimum select, kept
+under their RTL names, and a margin that matches nothing stops the flow. The
+spare pool keeps its sizes, types and rules, and its places are found again on
+the 1.3 placement before the metal trial.

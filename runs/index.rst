@@ -570,3 +570,33 @@ cause and fix where a run decided something.
      - 0
      - 14,050 cells, 1,963 um2, 233.9 mW
      - :doc:`r13_release_1_2`
+   * - r14
+     - hhd_slice
+     - trial at 800 ps, release 1.2 netlist, routed, sign-off slack and clocks only
+     - +18.2
+     - 0
+     - +7.1
+     - 0
+     -
+     - 5,268 um2 at finish
+     - :doc:`r14_trial_1_3`
+   * - r14
+     - hhd_rollup
+     - trial at 800 ps, release 1.2 netlist, routed, sign-off slack and clocks only
+     - +11.6
+     - 0
+     - +7.8
+     - 0
+     -
+     - 7,447 um2 at finish
+     - :doc:`r14_trial_1_3`
+   * - r14
+     - hhd_top
+     - trial at 800 ps, finished, flow's extraction (input hold trimmed)
+     - +10.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     -
+     - :doc:`r14_trial_1_3`

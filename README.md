@@ -38,6 +38,14 @@ removed, resized or moved) and closes at +18.3 ps setup and +7.3 ps hold.
 spread at FF, and the top now trims the clock of port registers that routing
 leaves early.
 
+**Release 1.3** (in progress, not signed off) adds a 1,250 MHz grade, with
+`clk` at 800 ps, from one layout of each level and revision, signed off against
+each grade's limits (`signoff/LEVEL_1250.toml` beside `signoff/LEVEL.toml`).
+From commit `5fc4e80` on, the flow of this branch closes every layout at
+800 ps, so a build of it is no longer release 1.2's, and the figures below
+stay those of release 1.2 until release 1.3 is run. The trial at 800 ps is run
+[r14](runs/r14_trial_1_3.rst).
+
 **Release 1.1** is declared at commit `0884976` (run
 [r10](runs/r10_release_1_1.rst)), **release 1.0.1** at commit `7cab607` (run
 [r08](runs/r08_release_1_0_1.rst)), and **release 1.0** at commit `91dd1e0`
@@ -181,6 +189,20 @@ metal-gds-hhd_top`).
 
 ## Open items and known limits
 
+- Release 1.3 is not run. Its 1,250 MHz configurations pass lock, design and
+  bench (CI step `function-1250`), and the trial (run r14) gave the partitions
+  sign-off setup of +18.2 and +11.6 ps at 800 ps, but no whole sign-off run,
+  power run, flat timing or targets check has been made at either grade on a
+  1.3 layout. The top's closure at 800 ps (DC clock gates barred, input hold
+  cells sized to the margin, repair margins of 16 and 17 ps) was shown only in
+  the flow's own extraction, the metal slice's margins on RTL-named signals are
+  not yet on this branch, and the held-open power demonstrations were not run
+  at either grade.
+- `tests/faults/hold_gates_open.py` before its fix left the tie nets of ways 0,
+  1 and 5 and of the roll-up's `u_bl1` gate extracted without their tie-high
+  cell, so the held-open power figures of runs r10 and r13 were read with those
+  nets' parasitics wrong (way 3 stopped the run outright). The figures were not
+  repeated.
 - The top's sign-off setup, +10.7 ps at SS, has the least margin over the
   +10 ps aim of any level and revision. The clock trim of run r13 gave up
   0.7 ps of it and 2.1 ps of hold at FF (+10.0 ps) against run r12.
@@ -274,6 +296,9 @@ and KLayout, and Python 3 with pytest (`PYTHON3` names the interpreter, `python3
 | `make signoff` | The three revisions of every level from a clean build to GDS, both ECO stages included, then the whole `signoff run` of each level and revision and the project's own checks. It runs outside CI; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
 | `make signoff-release` | The release bars on each level and revision, after a recorded `make signoff`. |
 | `make eco-hhd_slice`, `make eco-gds-hhd_top` | The ECO revision: the patched RTL and bench (`make eco-rtl`, `make eco-tb`), the ECO stage on the routed base slice, its views, and the top's GDS with the ECO slices. `make equiv-eco-hhd_slice` and `make scan-shift-eco-hhd_slice` check the ECO database. |
+| `make grade-configs`, `make grade-configs-check` | The 1,250 MHz configurations and design descriptions, written by `scripts/grade_configs.py` from the 840 ps ones, which stay the ones to edit; the check fails on a stale copy. |
+| `make path-classes-LEVEL [STAGE=4_groute]` | The worst endpoints of a saved stage by class (register to register, port in and out, partition pin, macro input and output, clock gate enable) on the sign-off constraints alone, in `build/LEVEL/STAGE.classes.rpt`. |
+| `make flat-timing-840`, `make flat-timing-800`, `make check-targets-840`, `make check-targets-800` | Flat timing and the targets check at each grade, against that grade's sign-off runs. |
 | `make fourstate`, `make scan-shift LEVEL=...`, `make flat-timing`, `make check-targets`, `make check-floorplan` | The project's own checks of what `signoff` does not judge. `check-floorplan` also holds every wire, via and pin shape of the top's routed layout, in both revisions, within its die. |
 | `make metal-hhd_slice`, `make metal-gds-hhd_top` | The metal-only revision: the patched RTL synthesized onto the spare pool's cells, the metal stage on the routed base slice (its report `build/metal/hhd_slice/8_metal.eco.rpt` lists each spare used, and `8_metal.layers.rpt` the layers that changed), its views, and the top's GDS with the metal slices. `make equiv-metal-hhd_slice`, `make scan-shift-metal-hhd_slice` and `make frozen-metal-hhd_slice` check the metal database. `make metal-trial-hhd_slice` runs the patch's trial at global route and counts the demand of the band below the macro row. |
 | `make spare-tables` | The spare cell tables `doc/spares_LEVEL.rst`, generated from the routed DEFs by `scripts/spare_table.py`. |
