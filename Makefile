@@ -130,6 +130,11 @@ gds-%: finish-%
 	  $(BUILD)/$*/6_final.gds $(BUILD)/$*/6_final.png,\
 	  $(call gds_command,$*,$(BUILD)/$*/6_final.def,$(BUILD)/$*/6_final.gds) && $(call picture_command,$*,6_final))
 
+# Worst paths by class of a saved stage, on the sign-off constraints alone
+STAGE ?= 4_groute
+path-classes-%:
+	$(call layout_command,$*,flow/path_classes_report.tcl,SS,$(STAGE))
+
 # Checks of every landing, with one closing count
 .PHONY: ci
 ci:

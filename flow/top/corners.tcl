@@ -37,7 +37,7 @@ foreach {name corner view} {slow SS SLOW fast FF FAST} {
 }
 
 # Barred cells, as in placement, but for the HB delay cells, which hold repair may use now
-set_dont_use {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* ICG*DC_ASAP7*}
 unset_dont_use {HB*xp67_ASAP7*}
 
 # Wire estimates of the kit

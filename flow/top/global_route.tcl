@@ -3,6 +3,7 @@
 source flow/top/settings.tcl
 source flow/top/corners.tcl
 source flow/top/stage_procs.tcl
+source flow/input_hold.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
 
@@ -35,6 +36,10 @@ read_sdc $::env(TOP_SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $hold_repair_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Size the inputs' hold delay cells to the hold margin. At 800 ps the bus inputs came out of hold
+# repair with up to 50 ps of hold to spare at FF, which cost them 100 ps of setup at SS.
+trim_input_hold $hold_repair_margin $setup_repair_margin
 
 # Buffers at the ports that still meet logic, now that repair has put its own in front of most
 source flow/top/port_buffers.tcl

@@ -39,5 +39,7 @@ foreach macro {fakeregfile_128x64 fakeram_256x64} {
 }
 
 # Barred cells, as in the partitions. The HB delay cells stay barred too, because the repair
-# of long wires takes them as buffers. Hold repair after the clock tree frees them.
-set_dont_use {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+# of long wires takes them as buffers. Hold repair after the clock tree frees them. The clock
+# gates of the DC family take 60 to 70 ps of enable setup at SS, against 35 to 40 ps for the
+# others, which the bus lanes' enables from bus_in_side[0] cannot spare at 800 ps.
+set_dont_use {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* ICG*DC_ASAP7*}
