@@ -45,7 +45,7 @@ TOP_MEMORY_LIBS := $(TOP_LIB_DIR)/fakeregfile_128x64.lib $(TOP_LIB_DIR)/fakeram_
 top_synth_command = CLK_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTH_TOOL) --no-guess --allow GUESS-109 --top hhd_top --threads $(THREADS) \
   $(foreach lib,$(TOP_CELL_LIBS) $(HHD_SLICE_LIB_SLOW) $(HHD_ROLLUP_LIB_SLOW) $(TOP_MEMORY_LIBS),--lib $(lib)) \
   --sdc $(TOP_SDC) --sdc-dir /opt/signoff --same-polarity --registers keep \
-  $(foreach cell,DFFHQx4_* DFFLQ* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*,--dont-use '$(cell)') \
+  $(foreach cell,DFFHQx4_* DFFLQ* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7* ICG*DC_ASAP7*,--dont-use '$(cell)') \
   --stat $(TOP_BUILD)/synth/synth_cells.txt -o $(TOP_NETLIST) $(RTL_hhd_top)
 
 # Picture of a stage: $(call top_picture_command,STAGE)
@@ -61,8 +61,8 @@ TOP_PLACE_SCRIPTS := flow/top/settings.tcl flow/top/read.tcl flow/top/place.tcl 
 
 TOP_BACK_COMMON := flow/top/settings.tcl flow/top/corners.tcl flow/top/stage_procs.tcl tools/top_layout_hook.tcl tools/top.mk
 TOP_CTS_SCRIPTS := $(TOP_BACK_COMMON) flow/top/cts.tcl flow/spare_clocks.tcl
-TOP_GROUTE_SCRIPTS := $(TOP_BACK_COMMON) flow/top/global_route.tcl flow/top/port_buffers.tcl
-TOP_ROUTE_SCRIPTS := $(TOP_BACK_COMMON) flow/top/route.tcl
+TOP_GROUTE_SCRIPTS := $(TOP_BACK_COMMON) flow/top/global_route.tcl flow/top/port_buffers.tcl flow/input_hold.tcl
+TOP_ROUTE_SCRIPTS := $(TOP_BACK_COMMON) flow/top/route.tcl flow/input_hold.tcl
 TOP_FINISH_SCRIPTS := $(TOP_BACK_COMMON) flow/top/finish.tcl
 TOP_ECO_SCRIPTS := $(TOP_BACK_COMMON) flow/top/eco.tcl
 TOP_GDS_SCRIPTS := flow/top/gds.py flow/top/picture.tcl tools/top.mk
