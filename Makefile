@@ -12,10 +12,11 @@ BUILD := build
 # Core clock period in ps that the layout closes to, the faster grade's. Each sign-off
 # configuration sets its own grade's period. Synthesis keeps the slower grade's: at 800 ps it gave
 # the slice 32 um2 more cell area after routing, past its utilization bound, and the layout's
-# repair closes 800 ps from the 840 ps netlists.
+# repair closes 800 ps from the 840 ps netlists. Only the stage commands get the period: in the
+# environment it would reach the sign-off runs of the 840 ps configurations.
 CLK_PERIOD_PS ?= 800
 SYNTH_PERIOD_PS ?= 840
-export CLK_PERIOD_PS
+unexport CLK_PERIOD_PS
 
 # RTL of each partition, the package first
 RTL_PACKAGE := rtl/hhd_pkg.sv
