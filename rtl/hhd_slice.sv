@@ -436,8 +436,9 @@ module hhd_slice (
 
   assign key_way = (|compare_hit) ? first_hit : stage5_least;
 
-  // Select the chosen way, a stale way counting 0
-  logic [COUNT_BITS-1:0] chosen_count;
+  // Select the chosen way, a stale way counting 0. The chosen count is kept under its name, since
+  // the flow holds its upper bits to a tighter bound for the sticky rule, which reads them.
+  (* keep *) logic [COUNT_BITS-1:0] chosen_count;
   logic [ERROR_BITS-1:0] chosen_error;
   logic chosen_current;
 
