@@ -1,11 +1,12 @@
 # Margin on the base nets that the sticky rule reads
-#   Written by the trial of the metal-only ECO (make metal-trial-hhd_slice), from the paths that
-#   it left under 20 ps at the slow corner on global routes. Each net is held to the period less
-#   its slack in the base, the trial's shortfall and that guard, so that it arrives early enough
-#   for the rule's spare-cell logic behind it. Sign-off times every path to the full period.
-set_max_delay 661 -through [get_nets {_14046_}]
-set_max_delay 695 -through [get_nets {_14050_}]
-set_max_delay 621 -through [get_nets {_14054_}]
-set_max_delay 624 -through [get_nets {_14058_}]
-set_max_delay 700 -through [get_nets {_14066_}]
-set_max_delay 694 -through [get_nets {_14070_}]
+#   Budgets of the margin that the trial of the metal-only ECO wrote for release 1.1's slice, moved
+#   from numbered nets to the RTL names of the bits that they carry in release 1.2's routed netlist:
+#   _14046_, _14050_, _14058_, _14054_, _14070_ and _14066_ are bits 18 to 23 of the chosen count.
+#   Each budget is what the 840 ps limit left below the period. Sign-off times every path to the
+#   full period.
+set_max_delay [expr {$clk_period - 179}] -through [get_nets {chosen_count\[18\]}]
+set_max_delay [expr {$clk_period - 145}] -through [get_nets {chosen_count\[19\]}]
+set_max_delay [expr {$clk_period - 216}] -through [get_nets {chosen_count\[20\]}]
+set_max_delay [expr {$clk_period - 219}] -through [get_nets {chosen_count\[21\]}]
+set_max_delay [expr {$clk_period - 146}] -through [get_nets {chosen_count\[22\]}]
+set_max_delay [expr {$clk_period - 140}] -through [get_nets {chosen_count\[23\]}]
