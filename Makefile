@@ -92,6 +92,12 @@ equiv-%: place-%
 	  $(BUILD)/eq/$*/report.json,\
 	  $(call equiv_command,$*,$(RTL_$*)))
 
+# Margins of the placed level, and bad ones that must stop a stage
+check-margins-%: place-%
+	@mkdir -p $(BUILD)/checks
+	$(call layout_command,$*,tests/margins/check_margins.tcl,SS,2_place) 2>&1 | tee $(BUILD)/checks/margins_$*.log | \
+	  grep -E '^(check_margins|margin):'
+
 # Back end: clock tree, global and detailed route, fill and the final files, GDS
 BACK_COMMON := flow/corners.tcl tools/tools.mk tools/layout_hook.tcl flow/margin.tcl
 CTS_SCRIPTS := $(BACK_COMMON) flow/clock_report.tcl flow/cts.tcl flow/spare_clocks.tcl
@@ -145,7 +151,7 @@ ECO_LEVELS := hhd_slice hhd_top
 METAL_LEVELS := hhd_slice hhd_top
 PROJECT_CHECKS := fourstate scan-shift-all flat-timing check-targets check-floorplan \
   equiv-eco-hhd_slice scan-shift-eco-hhd_slice frozen-eco-hhd_slice \
-  equiv-metal-hhd_slice scan-shift-metal-hhd_slice frozen-metal-hhd_slice mutant-proofs
+  equiv-metal-hhd_slice scan-shift-metal-hhd_slice frozen-metal-hhd_slice mutant-proofs check-margins-hhd_slice
 
 .PHONY: signoff signoff-base signoff-eco clean-levels scan-shift-all check-floorplan \
   $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-eco-,$(ECO_LEVELS)) $(addprefix signoff-metal-,$(METAL_LEVELS))

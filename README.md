@@ -275,6 +275,7 @@ and KLayout, and Python 3 with pytest (`PYTHON3` names the interpreter, `python3
 | `make signoff-release` | The release bars on each level and revision, after a recorded `make signoff`. |
 | `make eco-hhd_slice`, `make eco-gds-hhd_top` | The ECO revision: the patched RTL and bench (`make eco-rtl`, `make eco-tb`), the ECO stage on the routed base slice, its views, and the top's GDS with the ECO slices. `make equiv-eco-hhd_slice` and `make scan-shift-eco-hhd_slice` check the ECO database. |
 | `make fourstate`, `make scan-shift LEVEL=...`, `make flat-timing`, `make check-targets`, `make check-floorplan` | The project's own checks of what `signoff` does not judge. `check-floorplan` also holds every wire, via and pin shape of the top's routed layout, in both revisions, within its die. |
+| `make check-margins-hhd_slice` | The level's flow-only margins read on its placed database, and four bad margins (a missing net, one missing pattern of two, an empty list, a numbered net), each of which must stop the layout stage that reads it (`tests/margins`). |
 | `make metal-hhd_slice`, `make metal-gds-hhd_top` | The metal-only revision: the patched RTL synthesized onto the spare pool's cells, the metal stage on the routed base slice (its report `build/metal/hhd_slice/8_metal.eco.rpt` lists each spare used, and `8_metal.layers.rpt` the layers that changed), its views, and the top's GDS with the metal slices. `make equiv-metal-hhd_slice`, `make scan-shift-metal-hhd_slice` and `make frozen-metal-hhd_slice` check the metal database. `make metal-trial-hhd_slice` runs the patch's trial at global route and counts the demand of the band below the macro row. |
 | `make spare-tables` | The spare cell tables `doc/spares_LEVEL.rst`, generated from the routed DEFs by `scripts/spare_table.py`. |
 | `scripts/record_compare.py` | Before-and-after tables of two releases from their recorded `runs/signoff.csv` and routed netlists (timing, power, cells, hold buffers, spares). |
