@@ -1,9 +1,10 @@
 # Margin on the base nets that the sticky rule reads
-#   Budgets of the margin that the trial of the metal-only ECO wrote for release 1.1's slice, moved
-#   from numbered nets to the RTL names of the bits that they carry in release 1.2's routed netlist:
-#   _14046_, _14050_, _14058_, _14054_, _14070_ and _14066_ are bits 18 to 23 of the chosen count.
-#   Each budget is what the 840 ps limit left below the period. Sign-off times every path to the
-#   full period.
+#   Written by the trial of the metal-only ECO (make metal-trial-hhd_slice, flow/eco/slice_eco.tcl) from
+#   the paths that it left under 20 ps at the slow corner on global routes, merged with the
+#   budgets of flow/hhd_slice/margin_taps.sdc as it found it, the larger kept. Each read net is held by
+#   the nearest net behind it that the RTL names, else by its start register, to the period less
+#   that object's slack in the base, the trial's shortfall and the guard. Sign-off times every path
+#   to the full period.
 set_max_delay [expr {$clk_period - 179}] -through [get_nets {chosen_count\[18\]}]
 set_max_delay [expr {$clk_period - 145}] -through [get_nets {chosen_count\[19\]}]
 set_max_delay [expr {$clk_period - 216}] -through [get_nets {chosen_count\[20\]}]
