@@ -771,10 +771,10 @@ flow's own constraints, which sign-off never reads. The forward registers,
 spare-cell logic cost them in the trial on release 1.1's slice (255, 205 and
 371 ps). The rule's logic hangs ten gates behind base nets that arrive late in
 the forward match, so those nets are also held to limits written from the
-trial's shortfall. They are the upper bits of the chosen count, which the RTL
-keeps under its name so that the margin can name them as the RTL does; a
-margin that named synthesis's numbered nets would pass to other logic at the
-next synthesis. The whole metal ECO is mapped, routed and extracted on the
+trial's shortfall. They are the upper six bits of the chosen count, which the
+RTL keeps under a name of their own (``chosen_count_upper``) so that the margin
+can name them as the RTL does; a margin that named synthesis's numbered nets
+would pass to other logic at the next synthesis. The whole metal ECO is mapped, routed and extracted on the
 released base before the base is released.
 
 Hazards

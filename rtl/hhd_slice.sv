@@ -436,9 +436,8 @@ module hhd_slice (
 
   assign key_way = (|compare_hit) ? first_hit : stage5_least;
 
-  // Select the chosen way, a stale way counting 0. The chosen count is kept under its name, since
-  // the flow holds its upper bits to a tighter bound for the sticky rule, which reads them.
-  (* keep *) logic [COUNT_BITS-1:0] chosen_count;
+  // Select the chosen way, a stale way counting 0
+  logic [COUNT_BITS-1:0] chosen_count;
   logic [ERROR_BITS-1:0] chosen_error;
   logic chosen_current;
 
@@ -450,6 +449,12 @@ module hhd_slice (
       chosen_error = chosen_error | ({ERROR_BITS{key_way[w]}} & compare_entry[w][ENTRY_ERROR_LSB +: ERROR_BITS]);
     end
   end
+
+  // Keep the upper bits under a name, since the flow holds them to a tighter bound for the sticky
+  // rule, which reads them
+  (* keep *) logic [5:0] chosen_count_upper;
+
+  assign chosen_count_upper = chosen_count[COUNT_BITS-1 -: 6];
 
   assign chosen_current = |(key_way & ~compare_stale);
 

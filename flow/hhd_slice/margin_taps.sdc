@@ -5,9 +5,9 @@
 #   the nearest net behind it that the RTL names, else by its start register, to the period less
 #   that object's slack in the base, the trial's shortfall and the guard. Sign-off times every path
 #   to the full period.
-set_max_delay [expr {$clk_period - 179}] -through [get_nets {chosen_count\[18\]}]
-set_max_delay [expr {$clk_period - 145}] -through [get_nets {chosen_count\[19\]}]
-set_max_delay [expr {$clk_period - 216}] -through [get_nets {chosen_count\[20\]}]
-set_max_delay [expr {$clk_period - 219}] -through [get_nets {chosen_count\[21\]}]
-set_max_delay [expr {$clk_period - 146}] -through [get_nets {chosen_count\[22\]}]
-set_max_delay [expr {$clk_period - 140}] -through [get_nets {chosen_count\[23\]}]
+set_max_delay [expr {$clk_period - 179}] -through [get_nets {chosen_count_upper\[0\]}]
+set_max_delay [expr {$clk_period - 145}] -through [get_nets {chosen_count_upper\[1\]}]
+set_max_delay [expr {$clk_period - 216}] -through [get_nets {chosen_count_upper\[2\]}]
+set_max_delay [expr {$clk_period - 219}] -through [get_nets {chosen_count_upper\[3\]}]
+set_max_delay [expr {$clk_period - 146}] -through [get_nets {chosen_count_upper\[4\]}]
+set_max_delay [expr {$clk_period - 140}] -through [get_nets {chosen_count_upper\[5\]}]

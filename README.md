@@ -191,9 +191,9 @@ metal-gds-hhd_top`).
   registers. The plan aimed at a lead of 20 ps at SS, which neither partition
   meets. The sign-off's hold at FF, which times every macro input, passes.
 - The margin for the sticky rule on base nets (`flow/hhd_slice/margin_taps.sdc`)
-  names bits 18 to 23 of the slice's chosen count, which the RTL keeps under
-  that name, and a layout stage stops on a margin that names nothing or a
-  numbered net. Its budgets are still those of release 1.1's trial: the trial
+  names the upper six bits of the slice's chosen count, which the RTL keeps
+  under a name of their own (`chosen_count_upper`), and a layout stage stops
+  on a margin that names nothing or a numbered net. Its budgets are still those of release 1.1's trial: the trial
   at 800 ps left every read net above its 20 ps guard and added none. The
   metal stage writes the budgets that a next base would need, and the released
   base was not built again from them.
