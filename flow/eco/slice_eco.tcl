@@ -546,10 +546,10 @@ if {$trial} {
     add_tap_budget budgets $anchor $budget
   }
   write_tap_margin $out/margin_taps.sdc $budgets [list \
-    "Written by the trial of the metal-only ECO (make metal-trial-hhd_slice, flow/eco/slice_eco.tcl) from" \
-    "the paths that it left under [format %.0f $guard] ps at the slow corner on global routes, merged with the" \
-    "budgets of flow/$level/margin_taps.sdc as it found it, the larger kept. Each read net is held by" \
-    "the nearest net behind it that the RTL names, else by its start register, to the period less" \
+    "Written by the trial of the metal-only ECO (make metal-trial-hhd_slice, flow/eco/slice_eco.tcl)" \
+    "from the paths that it left under [format %.0f $guard] ps at the slow corner on global routes, merged with the" \
+    "budgets of flow/$level/margin_taps.sdc as it found it, the larger kept. Each read net is held" \
+    "by the nearest net behind it that the RTL names, else by its start register, to the period less" \
     "that object's slack in the base, the trial's shortfall and the guard. Sign-off times every path" \
     "to the full period."]
   puts "eco: trial margin for [dict size $taps] read nets under the guard, [dict size $budgets] in $out/margin_taps.sdc"

@@ -781,12 +781,12 @@ dict for {net_name before} $read_before {
   add_tap_budget budgets $anchor $budget
 }
 write_tap_margin $out/margin_taps.sdc $budgets [list \
-  "Written by the metal-only ECO stage (make metal-layout-hhd_slice, flow/eco/slice_metal.tcl) from the" \
-  "paths through each read net that it left under [format %.0f $guard] ps at the slow corner on extracted wires," \
-  "merged with the budgets of flow/$level/margin_taps.sdc as it found it, the larger kept. Each read" \
-  "net is held by the nearest net behind it that the RTL names, else by its start register, to the" \
-  "period less that object's slack in the base, the ECO's cost and the guard. Sign-off times every" \
-  "path to the full period."]
+  "Written by the metal-only ECO stage (make metal-layout-hhd_slice, flow/eco/slice_metal.tcl)" \
+  "from the paths through each read net that it left under [format %.0f $guard] ps at the slow corner on" \
+  "extracted wires, merged with the budgets of flow/$level/margin_taps.sdc as it found it, the" \
+  "larger kept. Each read net is held by the nearest net behind it that the RTL names, else by its" \
+  "start register, to the period less that object's slack in the base, the ECO's cost and the" \
+  "guard. Sign-off times every path to the full period."]
 puts "metal: $short read nets under the guard, [dict size $budgets] limits in $out/margin_taps.sdc"
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   > $out/8_metal.hold.rpt
