@@ -193,10 +193,12 @@ metal-gds-hhd_top`).
 - The margin for the sticky rule on base nets (`flow/hhd_slice/margin_taps.sdc`)
   names the upper six bits of the slice's chosen count, which the RTL keeps
   under a name of their own (`chosen_count_upper`), and a layout stage stops
-  on a margin that names nothing or a numbered net. Its budgets are still those of release 1.1's trial: the trial
-  at 800 ps left every read net above its 20 ps guard and added none. The
-  metal stage writes the budgets that a next base would need, and the released
-  base was not built again from them.
+  on a margin that names nothing or a numbered net. At 800 ps the trial on a
+  base built without it left two of the bits at -5.7 and -1.5 ps and raised
+  one budget from 146 to 169 ps; on the base built with it no read net is
+  under the 20 ps guard. The metal stage at 800 ps closes at +3.3 ps setup at
+  SS, under the +10 ps aim, and writes budgets for five more read nets, held
+  at their start registers; the base was not built again from them.
 - The metal-only ECO closes with relief buffers beside the count thresholds
   and in the spare room. Its timing moved by tens of ps between rebuilds of
   the base during run r11 (from -29 to +14 ps at SS), so a base rebuilt for
