@@ -213,10 +213,14 @@ metal-gds-hhd_top`).
   registers. The plan aimed at a lead of 20 ps at SS, which neither partition
   meets. The sign-off's hold at FF, which times every macro input, passes.
 - The margin for the sticky rule on base nets (`flow/hhd_slice/margin_taps.sdc`)
-  names nets that synthesis made. A change of the base RTL or of synthesis
-  would leave some of its limits matching nothing. The metal stage writes the
-  limits that a next base would need, and the released base was not built
-  again from them.
+  names the upper six bits of the slice's chosen count, which the RTL keeps
+  under a name of their own (`chosen_count_upper`), and a layout stage stops
+  on a margin that names nothing or a numbered net. At 800 ps the trial on a
+  base built without it left two of the bits at -5.7 and -1.5 ps and raised
+  one budget from 146 to 169 ps; on the base built with it no read net is
+  under the 20 ps guard. The metal stage at 800 ps closes at +3.3 ps setup at
+  SS, under the +10 ps aim, and writes budgets for five more read nets, held
+  at their start registers; the base was not built again from them.
 - The metal-only ECO closes with relief buffers beside the count thresholds
   and in the spare room. Its timing moved by tens of ps between rebuilds of
   the base during run r11 (from -29 to +14 ps at SS), so a base rebuilt for
@@ -300,6 +304,7 @@ and KLayout, and Python 3 with pytest (`PYTHON3` names the interpreter, `python3
 | `make path-classes-LEVEL [STAGE=4_groute]` | The worst endpoints of a saved stage by class (register to register, port in and out, partition pin, macro input and output, clock gate enable) on the sign-off constraints alone, in `build/LEVEL/STAGE.classes.rpt`. |
 | `make flat-timing-840`, `make flat-timing-800`, `make check-targets-840`, `make check-targets-800` | Flat timing and the targets check at each grade, against that grade's sign-off runs. |
 | `make fourstate`, `make scan-shift LEVEL=...`, `make flat-timing`, `make check-targets`, `make check-floorplan` | The project's own checks of what `signoff` does not judge. `check-floorplan` also holds every wire, via and pin shape of the top's routed layout, in both revisions, within its die. |
+| `make check-margins-hhd_slice` | The level's flow-only margins read on its placed database, and four bad margins (a missing net, one missing pattern of two, an empty list, a numbered net), each of which must stop the layout stage that reads it (`tests/margins`). |
 | `make metal-hhd_slice`, `make metal-gds-hhd_top` | The metal-only revision: the patched RTL synthesized onto the spare pool's cells, the metal stage on the routed base slice (its report `build/metal/hhd_slice/8_metal.eco.rpt` lists each spare used, and `8_metal.layers.rpt` the layers that changed), its views, and the top's GDS with the metal slices. `make equiv-metal-hhd_slice`, `make scan-shift-metal-hhd_slice` and `make frozen-metal-hhd_slice` check the metal database. `make metal-trial-hhd_slice` runs the patch's trial at global route and counts the demand of the band below the macro row. |
 | `make spare-tables` | The spare cell tables `doc/spares_LEVEL.rst`, generated from the routed DEFs by `scripts/spare_table.py`. |
 | `scripts/record_compare.py` | Before-and-after tables of two releases from their recorded `runs/signoff.csv` and routed netlists (timing, power, cells, hold buffers, spares). |
