@@ -427,15 +427,18 @@ was reviewed before its closure work. Rows whose run is only the trial
      - moderate
      - The base's margins on the rule's cones are measured again by the metal
        trial on the 800 ps base
-     - Trial r14 (metal slice -2.3 ps with release 1.2's margins); the metal
-       trial and sign-off at 800 ps: open
+     - Trial r14 (metal slice -2.3 ps with release 1.2's margins, +3.3 ps
+       with the new ones on a base synthesized at 800 ps, under the +10 ps
+       aim); the metal sign-off at 800 ps: open
    * - G3
      - Six margins named nets that synthesis numbered (``_14046_`` and
        others), which a rebuilt base gives to other logic
      - moderate
      - The count bits that the rule reads are kept under their RTL names and
        the margins name them; a margin that matches nothing stops the flow
-     - The margin check on the slice's placement: open until merged
+     - ``make check-margins-hhd_slice`` (6 cases, 4 failing with the old
+       margin reader) and CI step ``margins-hhd_slice``; the trial on a base
+       synthesized at 800 ps (no read net under the 20 ps guard)
    * - G4
      - Gating the east lanes by ``bus_in_side[0]`` would leave old data, and a
        report register fed by ``rpt_ready`` alone would show a word twice

@@ -175,6 +175,21 @@ cells (the cell area at finish moved from 5,268 to 5,267 um2) and cost
 first level carries the trunk, whose load the macro buffers then share. The
 lead stays as in release 1.2.
 
+Margins on RTL names
+--------------------
+
+Release 1.2's six margins on the rule's read nets named numbered nets, and on
+the first 800 ps build two of those numbers already named other logic. The
+rule reads bits 18 to 23 of the stage 6 chosen count, which the RTL now keeps
+as ``chosen_count_upper`` (37 cells and 6 um2 more at placement); equivalence
+of the placed netlist, the ECO and the metal revision passed. In a worktree
+whose slice was synthesized at 800 ps, the metal trial on a base built without
+the margin left two bits at -5.7 and -1.5 ps. With the margin written against
+the kept bits, the base finished at +13.6 ps, the reached registers ended at
++74.1 ps or more after relief in the trial, and the metal stage closed at
++3.3 ps setup at SS and +9.0 ps hold at FF with no cell changed, against the
++10 ps aim. That base finished at 53.94% against the 54% bound.
+
 Not run or not checked
 ----------------------
 
@@ -182,6 +197,7 @@ Not run or not checked
   this record was written.
 - No whole sign-off run was made at either grade, and no power, flat timing or
   targets check.
-- The metal trial on the 800 ps base with margins on RTL-named signals, the
-  spare places found again on it, and the utilization of the ``eco`` and
-  ``metal`` revisions are not in this run.
+- The metal trial was run on a base synthesized at 800 ps, not on the 840 ps
+  netlists that the flow now keeps. The spare places were not found again on
+  the 1.3 placement, and the utilization of the ``eco`` and ``metal``
+  revisions was not measured.

@@ -195,9 +195,9 @@ metal-gds-hhd_top`).
   power run, flat timing or targets check has been made at either grade on a
   1.3 layout. The top's closure at 800 ps (DC clock gates barred, input hold
   cells sized to the margin, repair margins of 16 and 17 ps) was shown only in
-  the flow's own extraction, the metal slice's margins on RTL-named signals are
-  not yet on this branch, and the held-open power demonstrations were not run
-  at either grade.
+  the flow's own extraction, the metal slice at 800 ps was closed only on a
+  base synthesized at 800 ps (below), and the held-open power demonstrations
+  were not run at either grade.
 - `tests/faults/hold_gates_open.py` before its fix left the tie nets of ways 0,
   1 and 5 and of the roll-up's `u_bl1` gate extracted without their tie-high
   cell, so the held-open power figures of runs r10 and r13 were read with those
@@ -215,8 +215,11 @@ metal-gds-hhd_top`).
 - The margin for the sticky rule on base nets (`flow/hhd_slice/margin_taps.sdc`)
   names the upper six bits of the slice's chosen count, which the RTL keeps
   under a name of their own (`chosen_count_upper`), and a layout stage stops
-  on a margin that names nothing or a numbered net. At 800 ps the trial on a
-  base built without it left two of the bits at -5.7 and -1.5 ps and raised
+  on a margin that names nothing or a numbered net (`make
+  check-margins-hhd_slice`, 6 cases, 4 of which fail with the old
+  `flow/margin.tcl`). At 800 ps the trial on a base synthesized at 800 ps,
+  built without it,
+  left two of the bits at -5.7 and -1.5 ps and raised
   one budget from 146 to 169 ps; on the base built with it no read net is
   under the 20 ps guard. The metal stage at 800 ps closes at +3.3 ps setup at
   SS, under the +10 ps aim, and writes budgets for five more read nets, held
