@@ -181,7 +181,8 @@ Margins on RTL names
 Release 1.2's six margins on the rule's read nets named numbered nets, and on
 the first 800 ps build two of those numbers already named other logic. The
 rule reads bits 18 to 23 of the stage 6 chosen count, which the RTL now keeps
-as ``chosen_count_upper`` (37 cells and 6 um2 more at placement); equivalence
+as ``chosen_count_upper`` (67 cells more after synthesis, 5,063 against 5,059 um2
+at placement); equivalence
 of the placed netlist, the ECO and the metal revision passed. In a worktree
 whose slice was synthesized at 800 ps, the metal trial on a base built without
 the margin left two bits at -5.7 and -1.5 ps. With the margin written against
