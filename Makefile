@@ -95,12 +95,6 @@ equiv-%: place-%
 	  $(BUILD)/eq/$*/report.json,\
 	  $(call equiv_command,$*,$(RTL_$*)))
 
-# Margins of the placed level, and bad ones that must stop a stage
-check-margins-%: place-%
-	@mkdir -p $(BUILD)/checks
-	$(call layout_command,$*,tests/margins/check_margins.tcl,SS,2_place) 2>&1 | tee $(BUILD)/checks/margins_$*.log | \
-	  grep -E '^(check_margins|margin):'
-
 # Back end: clock tree, global and detailed route, fill and the final files, GDS
 BACK_COMMON := flow/corners.tcl tools/tools.mk tools/layout_hook.tcl flow/margin.tcl
 CTS_SCRIPTS := $(BACK_COMMON) flow/clock_report.tcl flow/cts.tcl flow/spare_clocks.tcl
@@ -165,7 +159,7 @@ METAL_CONFIGS := $(METAL_LEVELS) $(addsuffix _1250,$(METAL_LEVELS))
 PROJECT_CHECKS := fourstate scan-shift-all flat-timing-840 flat-timing-800 check-targets-840 check-targets-800 \
   check-floorplan grade-configs-check \
   equiv-eco-hhd_slice scan-shift-eco-hhd_slice frozen-eco-hhd_slice \
-  equiv-metal-hhd_slice scan-shift-metal-hhd_slice frozen-metal-hhd_slice mutant-proofs check-margins-hhd_slice
+  equiv-metal-hhd_slice scan-shift-metal-hhd_slice frozen-metal-hhd_slice mutant-proofs
 
 .PHONY: signoff signoff-base signoff-eco clean-levels scan-shift-all check-floorplan \
   $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix signoff-eco-,$(ECO_CONFIGS)) $(addprefix signoff-metal-,$(METAL_CONFIGS))

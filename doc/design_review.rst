@@ -434,11 +434,12 @@ was reviewed before its closure work. Rows whose run is only the trial
      - Six margins named nets that synthesis numbered (``_14046_`` and
        others), which a rebuilt base gives to other logic
      - moderate
-     - The count bits that the rule reads are kept under their RTL names and
-       the margins name them; a margin that matches nothing stops the flow
-     - ``make check-margins-hhd_slice`` (6 cases, 4 failing with the old
-       margin reader) and CI step ``margins-hhd_slice``; the trial on a base
-       synthesized at 800 ps (no read net under the 20 ps guard)
+     - The count bits that the rule reads are to be kept under an RTL name
+       and the margins to name them; a margin that matches nothing is to
+       stop the flow
+     - Trial r14 on a base synthesized at 800 ps (no read net under the
+       20 ps guard); open, since with the 840 ps netlist the change failed
+       the spare pool's placement rule and was not landed
    * - G4
      - Gating the east lanes by ``bus_in_side[0]`` would leave old data, and a
        report register fed by ``rpt_ready`` alone would show a word twice

@@ -771,10 +771,7 @@ flow's own constraints, which sign-off never reads. The forward registers,
 spare-cell logic cost them in the trial on release 1.1's slice (255, 205 and
 371 ps). The rule's logic hangs ten gates behind base nets that arrive late in
 the forward match, so those nets are also held to limits written from the
-trial's shortfall. They are the upper six bits of the chosen count, which the
-RTL keeps under a name of their own (``chosen_count_upper``) so that the margin
-can name them as the RTL does; a margin that named synthesis's numbered nets
-would pass to other logic at the next synthesis. The whole metal ECO is mapped, routed and extracted on the
+trial's shortfall. The whole metal ECO is mapped, routed and extracted on the
 released base before the base is released.
 
 Hazards
@@ -847,7 +844,8 @@ tree's first level gave 10 to 15 ps of lead and returned 65 hold cells, but
 the macro buffers then loaded the trunk and the slice's register and port
 paths lost 5.6 ps of setup, which 800 ps cannot spare.
 
-The sticky rule's margins name the count bits of the minimum select, kept
-under their RTL names, and a margin that matches nothing stops the flow. The
+The sticky rule's margins are to name the upper bits of the chosen count,
+kept under an RTL name, and a margin that matches nothing is to stop the
+flow. The
 spare pool keeps its sizes, types and rules, and its places are found again on
 the 1.3 placement before the metal trial.

@@ -45,7 +45,7 @@
    // Window epoch and clear after reset
  
    logic window_epoch;
-@@ -458,6 +475,14 @@
+@@ -452,6 +469,14 @@
  
    assign chosen_current = |(key_way & ~compare_stale);
  
@@ -60,7 +60,7 @@
    // Build the key's new entry
    logic [COUNT_BITS-1:0] new_count;
    logic [ERROR_BITS-1:0] new_error;
-@@ -514,7 +539,7 @@
+@@ -508,7 +533,7 @@
          next_write_mask = '0;
          next_write_entry = key_entry;
        end else if (stage5_key) begin
@@ -69,7 +69,7 @@
          next_write_entry = key_entry;
        end else begin
          next_write_mask = sweep_clear;
-@@ -794,6 +819,17 @@
+@@ -788,6 +813,17 @@
      end
    end
  
@@ -87,7 +87,7 @@
    // Counters and register reads
  
    logic [31:0] emitted;
-@@ -843,6 +879,8 @@
+@@ -837,6 +873,8 @@
        OFFSET_EMITTED: read_value = emitted;
        OFFSET_EMIT_DROPS: read_value = emit_drops;
        OFFSET_FORCED_CLEARS: read_value = forced_clears;
@@ -96,7 +96,7 @@
        default: read_value = '0;
      endcase
    end
-@@ -877,8 +915,14 @@
+@@ -871,8 +909,14 @@
    assert property (@(posedge clk) disable iff (checks_off) port_key_valid |-> clear_done);
    assert property (@(posedge clk) disable iff (checks_off) port_key_valid |-> (port_key_epoch == (window_epoch ^ port_win_end)));
  

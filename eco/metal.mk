@@ -37,8 +37,7 @@ metal-cones-hhd_slice: metal-synth-hhd_slice
 # The patch on the routed base database's spares, routed again on M2 to M6
 metal-layout-hhd_slice: metal-cones-hhd_slice
 	$(call stage,layout,metal/hhd_slice,$(ECO_SLICE_BASE)/6_final.odb $(ECO_SLICE_BASE)/6_final.spef \
-	  $(METAL_SLICE)/cones/eco_patch.txt constraints/hhd_slice.func.sdc flow/eco/slice_metal.tcl flow/eco/tap_margin.tcl \
-	  $(BACK_COMMON) \
+	  $(METAL_SLICE)/cones/eco_patch.txt constraints/hhd_slice.func.sdc flow/eco/slice_metal.tcl $(BACK_COMMON) \
 	  flow/hhd_slice/settings.tcl scripts/metal_layers.py scripts/def_shapes.py,\
 	  $(addprefix $(METAL_SLICE)/8_metal,.odb .def .v .spef .eco.rpt .layers.rpt .registers.txt),\
 	  ECO_DIR=$(METAL_SLICE) ECO_PATCH=$(METAL_SLICE)/cones/eco_patch.txt \

@@ -450,12 +450,6 @@ module hhd_slice (
     end
   end
 
-  // Keep the upper bits under a name, since the flow holds them to a tighter bound for the sticky
-  // rule, which reads them
-  (* keep *) logic [5:0] chosen_count_upper;
-
-  assign chosen_count_upper = chosen_count[COUNT_BITS-1 -: 6];
-
   assign chosen_current = |(key_way & ~compare_stale);
 
   // Build the key's new entry

@@ -180,16 +180,18 @@ Margins on RTL names
 
 Release 1.2's six margins on the rule's read nets named numbered nets, and on
 the first 800 ps build two of those numbers already named other logic. The
-rule reads bits 18 to 23 of the stage 6 chosen count, which the RTL now keeps
+rule reads bits 18 to 23 of the stage 6 chosen count. A tried change kept them
 as ``chosen_count_upper`` (67 cells more after synthesis, 5,063 against 5,059 um2
-at placement); equivalence
-of the placed netlist, the ECO and the metal revision passed. In a worktree
+at placement), and equivalence of the placed netlist, the ECO and the metal revision passed. In a worktree
 whose slice was synthesized at 800 ps, the metal trial on a base built without
 the margin left two bits at -5.7 and -1.5 ps. With the margin written against
 the kept bits, the base finished at +13.6 ps, the reached registers ended at
 +74.1 ps or more after relief in the trial, and the metal stage closed at
 +3.3 ps setup at SS and +9.0 ps hold at FF with no cell changed, against the
-+10 ps aim. That base finished at 53.94% against the 54% bound.
++10 ps aim. That base finished at 53.94% against the 54% bound. With the
+840 ps netlists that the flow keeps, the change failed the slice's placement
+(the spare pool's rule: a flop of the change 7.39 um from its registers, over
+5.0 um), so it was taken back out and is not on this branch.
 
 Not run or not checked
 ----------------------

@@ -77,7 +77,7 @@ CI_DIR = $(BUILD)/ci
 CI_TOP_LAYOUT ?= $(BUILD)/hhd_top/2_place.def
 CI_STEPS ?= flow-hhd_slice flow-hhd_rollup \
   function-hhd_top function-hhd_slice function-hhd_rollup function-eco function-1250 model \
-  equiv-hhd_slice early-hhd_slice floorplan-hhd_slice margins-hhd_slice \
+  equiv-hhd_slice early-hhd_slice floorplan-hhd_slice \
   equiv-hhd_rollup early-hhd_rollup floorplan-hhd_rollup \
   flow-hhd_top early-hhd_top floorplan-hhd_top
 
@@ -106,7 +106,6 @@ ci_flow-hhd_top = $(MAKE) --no-print-directory -o place-hhd_slice -o place-hhd_r
   views-hhd_slice views-hhd_rollup && $(MAKE) --no-print-directory place-hhd_top
 ci_equiv-hhd_slice = $(MAKE) --no-print-directory -o place-hhd_slice equiv-hhd_slice
 ci_equiv-hhd_rollup = $(MAKE) --no-print-directory -o place-hhd_rollup equiv-hhd_rollup
-ci_margins-hhd_slice = $(MAKE) --no-print-directory -o place-hhd_slice check-margins-hhd_slice
 ci_early-hhd_slice = $(call ci_early,hhd_slice,$(BUILD)/hhd_slice/2_place.def)
 ci_early-hhd_rollup = $(call ci_early,hhd_rollup,$(BUILD)/hhd_rollup/2_place.def)
 ci_early-hhd_top = $(call ci_early,hhd_top,$(CI_TOP_LAYOUT))
@@ -117,7 +116,7 @@ ci_floorplan-hhd_top = $(call ci_floorplan,hhd_top,$(CI_TOP_LAYOUT),\
 
 # Order of the steps that read a layout. The layout steps reuse the placement that CI made, even
 # a failed one, so that each fault is reported once, by its own step.
-ci-step-equiv-hhd_slice ci-step-early-hhd_slice ci-step-floorplan-hhd_slice ci-step-margins-hhd_slice: ci-step-flow-hhd_slice
+ci-step-equiv-hhd_slice ci-step-early-hhd_slice ci-step-floorplan-hhd_slice: ci-step-flow-hhd_slice
 ci-step-equiv-hhd_rollup ci-step-early-hhd_rollup ci-step-floorplan-hhd_rollup: ci-step-flow-hhd_rollup
 ci-step-flow-hhd_top: ci-step-flow-hhd_slice ci-step-flow-hhd_rollup
 ci-step-early-hhd_top ci-step-floorplan-hhd_top: ci-step-flow-hhd_top

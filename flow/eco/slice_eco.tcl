@@ -60,15 +60,11 @@ if {$trial} {
   close $patch
   set reached_before [endpoint_slacks $reached]
 
-  # Worst slack through each base net that the patch's logic reads, and through the object that
-  # its margin names
-  source flow/eco/tap_margin.tcl
-  set rtl_names [rtl_net_names $base/synth/synth.v]
+  # Worst slack through each base net that the patch's logic reads
   set read_before {}
-  set anchors {}
   foreach name [dict keys $read_nets] {
-    dict set read_before $name [worst_slack_through [get_nets [tap_pattern $name]]]
-    dict set anchors $name [tap_anchor $name $rtl_names]
+    set paths [find_timing_paths -through [get_nets [string map {[ \\[ ] \\]} $name]] -path_delay max -scene slow]
+    dict set read_before $name [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "inf"}]
   }
 }
 
@@ -536,23 +532,32 @@ if {$trial} {
       set previous $pin
     }
   }
-  set budgets [read_tap_budgets flow/$level/margin_taps.sdc]
-  dict for {net slack} $taps {
-    set anchor [dict get $anchors $net]
-    if {![llength $anchor]} continue
-    set budget [expr {round([lindex $anchor 2] - $slack + $guard)}]
-    puts [format "eco: read net %s at %.1f ps in the trial, margin %d ps below the period through %s %s" \
-      $net $slack $budget {*}[lrange $anchor 0 1]]
-    add_tap_budget budgets $anchor $budget
+  set limits {}
+  foreach net [dict keys $taps] {
+    dict set limits $net [expr {840 - round([dict get $read_before $net] - [dict get $taps $net] + $guard)}]
   }
-  write_tap_margin $out/margin_taps.sdc $budgets [list \
-    "Written by the trial of the metal-only ECO (make metal-trial-hhd_slice, flow/eco/slice_eco.tcl)" \
-    "from the paths that it left under [format %.0f $guard] ps at the slow corner on global routes, merged with the" \
-    "budgets of flow/$level/margin_taps.sdc as it found it, the larger kept. Each read net is held" \
-    "by the nearest net behind it that the RTL names, else by its start register, to the period less" \
-    "that object's slack in the base, the trial's shortfall and the guard. Sign-off times every path" \
-    "to the full period."]
-  puts "eco: trial margin for [dict size $taps] read nets under the guard, [dict size $budgets] in $out/margin_taps.sdc"
+
+  # Keep the limits of the margin that the base was built with, where they are tighter
+  if {[file exists flow/$level/margin_taps.sdc]} {
+    set previous [open flow/$level/margin_taps.sdc]
+    foreach line [split [read $previous] \n] {
+      if {[regexp {^set_max_delay ([0-9]+) -through \[get_nets \{(.*)\}\]$} $line -> limit net]} {
+        if {![dict exists $limits $net] || $limit < [dict get $limits $net]} { dict set limits $net $limit }
+      }
+    }
+    close $previous
+  }
+  set margin [open $out/margin_taps.sdc w]
+  puts $margin "# Margin on the base nets that the sticky rule reads"
+  puts $margin "#   Written by the trial of the metal-only ECO (make metal-trial-hhd_slice), from the paths that"
+  puts $margin "#   it left under [format %.0f $guard] ps at the slow corner on global routes. Each net is held to the period less"
+  puts $margin "#   its slack in the base, the trial's shortfall and that guard, so that it arrives early enough"
+  puts $margin "#   for the rule's spare-cell logic behind it. Sign-off times every path to the full period."
+  foreach net [lsort [dict keys $limits]] {
+    puts $margin "set_max_delay [dict get $limits $net] -through \[get_nets {$net}\]"
+  }
+  close $margin
+  puts "eco: trial margin for [dict size $taps] read nets under the guard, [dict size $limits] in $out/margin_taps.sdc"
 
   write_guides $out/trial.guide
   write_db $out/trial.odb

@@ -204,17 +204,13 @@ while {[gets $patch line] >= 0} {
 close $patch
 puts "metal: the patch adds [dict size $gates] gates and [dict size $registers] registers, [llength $reconnects] registers take a new D"
 
-# Worst slack through each base net that the patch reads before the edits, and through the object
-# that its margin names
-source flow/eco/tap_margin.tcl
-set rtl_names [rtl_net_names $base/synth/synth.v]
+# Worst slack through each base net that the patch reads, before the edits
 set read_before {}
-set anchors {}
 foreach record $connects {
   lassign $record name pin kind net_name
   if {$kind ne "net" || $pin in {Y QN} || [dict exists $read_before $net_name]} continue
-  dict set read_before $net_name [worst_slack_through [get_nets [tap_pattern $net_name]]]
-  dict set anchors $net_name [tap_anchor $net_name $rtl_names]
+  set paths [find_timing_paths -through [get_nets [string map {[ \\[ ] \\]} $net_name]] -path_delay max -scene slow]
+  dict set read_before $net_name [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "inf"}]
 }
 
 # Place each new gate and register, by the mean of its nets' other pins, in passes so that new
@@ -763,31 +759,42 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
   > $out/8_metal.setup.rpt
 
 # Margin for the next base: each base net that the patch reads, where the paths through it end
-# under the guard, held through the object that its margin names to the period less that object's
-# slack in the base, what the ECO cost and the guard; the budgets that the base was built with stay
-# where they are larger
+# under the guard, held to the period less its slack in the base, what the ECO cost it and the
+# guard; the limits that the base was built with stay where they are tighter
 set guard 15.0
-set budgets [read_tap_budgets flow/$level/margin_taps.sdc]
+set limits {}
+if {[file exists flow/$level/margin_taps.sdc]} {
+  set previous [open flow/$level/margin_taps.sdc]
+  foreach line [split [read $previous] \n] {
+    if {[regexp {^set_max_delay ([0-9]+) -through \[get_nets \{(.*)\}\]$} $line -> limit net_name]} {
+      dict set limits $net_name $limit
+    }
+  }
+  close $previous
+}
 set short 0
 dict for {net_name before} $read_before {
   if {$before eq "inf"} continue
-  set after [worst_slack_through [get_nets [tap_pattern $net_name]]]
-  if {$after eq "inf" || $after >= $guard} continue
+  set paths [find_timing_paths -through [get_nets [string map {[ \\[ ] \\]} $net_name]] -path_delay max -scene slow]
+  if {![llength $paths]} continue
+  set after [get_property [lindex $paths 0] slack]
+  if {$after >= $guard} continue
   incr short
-  set anchor [dict get $anchors $net_name]
-  set budget [expr {round([lindex $anchor 2] - $after + $guard)}]
-  puts [format "metal: read net %s at %.1f ps, margin %d ps below the period through %s %s" \
-    $net_name $after $budget {*}[lrange $anchor 0 1]]
-  add_tap_budget budgets $anchor $budget
+  set limit [expr {840 - round($before - $after + $guard)}]
+  if {![dict exists $limits $net_name] || $limit < [dict get $limits $net_name]} { dict set limits $net_name $limit }
 }
-write_tap_margin $out/margin_taps.sdc $budgets [list \
-  "Written by the metal-only ECO stage (make metal-layout-hhd_slice, flow/eco/slice_metal.tcl)" \
-  "from the paths through each read net that it left under [format %.0f $guard] ps at the slow corner on" \
-  "extracted wires, merged with the budgets of flow/$level/margin_taps.sdc as it found it, the" \
-  "larger kept. Each read net is held by the nearest net behind it that the RTL names, else by its" \
-  "start register, to the period less that object's slack in the base, the ECO's cost and the" \
-  "guard. Sign-off times every path to the full period."]
-puts "metal: $short read nets under the guard, [dict size $budgets] limits in $out/margin_taps.sdc"
+set margin [open $out/margin_taps.sdc w]
+puts $margin "# Margin on the base nets that the sticky rule reads"
+puts $margin "#   Written by the metal-only ECO stage (make metal-layout-hhd_slice) from the paths through each"
+puts $margin "#   net that it left under [format %.0f $guard] ps at the slow corner on extracted wires, merged with the limits"
+puts $margin "#   that the base was built with. Each net is held to the period less its slack in the base, the"
+puts $margin "#   ECO's cost and that guard, so that the rule's spare-cell logic and loads fit behind it. Sign-off"
+puts $margin "#   times every path to the full period."
+foreach net_name [lsort [dict keys $limits]] {
+  puts $margin "set_max_delay [dict get $limits $net_name] -through \[get_nets {$net_name}\]"
+}
+close $margin
+puts "metal: $short read nets under the guard, [dict size $limits] limits in $out/margin_taps.sdc"
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   > $out/8_metal.hold.rpt
 

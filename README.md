@@ -195,9 +195,8 @@ metal-gds-hhd_top`).
   power run, flat timing or targets check has been made at either grade on a
   1.3 layout. The top's closure at 800 ps (DC clock gates barred, input hold
   cells sized to the margin, repair margins of 16 and 17 ps) was shown only in
-  the flow's own extraction, the metal slice at 800 ps was closed only on a
-  base synthesized at 800 ps (below), and the held-open power demonstrations
-  were not run at either grade.
+  the flow's own extraction, the metal slice does not close at 800 ps (below),
+  and the held-open power demonstrations were not run at either grade.
 - `tests/faults/hold_gates_open.py` before its fix left the tie nets of ways 0,
   1 and 5 and of the roll-up's `u_bl1` gate extracted without their tie-high
   cell, so the held-open power figures of runs r10 and r13 were read with those
@@ -213,17 +212,17 @@ metal-gds-hhd_top`).
   registers. The plan aimed at a lead of 20 ps at SS, which neither partition
   meets. The sign-off's hold at FF, which times every macro input, passes.
 - The margin for the sticky rule on base nets (`flow/hhd_slice/margin_taps.sdc`)
-  names the upper six bits of the slice's chosen count, which the RTL keeps
-  under a name of their own (`chosen_count_upper`), and a layout stage stops
-  on a margin that names nothing or a numbered net (`make
-  check-margins-hhd_slice`, 6 cases, 4 of which fail with the old
-  `flow/margin.tcl`). At 800 ps the trial on a base synthesized at 800 ps,
-  built without it,
-  left two of the bits at -5.7 and -1.5 ps and raised
-  one budget from 146 to 169 ps; on the base built with it no read net is
-  under the 20 ps guard. The metal stage at 800 ps closes at +3.3 ps setup at
-  SS, under the +10 ps aim, and writes budgets for five more read nets, held
-  at their start registers; the base was not built again from them.
+  still names six numbered nets of release 1.2's synthesis (`_14046_` and
+  others), which stand for bits 18 to 23 of the slice's chosen count; on the
+  first 800 ps build two of those numbers named other logic, so the margin
+  holds the wrong nets. A change that keeps those bits under an RTL name
+  (`chosen_count_upper`), writes the margin against them from the period and
+  stops a layout stage on a margin that names nothing or a numbered net was
+  tried (run r14) and is not on this branch: with the 840 ps netlist, the
+  slice's placement then failed the spare pool's rule (a flop of the change
+  7.39 um from its registers, over 5.0 um). The metal slice at 800 ps closed
+  at -2.3 ps with the old margin and at +3.3 ps with the new one on a base
+  synthesized at 800 ps, under the +10 ps aim.
 - The metal-only ECO closes with relief buffers beside the count thresholds
   and in the spare room. Its timing moved by tens of ps between rebuilds of
   the base during run r11 (from -29 to +14 ps at SS), so a base rebuilt for
