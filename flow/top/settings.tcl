@@ -67,14 +67,16 @@ set port_buffer_strong_cell BUFx4_ASAP7_75t_L
 set port_buffer_setup_margin 20
 
 # Repair on extracted wires after detailed routing
-set routed_setup_margin 5
+#   Setup to 16 ps: sign-off reads the top's setup about 6 ps worse than this extraction, and the
+#   report outputs' weak drivers were left at +10 ps at 800 ps with a 5 ps margin here.
+set routed_setup_margin 16
 set routed_hold_margin 5
 
 # Repair on the finished database
-#   Hold to 14 ps: the flat timing across the hierarchy read the core reset's removal check into
+#   Setup to 17 ps, as after routing. Hold to 14 ps: the flat timing across the hierarchy read the core reset's removal check into
 #   the slices' reset registers 8.7 ps tighter than the top's own timing, and missed by 0.7 ps
 #   in shift mode at FF with a 5 ps margin here.
-set eco_setup_margin 10
+set eco_setup_margin 17
 set eco_hold_margin 14
 # Clock trim before that repair (flow/top/clock_trim.tcl): a port register whose clock comes
 # more than this lead before the mean of the top's port registers at either corner, and more
