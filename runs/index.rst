@@ -592,10 +592,10 @@ cause and fix where a run decided something.
      - :doc:`r14_trial_1_3`
    * - r14
      - hhd_top
-     - trial at 800 ps, finished, flow's extraction (input hold trimmed)
-     - +10.4
+     - trial at 800 ps, finished, flow's extraction (repair margins 16 and 17 ps)
+     - +19.4
      - 0
-     - +4.1
+     - +14.1
      - 0
      - 0
      -

@@ -140,7 +140,9 @@ with the report outputs as the worst class: ``out_data_q`` into ``rpt_data``
 through two hold delay cells and an ``INVx1`` driving the 10 fF load with a
 174 ps slew. Sign-off has read the top's setup about 6 ps worse than the
 flow's extraction, so the last trial raised the top's repair margins after
-routing and in the ECO stage to 16 and 17 ps.
+routing and in the ECO stage to 16 and 17 ps. The finished top then stood at
++35.6 ps, the clock trim took it to +3.2 ps, and the repair ended at +19.4 ps
+setup at SS and +14.1 ps hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +163,10 @@ routing and in the ECO stage to 16 and 17 ps.
      - +10.4
      - +4.1
      - port out (report)
+   * - Repair margins 16 and 17 ps
+     - +19.4
+     - +14.1
+     -
 
 The macro clock lead
 --------------------
@@ -196,8 +202,9 @@ the kept bits, the base finished at +13.6 ps, the reached registers ended at
 Not run or not checked
 ----------------------
 
-- The last top trial (repair margins of 16 and 17 ps) had not finished when
-  this record was written.
+- The top's trials were judged in the flow's own extraction only, and the
+  clock trim's 59 delay cells, which cost the finished top 32 ps of setup
+  before repair, were not looked into further.
 - No whole sign-off run was made at either grade, and no power, flat timing or
   targets check.
 - The metal trial was run on a base synthesized at 800 ps, not on the 840 ps

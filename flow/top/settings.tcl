@@ -73,9 +73,9 @@ set routed_setup_margin 16
 set routed_hold_margin 5
 
 # Repair on the finished database
-#   Setup to 17 ps, as after routing. Hold to 14 ps: the flat timing across the hierarchy read the core reset's removal check into
-#   the slices' reset registers 8.7 ps tighter than the top's own timing, and missed by 0.7 ps
-#   in shift mode at FF with a 5 ps margin here.
+#   Setup to 17 ps, as after routing. Hold to 14 ps: the flat timing across the hierarchy read
+#   the core reset's removal check into the slices' reset registers 8.7 ps tighter than the
+#   top's own timing, and missed by 0.7 ps in shift mode at FF with a 5 ps margin here.
 set eco_setup_margin 17
 set eco_hold_margin 14
 # Clock trim before that repair (flow/top/clock_trim.tcl): a port register whose clock comes

@@ -194,8 +194,8 @@ metal-gds-hhd_top`).
   sign-off setup of +18.2 and +11.6 ps at 800 ps, but no whole sign-off run,
   power run, flat timing or targets check has been made at either grade on a
   1.3 layout. The top's closure at 800 ps (DC clock gates barred, input hold
-  cells sized to the margin, repair margins of 16 and 17 ps) was shown only in
-  the flow's own extraction, the metal slice does not close at 800 ps (below),
+  cells sized to the margin, repair margins of 16 and 17 ps: +19.4 ps setup
+  and +14.1 ps hold) was shown only in the flow's own extraction, the metal slice does not close at 800 ps (below),
   and the held-open power demonstrations were not run at either grade.
 - `tests/faults/hold_gates_open.py` before its fix left the tie nets of ways 0,
   1 and 5 and of the roll-up's `u_bl1` gate extracted without their tie-high
