@@ -195,8 +195,9 @@ metal-gds-hhd_top`).
   power run, flat timing or targets check has been made at either grade on a
   1.3 layout. The top's closure at 800 ps (DC clock gates barred, input hold
   cells sized to the margin, repair margins of 16 and 17 ps: +19.4 ps setup
-  and +14.1 ps hold) was shown only in the flow's own extraction, the metal slice does not close at 800 ps (below),
-  and the held-open power demonstrations were not run at either grade.
+  and +14.1 ps hold) was shown only in the flow's own extraction, the metal
+  slice does not close at 800 ps (below), and the held-open power
+  demonstrations were not run at either grade.
 - `tests/faults/hold_gates_open.py` before its fix left the tie nets of ways 0,
   1 and 5 and of the roll-up's `u_bl1` gate extracted without their tie-high
   cell, so the held-open power figures of runs r10 and r13 were read with those
@@ -306,7 +307,6 @@ and KLayout, and Python 3 with pytest (`PYTHON3` names the interpreter, `python3
 | `make path-classes-LEVEL [STAGE=4_groute]` | The worst endpoints of a saved stage by class (register to register, port in and out, partition pin, macro input and output, clock gate enable) on the sign-off constraints alone, in `build/LEVEL/STAGE.classes.rpt`. |
 | `make flat-timing-840`, `make flat-timing-800`, `make check-targets-840`, `make check-targets-800` | Flat timing and the targets check at each grade, against that grade's sign-off runs. |
 | `make fourstate`, `make scan-shift LEVEL=...`, `make flat-timing`, `make check-targets`, `make check-floorplan` | The project's own checks of what `signoff` does not judge. `check-floorplan` also holds every wire, via and pin shape of the top's routed layout, in both revisions, within its die. |
-| `make check-margins-hhd_slice` | The level's flow-only margins read on its placed database, and four bad margins (a missing net, one missing pattern of two, an empty list, a numbered net), each of which must stop the layout stage that reads it (`tests/margins`). |
 | `make metal-hhd_slice`, `make metal-gds-hhd_top` | The metal-only revision: the patched RTL synthesized onto the spare pool's cells, the metal stage on the routed base slice (its report `build/metal/hhd_slice/8_metal.eco.rpt` lists each spare used, and `8_metal.layers.rpt` the layers that changed), its views, and the top's GDS with the metal slices. `make equiv-metal-hhd_slice`, `make scan-shift-metal-hhd_slice` and `make frozen-metal-hhd_slice` check the metal database. `make metal-trial-hhd_slice` runs the patch's trial at global route and counts the demand of the band below the macro row. |
 | `make spare-tables` | The spare cell tables `doc/spares_LEVEL.rst`, generated from the routed DEFs by `scripts/spare_table.py`. |
 | `scripts/record_compare.py` | Before-and-after tables of two releases from their recorded `runs/signoff.csv` and routed netlists (timing, power, cells, hold buffers, spares). |
