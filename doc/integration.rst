@@ -345,7 +345,9 @@ Give this node's accesses a hop count that reaches it, and leave at least two
 idle ring cycles after every frame. The node answers every access it takes,
 also one that a core reset cancels (status error), so a master never waits for
 an answer that a core reset lost. After a ring reset, an access that was
-crossing gets no answer.
+crossing gets no answer. Send nothing to or through the node from eight ring
+cycles before you assert ``ring_rst_n`` until four ring cycles after you
+release it.
 
 Scan
 ----

@@ -62,12 +62,12 @@ Top-level ports
      - out
      - 512
      - ``clk``
-     - ``bus_in_data`` of two cycles before
+     - ``bus_in_data`` of the last valid transfer, from two cycles after it
    * - ``bus_out_side``
      - out
      - 64
      - ``clk``
-     - ``bus_in_side`` of two cycles before
+     - ``bus_in_side`` two cycles later, see Pass-through bus
    * - ``rpt_valid``
      - out
      - 1
@@ -164,6 +164,11 @@ Ring reset (``ring_rst_n``)
    value. A register access that was crossing to the core side when the ring
    reset came may or may not have taken effect, and it gets no answer.
 
+   Keep the ring idle at the node from before ``ring_rst_n`` falls until ring
+   edge 3. No frame may be passing through or leaving the node when the reset
+   falls, and no word may arrive at ring edge 2. The node tells a header from a
+   data word only by position, so a frame that the reset cuts is misread.
+
 Key input
 ---------
 
@@ -193,7 +198,7 @@ Pass-through bus
 When ``bus_in_side[0]`` is 1 at edge ``n``, ``bus_out_data`` and
 ``bus_out_side`` equal that cycle's ``bus_in_data`` and ``bus_in_side`` from
 edge ``n + 2`` until the next valid transfer reaches the output. When
-``bus_in_side[0]`` is 0 at edge ``n``, ``bus_out_side[0]`` is 0 after edge
+``bus_in_side[0]`` is 0 at edge ``n``, ``bus_out_side[0]`` is 0 from edge
 ``n + 2``, and the other output bits keep their last value. The bus never
 stalls.
 
@@ -240,7 +245,10 @@ End word
       * - 59
         - A level of this window had more than 128 candidates
       * - 58
-        - Late: this window's end word came after the following window had ended
+        - Late: the roll-up formed this end word after the following window
+          had ended. Within 8 cycles after that end either value is possible,
+          and a word that ``rpt_ready`` holds in the report stage can leave
+          later without the flag
       * - 57:48
         - Entries of this window that the slices lost (dropped or
           force-cleared), the sum of their markers' counts, stopping at 1,023
@@ -384,7 +392,7 @@ two idle cycles after every frame.
    * - 29:28
      - Status in a response: 0 done, 1 error, 2 busy. 0 in a request
    * - 27:24
-     - Hop count
+     - Hop count, 0 in this node's responses
    * - 23:16
      - Tag, returned unchanged
    * - 15:10
@@ -396,9 +404,16 @@ A request whose hop count is 0 belongs to this node. The node forwards every
 other frame: a request with its hop count less one, a response unchanged.
 Forwarded frames keep their order and are never dropped. The node answers each
 own request with one response frame, which carries the header's write bit, tag
-and address, and in its data word the read data (0 for a write). The response
-leaves between forwarded frames. The node holds one access at a time: an own
-request that arrives while it holds one is answered with status busy.
+and address, and in its data word the read data (0 for a write, an error or a
+busy answer). The response leaves between forwarded frames. The node holds an
+access from its request until its answer's header leaves. An own request
+sampled in that time is answered busy. The node also leaves at least two idle
+cycles after every frame that it sends.
+
+A forwarded frame leaves 1 to 5 ring cycles after its header is sampled, 5 when
+the node's own answer goes first. An answer leaves at most 10 ring cycles after
+its request's header is sampled, at both grades, since the core side's part
+of an access takes at most 10 ``clk`` cycles, less than one ring cycle.
 
 Status error is given for an address outside every range, for any access while
 either half of the ring crossing is in reset, and for an access that a core
@@ -409,7 +424,8 @@ waiting.
 
 After a core reset, an access whose request header is sampled at ring edge 3 or
 later (edge 1 being the first ring edge at which ``rst_n`` is high) is handled
-normally.
+normally. An access whose header is sampled at ring edge 1 or 2 gets an error
+or its normal answer, which is free.
 
 Register map
 ^^^^^^^^^^^^
@@ -430,8 +446,10 @@ Register map
 
 Inside a partition's or the top's range, offsets that the tables do not list
 read 0 and ignore writes. Counters are 32 bits, stop at 0xFFFFFFFF, and take
-the written value on a write, so you clear one by writing 0. A core reset
-returns every register to its reset value.
+the written value on a write, so you clear one by writing 0. Every counter
+counts its event within 16 cycles. ``ATTACKS`` and ``WINDOWS_DONE`` count a
+word when the roll-up passes it to the report stage, up to seven words before
+it leaves the block. A core reset returns every register to its reset value.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -496,7 +514,8 @@ returns every register to its reset value.
      - ``THRESHOLD``
      - RW
      - 4,096
-     - Emission and heavy-hitter threshold, 24 bits
+     - Emission and heavy-hitter threshold, 24 bits. A write stores the low
+       24 bits of the data
    * - 0x02
      - ``STATUS``
      - R
@@ -546,37 +565,41 @@ them there and count on the write doing nothing.
      - ``STATUS``
      - R
      - 0
-     - Bit 0 clear done, bit 1 processing a window, bits 7:4 markers in
+     - Bit 0 clear done, bit 1 processing a window, bits 7:4 markers in. Bit
+       4 + n is 1 once slice n's marker of the window being collected or
+       processed is in, and all four clear when the roll-up passes that
+       window's end word to the report stage
    * - 0x01
      - ``ALPHA_SHIFT``
      - RW
      - 3
-     - Baseline smoothing shift, 3 bits
+     - Baseline smoothing shift, 3 bits. A write stores bits 2:0
    * - 0x02
      - ``GROWTH_SHIFT``
      - RW
      - 1
-     - Attack growth shift, 3 bits
+     - Attack growth shift, 3 bits. A write stores bits 2:0
    * - 0x03
      - ``ATTACK_MARGIN``
      - RW
      - 1,024
-     - Attack margin, 24 bits
+     - Attack margin, 24 bits. A write stores the low 24 bits of the data
    * - 0x04
      - ``NEW_LIMIT``
      - RW
      - 16,777,215
-     - Attack limit for a heavy hitter without a baseline, 24 bits
+     - Attack limit for a heavy hitter without a baseline, 24 bits. A write
+       stores the low 24 bits of the data
    * - 0x05
      - ``WINDOWS_DONE``
      - R
      - 0
-     - End words sent
+     - End words passed to the report stage
    * - 0x06
      - ``ATTACKS``
      - RW
      - 0
-     - Attack words sent
+     - Attack words passed to the report stage
    * - 0x08 to 0x0B
      - ``REGION_DROPS``
      - RW

@@ -71,7 +71,7 @@ The tables against release 1.1 (run r10) are in the
 | Hold slack at FF | 8 ps uncertainty; aim +5 ps | +7.2 ps | +8.7 ps | +10.0 ps | `47c70b0`, r13: sign-off slack |
 | Setup and hold in release 1.1 | | +5.1 / +9.2 ps | +6.8 / +1.7 ps | +6.3 / +6.5 ps | `0884976`, r10: sign-off slack |
 | Throughput (top bench) | 2 cycles a key | own bench | own bench | 2.00 | `47c70b0`, r13: sign-off bench |
-| Window end to its end word (top bench, worst) | 20,000 cycles | own bench | own bench | 1,563 | `47c70b0`, r13: sign-off bench |
+| Window end to its end word | 20,000 cycles | own bench | own bench | 1,563, the worst of the top bench's workload; 11,700 estimated for the block's worst case, every table full (plan, section Roll-up) | `47c70b0`, r13: sign-off bench |
 | Cells at synthesis | 117,000 placed in all (plan) | 15,297 | 22,159 | 6,779 | `47c70b0`, r13: sign-off size |
 | Cells placed (with taps, scan, buffers and spares) | | 19,706 | 26,424 | 14,050 | `47c70b0`, r13: sign-off placement |
 | Spare cells (tie cells aside) | need plus half again, and about 1% | 603 in 61 clusters (need 427, relief 10, grid 166) | 232 in 23 clusters | 111 in 11 clusters | `47c70b0`, r13: `make spare-tables` |
