@@ -49,7 +49,8 @@
       "+test=copies",
       "+test=credits",
       "+test=resets",
-      "+test=drain"
+      "+test=drain",
+      "+test=burst_resets"
     ]
   },
   "spec": "doc/interface.rst",
