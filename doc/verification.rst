@@ -657,6 +657,29 @@ held open the roll-up drew 32.4 mW against its 23 mW goal, while the same
 run on the unedited layout drew 19.6 mW and passed the power goal (run r10
 record, "A gate held open in the roll-up").
 
+The roll-up's credit register left out of reset passes every run of this
+bench (sign-off bench check on a scratch copy of the RTL with that one
+change). A credit that the register keeps through a core reset reaches its
+slice as both leave the reset, and the slice then holds five credits for the
+roll-up's four-word buffer. This shows at the ports only when the reset comes
+right after the roll-up popped that slice's buffer and the report stream is
+later held across a window end, so that the slice sends five words while the
+roll-up takes none. The fifth word replaces the first. No run of this bench
+holds the report stream after a core reset, and the bench and its case files
+are locked, so the roll-up's ``burst_resets`` is the run that catches it.
+
+A scratch copy of the bench and of the ``reset_in_flight`` case files showed
+it at the top. There the reset came 12 cycles earlier, at cycle 32,906, where
+the roll-up pops the buffers of slices 0 and 3, and ``rpt_ready`` was low from
+1,000 cycles before the end of window 1 until 1,000 cycles after the end of
+window 2. With the fault, window 2 came with an unexpected /24 attack word
+and 49 heavy hitters for 48, and ``ATTACKS`` read 0x34 for 0x33. The roll-up
+model gives the same word when slice 3 loses its first /32 candidate of window
+2, whose /24 is then no longer discounted, and no change for such a loss in
+slices 0 to 2, whose first candidates are not heavy. The run failed on the
+fault and passed on the unchanged RTL with seeds 1, 2, 3 and 7, and in the ECO
+revision with seed 1. It took 140,799 cycles against 138,144.
+
 Coverage
 ^^^^^^^^
 
@@ -1361,12 +1384,16 @@ marker and register write to the model's roll-up entry point
 (``RollupModel``) and puts the expected report words and register values in
 the program, in line with the stimulus. For the workload it takes the
 candidates of the top's workload run from the whole model and checks that the
-roll-up model gives the same report words. Build and run the bench from the
+roll-up model gives the same report words. The program of ``burst_resets``
+comes from ``tests/cases/gen_rollup_reset_cases.py``, which builds it with the
+same program class, because the bench and the other programs were locked for
+release 1.1 before the run was added. Build and run the bench from the
 project's root:
 
 .. code-block:: sh
 
    python3 tests/cases/gen_rollup_cases.py
+   python3 tests/cases/gen_rollup_reset_cases.py
    mkdir -p build/rollup_bench/obj
    verilator --binary --timing -Wno-fatal --top-module hhd_rollup_tb -Mdir build/rollup_bench/obj \
        rtl/hhd_pkg.sv rtl/hhd_clock_gate.sv rtl/hhd_sp_ram.sv rtl/hhd_rollup*.sv \
@@ -1488,6 +1515,13 @@ Runs
      - Resets while collecting, while a full window is processed and with the
        report stage full, then empty baseline rows and window numbers from 0,
        reads in the roll-up's first cycle, and resets of 1, 3 and 10 cycles
+   * - ``burst_resets``
+     - Eight resets, each while all four slices send 24 words at full rate,
+       4 to 11 cycles after the burst's window end. Both macro pairs take a
+       word in nearly every cycle then, so each reset comes right after
+       buffers popped and before their credits reach the slices. A full-rate
+       window after the last reset is compared with the model, and every
+       credit must come back once
 
 Two more runs, ``wide_terms`` and ``unmasked_prefix``, send words that no slice
 can send, and the design fails them. They are kept in the bench and outside
@@ -1540,6 +1574,9 @@ shared with other work.
    * - ``drain``
      - 12,510
      - 0.05
+   * - ``burst_resets``
+     - 3,997
+     - 0.02
 
 The first ten runs come from the release run r07. ``drain`` was added for
 release 1.0.1: full-rate bursts in which one slice of a macro pair sends 128
@@ -1556,6 +1593,15 @@ is the clamp of a discount above 16,777,215, which needs a negative sum, and
 the default state of the sequencer. The gate-level check passes every run on the
 synthesized and on the final netlist, from three random starts and from all
 ones.
+
+``burst_resets`` was added after the bench was locked for release 1.1. Its
+figures come from the sign-off's bench check with ``--only
+lock,design,bench``, in which the twelve runs took 2.0 s of simulation
+together. It also passes with ``+seed=2``, ``+seed=3`` and ``+seed=7``. With
+it, ``--only coverage`` gives the same 616 of 621 lines and 224 of 226
+branches, and ``--only mutants`` the same 27 of 30 and 17 of 20 on the
+recorded draw, with survivors 5, 19, 21, 96, 98 and 110. The gate-level check
+was not run with it.
 
 .. list-table:: Mutants of the roll-up (bar 26 of 30 and 14 of 20)
    :header-rows: 1
@@ -1643,6 +1689,14 @@ The survivors of the ``--seed 2`` draw (its numbers 5, 9, 13, 23 and 91, 99,
        ancestor, and a stale addend or sum belongs to an invalid ancestor,
        since the reset clears every ancestor. Proved equal by k-induction
        (depth 2) from a reset
+
+The roll-up's credit register left out of reset, so that ``cand_credit``
+keeps the credits due at the reset instead of clearing, is caught by
+``burst_resets`` alone. It fails from its first reset with ``outputs in reset:
+rpt_valid 0 cand_credit 0101 cfg_ack 0``, and also with seeds 2, 3 and 7. The
+other eleven runs pass with it, because each of their resets comes while no
+buffer pops and the register keeps 0. This was seen on a scratch copy of the
+RTL with that one change, run through the sign-off's bench check.
 
 The proofs, which ``make mutant-proofs`` runs again (``tests/proofs``),
 compare the RTL with a copy that carries the one change, in Yosys with
