@@ -612,6 +612,151 @@ for {set step 0} {$step < 80 && $worst < $route_setup_margin} {incr step} {
   }
 }
 
+# Setup: a new gate on a path still short of the margin moves to another free spare of its class,
+# the one nearest the middle of its nets' other pins, or the strongest within twice that distance.
+# A move is kept only where the slack on extracted wires improves.
+proc signal_iterms {inst} {
+  return [lmap iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set iterm
+  }]
+}
+proc pins_middle {gate} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [signal_iterms $gate] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $gate} continue
+      lassign [$other getAvgXY] found x y
+      if {!$found} continue
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} { return {} }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+proc drive_of {master} {
+  if {![regexp {x([0-9]*)(p([0-9]+))?f?_ASAP7} $master -> whole - fraction]} { return 0 }
+  if {$whole eq ""} { set whole 0 }
+  return [expr {$fraction eq "" ? $whole : "$whole.$fraction"}]
+}
+proc fits_pins {gate spare} {
+  foreach iterm [signal_iterms $gate] {
+    if {[$iterm getNet] ne "NULL" && [$spare findITerm [[$iterm getMTerm] getName]] eq "NULL"} { return 0 }
+  }
+  return 1
+}
+proc swap_gate {gate spare} {
+  global free_spares
+  $spare setDoNotTouch 0
+  $gate setDoNotTouch 0
+  set tie {}
+  foreach iterm [signal_iterms $spare] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set tie [$iterm getNet]
+      break
+    }
+  }
+  set nets [list $tie]
+  foreach iterm [signal_iterms $gate] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set target [$spare findITerm [[$iterm getMTerm] getName]]
+    $target disconnect
+    $target connect $net
+    $iterm disconnect
+    if {[$iterm isInputSignal]} { $iterm connect $tie }
+    lappend nets $net
+  }
+  $gate setDoNotTouch 1
+  set class [cell_class [[$gate getMaster] getName]]
+  set list [dict get $free_spares $class]
+  set index [lsearch -exact $list $spare]
+  dict set free_spares $class [lreplace $list $index $index $gate]
+  return [lsort -unique $nets]
+}
+proc swap_choices {gate} {
+  global free_spares
+  set middle [pins_middle $gate]
+  set class [cell_class [[$gate getMaster] getName]]
+  if {$middle eq {} || ![dict exists $free_spares $class]} { return {} }
+  lassign $middle x y
+  set ranked {}
+  foreach spare [dict get $free_spares $class] {
+    if {![fits_pins $gate $spare]} continue
+    lassign [inst_center $spare] spare_x spare_y
+    lappend ranked [list [expr {abs($spare_x - $x) + abs($spare_y - $y)}] [drive_of [[$spare getMaster] getName]] $spare]
+  }
+  if {[llength $ranked] == 0} { return {} }
+  set ranked [lsort -real -index 0 $ranked]
+  lassign [lindex $ranked 0] nearest_distance - nearest
+  lassign [inst_center $gate] gate_x gate_y
+  set choices {}
+  if {$nearest_distance < abs($gate_x - $x) + abs($gate_y - $y)} { lappend choices $nearest }
+  set strongest {}
+  set strongest_drive [drive_of [[$gate getMaster] getName]]
+  foreach entry $ranked {
+    lassign $entry distance drive spare
+    if {$distance > 2 * $nearest_distance + 5000} break
+    if {$drive > $strongest_drive} {
+      set strongest $spare
+      set strongest_drive $drive
+    }
+  }
+  if {$strongest ne {} && $strongest ni $choices} { lappend choices $strongest }
+  return $choices
+}
+set swaps {}
+set swap_tried {}
+for {set step 0} {$step < 40 && $worst < $route_setup_margin} {incr step} {
+  set gate {}
+  foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 20 -endpoint_path_count 1 \
+                  -slack_max $route_setup_margin] {
+    foreach point [get_property $path points] {
+      set iterm [lindex [sta::sta_to_db_pin [get_property $point pin]] 0]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set inst [$iterm getInst]
+      if {![string match spare_* [$inst getName]] || [dict exists $swap_tried [$inst getName]]} continue
+      if {[[$inst getMaster] isSequential]} continue
+      set gate $inst
+      break
+    }
+    if {$gate ne {}} break
+  }
+  if {$gate eq {}} break
+  dict set swap_tried [$gate getName] 1
+  foreach spare [swap_choices $gate] {
+    global_route -start_incremental
+    set nets [swap_gate $gate $spare]
+    global_route -end_incremental
+    set violations [route_nets $nets]
+    lassign [extracted_slack] after after_total
+    if {$violations == 0 && ($after > $worst + 0.5 || ($after >= $worst - 0.5 && $after_total > $total + 1.0))} {
+      lappend swaps [list [$gate getName] [$spare getName] [[$spare getMaster] getName]]
+      set used_spares [lmap entry $used_spares {
+        lassign $entry name master used
+        list $name $master [expr {$used eq $gate ? $spare : $used}]
+      }]
+      dict set swap_tried [$spare getName] 1
+      puts [format "metal: %s moves to %s (%s), setup WNS %.1f ps, TNS %.1f ps" [$gate getName] \
+        [$spare getName] [[$spare getMaster] getName] $after $after_total]
+      set worst $after
+      set total $after_total
+      break
+    }
+    global_route -start_incremental
+    set nets [swap_gate $spare $gate]
+    global_route -end_incremental
+    set violations [route_nets $nets]
+    lassign [extracted_slack] worst total
+  }
+}
+
 # Slew: the net of the worst pin over its limit gives its new loads, or the far half of a new
 # net's loads, to a spare BUFx4 among them
 set slew_tried {}
@@ -808,6 +953,7 @@ foreach {figure value} [list \
     "spare cells in the base" $spare_count \
     "spares used by the patch" [llength $used_spares] \
     "spare buffers used for relief" [llength $relief] \
+    "new gates moved to other spares" [llength $swaps] \
     "spare delay cells used for hold" [llength $hold_cells] \
     "base cells retired to the pool" [llength $retired] \
     "cells added" [llength $added] \
@@ -840,6 +986,9 @@ foreach entry $used_spares {
 puts $report ""
 puts $report "relief: net, spare buffer, its cell, loads moved"
 foreach entry $relief { puts $report "  [join $entry {  }]" }
+puts $report ""
+puts $report "moves for setup: spare left, spare taken, its cell"
+foreach entry $swaps { puts $report "  [join $entry {  }]" }
 puts $report ""
 puts $report "hold: net, spare delay cell, its cell"
 foreach entry $hold_cells { puts $report "  [join $entry {  }]" }
