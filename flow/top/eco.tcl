@@ -30,14 +30,34 @@ if {[llength $trim_cells]} {
 # repair room, and goes back once the changed nets are routed.
 set setup_worst [sta::worst_slack -max -scene slow]
 set hold_worst [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
-if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin} {
-  puts [format "eco: setup %.1f ps, hold %.1f ps, repair to %s and %s ps" $setup_worst $hold_worst \
-    $eco_setup_margin $eco_hold_margin]
+set limit_misses [electrical_misses]
+if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin || $limit_misses > 0} {
+  puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and load misses, repair to %s and %s ps" $setup_worst \
+    $hold_worst $limit_misses $eco_setup_margin $eco_hold_margin]
   remove_fillers
   free_roll_up_relays
   route_bus_high
   lassign [split $signal_layers -] bottom_layer top_layer
   repair_on_extracted_wires $eco_setup_margin $eco_hold_margin $bottom_layer $top_layer
+
+  # Repair hold alone where the joint repair stopped short of the margin, with the scan enables
+  # free so that shift paths are repaired too. The joint repair can take back a round whose hold
+  # gain costs total setup slack, and once left bus inputs at +4.1 ps at FF against 14 ps.
+  set hold_worst [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+  if {$hold_worst < $eco_hold_margin} {
+    puts [format "eco: hold %.1f ps after the joint repair, hold repair to %s ps" $hold_worst $eco_hold_margin]
+    global_route -start_incremental
+    with_scan_enables_free {
+      repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_route_drc.txt -bottom_routing_layer $bottom_layer \
+      -top_routing_layer $top_layer -verbose 1
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    report_stage eco "hold repaired"
+  }
+  repair_electrical_on_extracted_wires $slew_repair_margin $bottom_layer $top_layer
   puts "eco: [detailed_route_num_drvs] router violations after the repair"
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
@@ -72,6 +92,7 @@ write_spef $build/7_eco.spef
 read_spef $build/7_eco.spef
 read_sdc $::env(TOP_SDC)
 report_stage eco "extracted"
+puts "eco: [electrical_misses] slew and load misses, the scan enables' nets included"
 report_tree_latency
 report_stage_files 7_eco
 puts "eco: wrote $build/7_eco.odb, .def, .v and .spef"

@@ -40,6 +40,10 @@ puts "detailed_route: repair on extracted wires"
 free_roll_up_relays
 repair_on_extracted_wires $routed_setup_margin $routed_hold_margin $bottom_layer $top_layer
 puts "detailed_route: [detailed_route_num_drvs] violations left after repair"
+
+# Slew and load on extracted wires, the scan enables' nets included
+repair_electrical_on_extracted_wires $slew_repair_margin $bottom_layer $top_layer
+puts "detailed_route: [detailed_route_num_drvs] violations left after the electrical repair"
 report_stage detailed_route "repaired on extracted wires"
 
 # Save

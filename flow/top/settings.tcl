@@ -71,6 +71,10 @@ set port_buffer_setup_margin 20
 #   report outputs' weak drivers were left at +10 ps at 800 ps with a 5 ps margin here.
 set routed_setup_margin 16
 set routed_hold_margin 5
+#   Slew and load to 15% inside the limits, as in the partitions, with the scan enables free.
+#   The scan enable tree is otherwise repaired only on global routes, and one of its nets came
+#   out of routing 175 um long on an INVx1 at 351 ps, over the 320 ps limit.
+set slew_repair_margin 15
 
 # Repair on the finished database
 #   Setup to 17 ps, as after routing. Hold to 14 ps: the flat timing across the hierarchy read

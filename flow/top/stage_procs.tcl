@@ -115,7 +115,46 @@ proc report_stage_files {stage} {
     > $reports/${stage}_setup.txt
   report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
     > $reports/${stage}_hold.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.txt
+  with_scan_enables_free {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.txt
+  }
+}
+
+# Run a script with the scan enables free of case analysis. Held at 0, their nets to every flop
+# and partition are neither repaired nor counted, while sign-off limits their slew in every mode.
+proc with_scan_enables_free {script} {
+  set enables [get_ports -quiet {scan_en scan_mode}]
+  unset_case_analysis $enables
+  catch {uplevel 1 $script} result options
+  set_case_analysis 0 $enables
+  return -options $options $result
+}
+
+# Slew and load misses, the scan enables' nets included
+proc electrical_misses {} {
+  with_scan_enables_free {
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  }
+  return $misses
+}
+
+# Repair slew and load on extracted wires and route the changed nets, while misses remain
+proc repair_electrical_on_extracted_wires {margin bottom_layer top_layer} {
+  global platform reports
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  for {set round 1} {$round <= 3 && [set misses [electrical_misses]] > 0} {incr round} {
+    puts "electrical: $misses slew and load misses, repair round $round to a $margin% margin"
+    global_route -start_incremental
+    with_scan_enables_free {
+      repair_design -slew_margin $margin -cap_margin $margin
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_route_drc.txt -bottom_routing_layer $bottom_layer \
+      -top_routing_layer $top_layer -verbose 1
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  }
+  puts "electrical: [electrical_misses] slew and load misses on extracted wires"
 }
 
 # Free the relays around the roll-up for repair, which stops with an error where it would buffer
