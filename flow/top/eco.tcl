@@ -41,8 +41,8 @@ if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin || $limit
   repair_on_extracted_wires $eco_setup_margin $eco_hold_margin $bottom_layer $top_layer
 
   # Repair hold alone where the joint repair stopped short of the margin, with the scan enables
-  # free so that shift paths are repaired too. The joint repair can take back a round whose hold
-  # gain costs total setup slack, and once left bus inputs at +4.1 ps at FF against 14 ps.
+  # free so that shift paths are repaired too. The joint repair takes back a round whose hold
+  # gain costs total setup slack, so it can stop well short of its hold margin.
   set hold_worst [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
   if {$hold_worst < $eco_hold_margin} {
     puts [format "eco: hold %.1f ps after the joint repair, hold repair to %s ps" $hold_worst $eco_hold_margin]

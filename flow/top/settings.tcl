@@ -72,8 +72,7 @@ set port_buffer_setup_margin 20
 set routed_setup_margin 16
 set routed_hold_margin 5
 #   Slew and load to 15% inside the limits, as in the partitions, with the scan enables free.
-#   The scan enable tree is otherwise repaired only on global routes, and one of its nets came
-#   out of routing 175 um long on an INVx1 at 351 ps, over the 320 ps limit.
+#   Routing can stretch a scan enable net well past what global routing estimated.
 set slew_repair_margin 15
 
 # Repair on the finished database
