@@ -758,8 +758,10 @@ registers are spare flops, already clocked and in their chains.
 
 Timing is repaired only by rewiring, each try routed and extracted: a spare
 buffer takes a slow net's new loads beside its driver or among its loads, a
-spare BUFx4 takes the loads of a net over its slew limit, and a spare delay
-cell stands in front of a register whose hold at FF is short. The touched nets
+new gate on a path still short of the margin moves to the free spare of its
+function nearest the middle of its nets' other pins or to a stronger one near
+it, a spare BUFx4 takes the loads of a net over its slew limit, and a spare
+delay cell stands in front of a register whose hold at FF is short. The touched nets
 are routed again on M2 to M6 with fill in place.
 
 Margin for the rule

@@ -600,3 +600,33 @@ cause and fix where a run decided something.
      - 0
      -
      - :doc:`r14_trial_1_3`
+   * - r15
+     - hhd_top
+     - whole sign-off PASS at 840 ps, recorded
+     - +41.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 2,053 um2, 234.4 mW
+     - :doc:`r15_signoff_repairs`
+   * - r15
+     - hhd_top
+     - whole sign-off PASS at 800 ps, recorded
+     - +4.0
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 2,053 um2, 238.9 mW
+     - :doc:`r15_signoff_repairs`
+   * - r15
+     - hhd_slice, metal
+     - whole sign-off PASS at 800 ps, recorded
+     - +6.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 3,000.5 um2, 51.4 mW
+     - :doc:`r15_signoff_repairs`
