@@ -241,7 +241,14 @@ check-floorplan:
 	exit $$status
 
 # Pictures of the routed levels for the documents, scaled down with ImageMagick
-.PHONY: doc-images
+.PHONY: doc-images run-images
+# Pictures of one run's routed top and metal slice beside the release's: make run-images RUN=r15
+run-images:
+	@test -n "$(RUN)" || { echo "run-images: set RUN"; exit 1; }
+	@mkdir -p doc/images
+	convert $(BUILD)/hhd_top/7_eco.png -resize 1000x doc/images/$(RUN)_hhd_top.png
+	convert $(BUILD)/metal/hhd_slice/8_metal.png -resize 800x doc/images/$(RUN)_hhd_slice_metal.png
+
 doc-images:
 	@mkdir -p doc/images
 	convert $(BUILD)/hhd_top/7_eco.png -resize 1000x doc/images/hhd_top.png

@@ -271,5 +271,7 @@ Not run
 -------
 
 ``make signoff-release`` was not run on this build, nor were the held-open
-power demonstrations, the hand-off or ``make doc-images``; the pictures in
-``doc/images`` stay those of run r13.
+power demonstrations, the hand-off or ``make doc-images``, so the release
+pictures in ``doc/images`` stay those of run r13. ``make run-images RUN=r15``
+wrote this run's top and metal slice as ``doc/images/r15_hhd_top.png`` and
+``doc/images/r15_hhd_slice_metal.png``.

@@ -199,25 +199,33 @@ Run r15 at commit `ecbaf3a`, one whole `signoff run` of each configuration
 with `--record`, one at a time. Setup is at SS and hold at FF, power at TT on
 each level's bench workload.
 
-| Configuration | Verdict | Setup | Hold | Power |
-|---|---|---|---|---|
-| hhd_slice | PASS | +34.2 ps | +7.1 ps | 50.5 mW |
-| hhd_rollup | PASS | +27.6 ps | +7.8 ps | 19.6 mW |
-| hhd_top | PASS | +41.5 ps | +12.6 ps | 234.4 mW |
-| hhd_slice_1250 | PASS | +18.2 ps | +7.1 ps | 51.3 mW |
-| hhd_rollup_1250 | PASS | +11.6 ps | +7.8 ps | 20.0 mW |
-| hhd_top_1250 | PASS | +4.0 ps | +12.6 ps | 238.9 mW |
-| hhd_slice, ECO | PASS | +35.5 ps | +2.9 ps | 50.5 mW |
-| hhd_top, ECO | PASS | +41.5 ps | +12.6 ps | 234.8 mW |
-| hhd_slice_1250, ECO | PASS | +19.5 ps | +2.9 ps | 51.4 mW |
-| hhd_top_1250, ECO | PASS | +4.0 ps | +12.6 ps | 235.5 mW |
-| hhd_slice, metal | PASS | +35.6 ps | +7.2 ps | 50.5 mW |
-| hhd_top, metal | PASS | +41.5 ps | +12.6 ps | 234.9 mW |
-| hhd_slice_1250, metal | PASS | +6.8 ps | +7.2 ps | 51.4 mW |
-| hhd_top_1250, metal | PASS | +4.3 ps | +12.6 ps | 235.6 mW |
+| Configuration | Verdict | Setup | Hold | Power | Commit and run |
+|---|---|---|---|---|---|
+| hhd_slice | PASS | +34.2 ps | +7.1 ps | 50.5 mW | `ecbaf3a`, r15: `signoff run --record` |
+| hhd_rollup | PASS | +27.6 ps | +7.8 ps | 19.6 mW | `ecbaf3a`, r15: `signoff run --record` |
+| hhd_top | PASS | +41.5 ps | +12.6 ps | 234.4 mW | `ecbaf3a`, r15: `signoff run --record` |
+| hhd_slice_1250 | PASS | +18.2 ps | +7.1 ps | 51.3 mW | `ecbaf3a`, r15: `signoff run --record` |
+| hhd_rollup_1250 | PASS | +11.6 ps | +7.8 ps | 20.0 mW | `ecbaf3a`, r15: `signoff run --record` |
+| hhd_top_1250 | PASS | +4.0 ps | +12.6 ps | 238.9 mW | `ecbaf3a`, r15: `signoff run --record` |
+| hhd_slice, ECO | PASS | +35.5 ps | +2.9 ps | 50.5 mW | `ecbaf3a`, r15: `signoff run --record` |
+| hhd_top, ECO | PASS | +41.5 ps | +12.6 ps | 234.8 mW | `ecbaf3a`, r15: `signoff run --record` |
+| hhd_slice_1250, ECO | PASS | +19.5 ps | +2.9 ps | 51.4 mW | `ecbaf3a`, r15: `signoff run --record` |
+| hhd_top_1250, ECO | PASS | +4.0 ps | +12.6 ps | 235.5 mW | `ecbaf3a`, r15: `signoff run --record` |
+| hhd_slice, metal | PASS | +35.6 ps | +7.2 ps | 50.5 mW | `ecbaf3a`, r15: `signoff run --record` |
+| hhd_top, metal | PASS | +41.5 ps | +12.6 ps | 234.9 mW | `ecbaf3a`, r15: `signoff run --record` |
+| hhd_slice_1250, metal | PASS | +6.8 ps | +7.2 ps | 51.4 mW | `ecbaf3a`, r15: `signoff run --record` |
+| hhd_top_1250, metal | PASS | +4.3 ps | +12.6 ps | 235.6 mW | `ecbaf3a`, r15: `signoff run --record` |
 
 The top's setup at 800 ps, +4.0 ps, and the ECO slice's hold, +2.9 ps, miss
-the aims of +10 and +5 ps, which are not limits.
+the aims of +10 and +5 ps, which are not limits. The record check passed
+17 of 17 in a plain `signoff run signoff/hhd_top.toml` on the same build
+(`ecbaf3a`, r15).
+
+![Routed top level of run r15](doc/images/r15_hhd_top.png)
+
+*The routed top level of run r15, drawn by the flow and scaled by `make
+run-images RUN=r15`; the metal slice of the same run is
+[doc/images/r15_hhd_slice_metal.png](doc/images/r15_hhd_slice_metal.png).*
 
 ## Open items and known limits
 
@@ -356,6 +364,7 @@ and KLayout, and Python 3 with pytest (`PYTHON3` names the interpreter, `python3
 | `make test-held-open [HELD_OPEN_DEF=...]` | The edit's test on a routed slice DEF (default `build/hhd_slice/6_final.def`): the old edit, which left wires as drawn, refused on ways 3 and 5, a tie net with a second load refused, way 3 held open and connected. |
 | `make held-open-power LEVEL=hhd_slice CONFIG=hhd_slice [VARIANT=eco] [SOURCE_BUILD=...]` | `tests/faults/held_open_power.sh`: the power goal's demonstration in a clone of the checkout's commit whose build folder holds only the configuration's synthesis netlist, DEF and GDS from `SOURCE_BUILD`, with the level's memory gates held open, then `signoff run signoff/CONFIG.toml --only power,goals`. It passes when the goal fails (`CONTROL=1`: without the edit, when it holds). |
 | `make doc-images` | The pictures in `doc/images`, scaled from the flow's pictures of the routed levels, and the slice's spares drawn by `flow/spare_picture.tcl`. |
+| `make run-images RUN=NAME` | One run's routed top and metal slice, scaled from the flow's pictures into `doc/images/NAME_hhd_top.png` and `doc/images/NAME_hhd_slice_metal.png`, beside the release's pictures. |
 
 The build folder `build/` holds every result and is never committed. Link it
 to a folder outside the checkout if you like; every result can be rebuilt from
